@@ -1,0 +1,222 @@
+=======================
+Teesta-FPF interface
+=======================
+
+This is what a user of ``teesta_fpf`` sees at its ports and registers. The
+function that turns input depths into output depths and classes is in the
+block plan (Teesta-FPF block plan, section Function). A testbench built from
+these two documents and the reference model needs nothing else.
+
+Ports
+=====
+
+=================== ===== ===== ==================================================
+Port                Dir   Bits  Use
+=================== ===== ===== ==================================================
+``clk``             in    1     core clock, 740.7 ps
+``rst_n``           in    1     core reset, active low
+``s_axis_tdata``    in    64    four depth samples, sample k in bits 16k+15:16k
+``s_axis_tvalid``   in    1     input beat valid
+``s_axis_tready``   out   1     input beat accepted when high with tvalid
+``s_axis_tuser``    in    1     start of frame
+``s_axis_tlast``    in    1     end of line
+``m_axis_tdata``    out   64    four corrected samples, same order
+``m_axis_tvalid``   out   1     output beat valid
+``m_axis_tready``   in    1     sink ready
+``m_axis_tuser``    out   9     bit 0 start of frame, bits 2k+2:2k+1 class of sample k
+``m_axis_tlast``    out   1     last beat of a line
+``hclk``            in    1     fabric clock, 2.5 ns, asynchronous to ``clk``
+``hresetn``         in    1     fabric reset, active low
+``ahb_hsel``        in    1     AHB-Lite slave select
+``ahb_haddr``       in    12    byte address
+``ahb_htrans``      in    2     transfer type
+``ahb_hwrite``      in    1     write
+``ahb_hsize``       in    3     transfer size, only 2 (word) is accepted
+``ahb_hwdata``      in    32    write data
+``ahb_hready``      in    1     bus ready
+``ahb_hreadyout``   out   1     slave ready
+``ahb_hresp``       out   1     slave response, 1 is ERROR
+``ahb_hrdata``      out   32    read data
+``scan_en``         in    1     scan shift enable, 0 in functional operation
+``scan_in``         in    17    scan chain inputs, chains 0 to 15 on clk, 16 on hclk
+``scan_out``        out   17    scan chain outputs
+=================== ===== ===== ==================================================
+
+Sample 0 of a beat is the leftmost pixel. Both streams follow AXI4-Stream: a
+beat moves in a cycle in which valid and ready are both high, and valid, once
+high, stays high with stable payload until the beat moves.
+
+Depth stream in
+===============
+
+A frame starts with a beat whose ``s_axis_tuser`` is 1. Each line is
+``WIDTH`` / 4 beats, and ``s_axis_tlast`` marks its last beat. A frame has
+``HEIGHT`` lines. ``WIDTH`` and ``HEIGHT`` come from the configuration snapshot
+that the core takes before it accepts the start-of-frame beat.
+
+``s_axis_tready`` is low in these cases:
+
+- while the core is in reset, and until every unit has left reset,
+- in the first cycle in which a beat is offered after the input stage was idle
+  (the input stage wakes up and the beat is taken one cycle later),
+- while a start-of-frame beat waits for the previous frame to finish and for
+  the configuration snapshot,
+- while the output FIFO has no room for the beat and for every pixel already in
+  flight.
+
+The source may insert gaps anywhere. Beats are never lost or reordered.
+
+Framing errors
+--------------
+
+Errors never change the output geometry. Every frame produces exactly
+``WIDTH`` x ``HEIGHT`` output samples.
+
+==================== ========================================= ===================================
+Case                 Handling                                  Reported
+==================== ========================================= ===================================
+short line           ``s_axis_tlast`` before ``WIDTH`` samples: STATUS.SHORT_LINE, short-line count
+                     the rest of the line is filled with depth
+                     0
+long line            ``WIDTH`` samples without ``s_axis_tlast``: STATUS.LONG_LINE, long-line count
+                     beats are dropped up to and including the
+                     next one with ``s_axis_tlast``
+short frame          start of frame before ``HEIGHT`` lines:   STATUS.SHORT_FRAME, short-frame
+                     the open line and the missing lines are   count
+                     filled with depth 0, then the new frame
+                     starts
+long frame           a beat without start of frame after the   STATUS.LONG_FRAME, long-frame
+                     last line, or before any frame: dropped   count (once per frame)
+==================== ========================================= ===================================
+
+A short or long line is counted once per line. A start-of-frame beat always
+starts a new frame, wherever it arrives.
+
+Depth stream out
+================
+
+Output beats come in raster order, four samples each. ``m_axis_tuser`` bit 0 is
+1 on the first beat of a frame, ``m_axis_tlast`` is 1 on the last beat of each
+line, and bits 2k+2:2k+1 give the class of sample k (0 kept, 1 snapped, 2
+invalidated, 3 not classified).
+
+Line y is sent while line y+1 arrives. The last line is sent after the frame's
+last input beat, at up to one beat a cycle. Backpressure is absorbed by a
+FIFO of 32 beats, and the input is held back so that the FIFO never overflows.
+
+Latency
+-------
+
+The latency of an interior pixel (x, y) runs from the cycle in which the input
+beat holding pixel (x+1, y+1) is accepted to the cycle in which the output beat
+holding (x, y) moves. Cycles in between in which ``s_axis_tvalid`` or
+``m_axis_tready`` is low are stalls of the outside and are subtracted. What
+remains is at most 32 cycles for every interior pixel. Border pixels have no
+complete window and no bound.
+
+Register port
+=============
+
+The register port is an AHB-Lite slave on ``hclk``. Only word transfers are
+accepted. A transfer of another size ends with a two-cycle ERROR response and
+has no effect. Addresses that are not in the table read 0 and ignore writes,
+with an OKAY response. Every transfer but a grid write completes with no wait
+state.
+
+Registers
+---------
+
+======= ============== ====== ============================================= ===========
+Address Name           Access Fields                                        Reset
+======= ============== ====== ============================================= ===========
+0x000   ID             R      32-bit identifier                             0x54465046
+0x004   FRAME_SIZE     RW     WIDTH in 10:0, HEIGHT in 25:16                640, 480
+0x008   COS2           RW     cos^2 of the grazing limit, Q0.16, in 15:0    1976
+0x00C   TAU            RW     residual threshold, squared point units, 15:0 64
+0x010   MIN_SUPPORT    RW     cluster support in 3:0                        2
+0x014   STATUS         RW1C   0 SHORT_LINE, 1 LONG_LINE, 2 SHORT_FRAME,     0
+                              3 LONG_FRAME (sticky); 8 FRAME_ACTIVE and
+                              9 GRID_BUSY read only
+0x018   LINE_ERRORS    R, W   short lines in 15:0, long lines in 31:16;     0
+                              a write clears both
+0x01C   FRAME_ERRORS   R, W   short frames in 15:0, long frames in 31:16;   0
+                              a write clears both
+0x020   FRAME_COUNT    R, W   frames started, 15:0, wraps; a write clears   0
+0x030   GRID_INDEX     RW     gx in 5:0, gy in 12:8                         0
+0x034   GRID_XY        RW     rx in 15:0, ry in 31:16                       0
+0x038   GRID_Z         RW     rz in 15:0; a write loads the grid            0
+======= ============== ====== ============================================= ===========
+
+Unused bits read 0. A write to FRAME_SIZE is clamped as it is stored: WIDTH is
+rounded down to a multiple of 4 and limited to 8 to 1024, HEIGHT is limited to
+3 to 768. Reads return the stored value. The counters saturate at 65535, except
+FRAME_COUNT, which wraps. STATUS.FRAME_ACTIVE is 1 from the acceptance of a
+start-of-frame beat until the frame's last output beat has entered the output
+FIFO. Event bits and counts reach the registers a few ``hclk`` cycles after the
+event, through a handshake.
+
+Grid load
+---------
+
+A grid point is written by writing GRID_INDEX (once for a run of points),
+GRID_XY, then GRID_Z. The write to GRID_Z sends the ray (rx, ry, rz) for point
+(gx, gy) to the core and holds its data phase (``ahb_hreadyout`` low) until the
+core has stored it. GRID_INDEX then advances to the next point in raster order
+(gx from 0 to 32, then the next gy, wrapping after (32, 24) to (0, 0)). A write
+to GRID_Z with gx above 32 or gy above 24 ends with ERROR and stores nothing.
+STATUS.GRID_BUSY is 1 while a word is on its way.
+
+A grid write during a frame is stored in a cycle in which the ray interpolator
+does not read that bank. Pixels of the frame in progress near that grid point
+may use the old or the new ray; the order is free. A frame that starts after the
+write has completed uses the new ray.
+
+Configuration snapshot
+----------------------
+
+Before a start-of-frame beat is accepted, the core takes a snapshot of
+FRAME_SIZE, COS2, TAU and MIN_SUPPORT through a handshake. All four are taken
+in one ``hclk`` cycle, so a frame never sees half of a register update. A write
+that completes before that cycle is in the snapshot, a later one is not, and
+for a write during the handshake the order is free. Changes after the snapshot
+take effect at the next frame.
+
+Resets
+======
+
+Each reset is asynchronous at its pin and synchronised in both clock domains,
+assertion and release alike, so a running domain sees a reset change only at
+its own clock edge. The minimum length of each reset is given in both clocks
+below. A shorter pulse may be partly seen and is not allowed.
+
+======== ====================================== =====================================
+Reset    Minimum low time                       Cleared
+======== ====================================== =====================================
+rst_n    16 ``clk`` cycles and 4 ``hclk``       every control register of the core,
+         cycles                                 the output FIFO, the frame in
+                                                progress, a waiting grid word
+hresetn  16 ``clk`` cycles and 4 ``hclk``       every register and counter of the
+         cycles                                 register port, a waiting snapshot
+                                                request
+======== ====================================== =====================================
+
+While the core is in reset, ``s_axis_tready`` and ``m_axis_tvalid`` are low.
+``s_axis_tready`` stays low until the last stage of the core's reset fan-out
+has been released. Beats in the output FIFO are discarded.
+
+While the register port is in reset, ``ahb_hreadyout`` is 1 and ``ahb_hresp``
+is 0, and transfers are ignored. The register port leaves reset on the second
+``hclk`` rising edge after ``hresetn`` rises. A transfer whose address phase is
+earlier has no effect, and a read returns 0.
+
+rst_n alone keeps the registers and the grid. A grid write that is waiting for
+the core ends with ERROR, and the next frame starts from an empty pipeline. When
+the reset arrives after the core has stored the word but before the
+acknowledge has crossed back, the point holds the new ray, so after an ERROR
+the grid point holds either ray and software writes it again.
+
+hresetn alone returns the registers to their reset values. A frame in progress
+finishes with its snapshot. A snapshot that is under way when hresetn asserts
+is cancelled, the start-of-frame beat stays held, and the core asks again once
+the register port has left reset, so the frame starts with the reset values. A
+grid word under way is discarded.
