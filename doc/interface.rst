@@ -90,7 +90,12 @@ long frame           a beat without start of frame after the   STATUS.LONG_FRAME
 ==================== ========================================= ===================================
 
 A short or long line is counted once per line. A start-of-frame beat always
-starts a new frame, wherever it arrives.
+starts a new frame, wherever it arrives. When it arrives in the middle of a
+line, the open line is filled and counted as part of the short frame only, not
+as a short line. When the last line of a frame is long, the dropped beats up to
+its ``s_axis_tlast`` belong to that line, and only later beats count as a long
+frame. Beats before the first frame count as one long frame, and so do the
+extra beats after each frame, until the next start of frame.
 
 Depth stream out
 ================
@@ -147,9 +152,9 @@ Address Name           Access Fields                                        Rese
 0x038   GRID_Z         RW     rz in 15:0; a write loads the grid            0
 ======= ============== ====== ============================================= ===========
 
-Unused bits read 0. A write to FRAME_SIZE is clamped as it is stored: WIDTH is
-rounded down to a multiple of 4 and limited to 8 to 1024, HEIGHT is limited to
-3 to 768. Reads return the stored value. The counters saturate at 65535, except
+Unused bits read 0. A write to FRAME_SIZE is clamped as it is stored: the
+fields are taken at their widths (11 and 10 bits), then WIDTH is rounded down
+to a multiple of 4 and limited to 8 to 1024, and HEIGHT is limited to 3 to 768. Reads return the stored value. The counters saturate at 65535, except
 FRAME_COUNT, which wraps. STATUS.FRAME_ACTIVE is 1 from the acceptance of a
 start-of-frame beat until the frame's last output beat has entered the output
 FIFO. Event bits and counts reach the registers a few ``hclk`` cycles after the
