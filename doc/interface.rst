@@ -140,8 +140,8 @@ Address Name           Access Fields                                        Rese
 0x00C   TAU            RW     residual threshold, squared point units, 15:0 64
 0x010   MIN_SUPPORT    RW     cluster support in 3:0                        2
 0x014   STATUS         RW1C   0 SHORT_LINE, 1 LONG_LINE, 2 SHORT_FRAME,     0
-                              3 LONG_FRAME (sticky); 8 FRAME_ACTIVE and
-                              9 GRID_BUSY read only
+                              3 LONG_FRAME (sticky); 8 FRAME_ACTIVE
+                              read only
 0x018   LINE_ERRORS    R, W   short lines in 15:0, long lines in 31:16;     0
                               a write clears both
 0x01C   FRAME_ERRORS   R, W   short frames in 15:0, long frames in 31:16;   0
@@ -152,13 +152,15 @@ Address Name           Access Fields                                        Rese
 0x038   GRID_Z         RW     rz in 15:0; a write loads the grid            0
 ======= ============== ====== ============================================= ===========
 
-Unused bits read 0. A write to FRAME_SIZE is clamped as it is stored: the
+Unused bits read 0. Addresses that are not word-aligned count as not in the
+table. A write to FRAME_SIZE is clamped as it is stored: the
 fields are taken at their widths (11 and 10 bits), then WIDTH is rounded down
 to a multiple of 4 and limited to 8 to 1024, and HEIGHT is limited to 3 to 768. Reads return the stored value. The counters saturate at 65535, except
 FRAME_COUNT, which wraps. STATUS.FRAME_ACTIVE is 1 from the acceptance of a
 start-of-frame beat until the frame's last output beat has entered the output
 FIFO. Event bits and counts reach the registers a few ``hclk`` cycles after the
-event, through a handshake.
+event, through a handshake. An event that arrives in the cycle of a clearing
+write is counted after the clear.
 
 Grid load
 ---------
@@ -168,8 +170,9 @@ GRID_XY, then GRID_Z. The write to GRID_Z sends the ray (rx, ry, rz) for point
 (gx, gy) to the core and holds its data phase (``ahb_hreadyout`` low) until the
 core has stored it. GRID_INDEX then advances to the next point in raster order
 (gx from 0 to 32, then the next gy, wrapping after (32, 24) to (0, 0)). A write
-to GRID_Z with gx above 32 or gy above 24 ends with ERROR and stores nothing.
-STATUS.GRID_BUSY is 1 while a word is on its way.
+to GRID_Z with gx above 32 or gy above 24, or while the core is in reset, ends
+with ERROR. A GRID_Z write that ends with ERROR changes no register and does
+not advance GRID_INDEX.
 
 A grid write during a frame is stored in a cycle in which the ray interpolator
 does not read that bank. Pixels of the frame in progress near that grid point
@@ -221,7 +224,8 @@ acknowledge has crossed back, the point holds the new ray, so after an ERROR
 the grid point holds either ray and software writes it again.
 
 hresetn alone returns the registers to their reset values. A frame in progress
-finishes with its snapshot. A snapshot that is under way when hresetn asserts
-is cancelled, the start-of-frame beat stays held, and the core asks again once
+finishes with its snapshot. A snapshot whose registers were copied before the
+reset reached the register port completes with those values. A snapshot that
+is still under way when the reset arrives is cancelled, the start-of-frame beat stays held, and the core asks again once
 the register port has left reset, so the frame starts with the reset values. A
 grid word under way is discarded.
