@@ -631,6 +631,13 @@ Case        Contents
 =========== =====================================================================
 """
 
+README_TAIL = """
+The other files here are bad inputs that the project's own checks must
+reject, written by hand: ``barred_cell.v`` holds a cell outside the approved
+list, and ``bad_floorplan.def`` with ``bad_floorplan.v`` a layout that breaks
+the floorplan rules.
+"""
+
 CASES = [
     ("workload", workload_case,
      "one 640 x 480 frame of a room with a floor, walls, a box, a pole and a dark "
@@ -729,6 +736,7 @@ def main():
         for name, text in rows:
             lines.append(wrap_row(name, text))
         lines.append(table_end)
+        lines.append(README_TAIL)
         with open(os.path.join(options.folder, "README.rst"), "w") as handle:
             handle.write("".join(lines))
 

@@ -1,0 +1,14 @@
+#!/usr/bin/env bash
+# Flow part of CI: cell list, synthesis, floorplan, placement and their checks
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+make cells
+make check-cells-fails
+make check-floorplan-fails
+make synth
+make place
+make reports
+make early
+make check-floorplan
+make check-cells

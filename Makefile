@@ -1,0 +1,113 @@
+# Teesta-FPF build: cell list, synthesis, layout and checks
+include tools/*.mk
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+LANES ?= 1
+
+KIT := build/kit
+FLOW := build/flow
+STAMPS := build/stamps
+export KIT_DIR := $(KIT)
+export FLOW_BUILD := $(FLOW)
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC := $(sort $(wildcard constraints/*.sdc))
+LAYOUT_SDC := $(addprefix constraints/,flow.sdc clocks.sdc boundary.sdc stream.sdc ahb.sdc scan.sdc crossings.sdc)
+MACRO := fakeram_256x64
+
+# Content stamps
+# Each source gets a stamp that is rewritten only when its content changes,
+# and the stages depend on the stamps. A fresh checkout, whose files all have
+# new dates, then redoes only the stages whose inputs really changed.
+stamp = $(patsubst %,$(STAMPS)/%.sha,$(1))
+SOURCES := $(RTL) $(SDC) tools/synth.tcl $(wildcard flow/*.tcl flow/settings/*.tcl) \
+           $(wildcard scripts/*.py scripts/*.tcl)
+$(foreach file,$(SOURCES),$(shell scripts/stamp $(file) $(call stamp,$(file))))
+$(shell echo "LANES=$(LANES)" | scripts/stamp /dev/stdin $(FLOW)/parameters.sha)
+
+layout_settings = $(call stamp,flow/settings/common.tcl flow/settings/$(1).tcl)
+run_layout = $(LAYOUT_RUN) flow/$(1).tcl > $(FLOW)/logs/$(1).log 2>&1 \
+             || { tail -30 $(FLOW)/logs/$(1).log; exit 1; }
+
+.PHONY: cells synth floorplan place reports early check-floorplan check-cells \
+        check-cells-fails check-floorplan-fails picture clean
+
+# Approved cell list
+cells: $(KIT)/approved_cells.txt
+
+$(KIT)/approved_cells.txt: $(call stamp,scripts/approved_cells.py)
+	python3 scripts/approved_cells.py --out $(KIT)
+
+# Synthesis
+synth: $(FLOW)/synth/teesta_fpf.v
+
+$(FLOW)/synth/teesta_fpf.v: $(call stamp,$(RTL) $(LAYOUT_SDC) tools/synth.tcl) $(FLOW)/parameters.sha \
+                            $(KIT)/approved_cells.txt
+	mkdir -p $(FLOW)/synth $(FLOW)/logs
+	SYNTH_DIR=$(FLOW)/synth LANES=$(LANES) SDC=constraints/flow.sdc RTL_FILES="$(RTL)" \
+	    $(SYNTH_RUN) > $(FLOW)/logs/synth.log 2>&1 || { tail -30 $(FLOW)/logs/synth.log; exit 1; }
+	python3 scripts/check_cell_list.py $@ --macro $(MACRO) --units > $(FLOW)/synth/cells.rpt \
+	    || { cat $(FLOW)/synth/cells.rpt; exit 1; }
+	cat $(FLOW)/synth/cells.rpt
+
+# Floorplan with SRAMs, pins, taps and the power grid
+floorplan: $(FLOW)/2_grid.odb
+
+$(FLOW)/1_floorplan.odb: $(FLOW)/synth/teesta_fpf.v $(call stamp,flow/floorplan.tcl $(LAYOUT_SDC)) \
+                         $(call layout_settings,floorplan)
+	mkdir -p $(FLOW)/logs
+	NETLIST=$< $(call run_layout,floorplan)
+
+$(FLOW)/2_grid.odb: $(FLOW)/1_floorplan.odb $(call stamp,flow/grid.tcl) $(call layout_settings,grid)
+	$(call run_layout,grid)
+
+# Placement with scan insertion
+place: $(FLOW)/4_place.odb
+
+$(FLOW)/3_scan.odb: $(FLOW)/2_grid.odb $(call stamp,flow/scan_swap.tcl) $(call layout_settings,scan)
+	$(call run_layout,scan_swap)
+
+$(FLOW)/4_place.odb: $(FLOW)/3_scan.odb $(call stamp,flow/place.tcl flow/scan_stitch.tcl) \
+                     $(call layout_settings,scan) $(call layout_settings,place)
+	$(call run_layout,place)
+
+reports: $(FLOW)/reports/4_place/summary.txt
+
+$(FLOW)/reports/%/summary.txt: $(FLOW)/%.odb $(call stamp,flow/report.tcl) $(call layout_settings,report)
+	STAGE=$* $(LAYOUT_RUN) flow/report.tcl > $(FLOW)/logs/report_$*.log 2>&1 \
+	    || { tail -30 $(FLOW)/logs/report_$*.log; exit 1; }
+	cat $@
+
+# Checks
+early: $(FLOW)/4_place.odb
+	signoff run signoff/teesta_fpf.toml --early $(FLOW)/4_place.def
+
+check-floorplan: $(FLOW)/4_place.odb
+	DEF=$(FLOW)/4_place.def NETLIST=$(FLOW)/synth/teesta_fpf.v \
+	    openroad -no_splash -exit scripts/check_floorplan.tcl
+
+check-cells: $(FLOW)/4_place.odb
+	python3 scripts/check_cell_list.py $(FLOW)/4_place.def --macro $(MACRO)
+
+# The checks must catch a bad input: each of these passes only if its check
+# runs and reports the fault.
+check-cells-fails: $(KIT)/approved_cells.txt
+	mkdir -p build/tests
+	! python3 scripts/check_cell_list.py tests/cases/barred_cell.v > build/tests/barred_cell.out
+	grep "FAIL: instances outside the approved cell list" build/tests/barred_cell.out
+
+check-floorplan-fails:
+	mkdir -p build/tests
+	! DEF=tests/cases/bad_floorplan.def NETLIST=tests/cases/bad_floorplan.v \
+	    openroad -no_splash -exit scripts/check_floorplan.tcl > build/tests/bad_floorplan.out 2>&1
+	grep "FLOORPLAN CHECK FAILED" build/tests/bad_floorplan.out
+
+# Picture of the placed design
+picture: $(FLOW)/4_place.odb
+	DEF=$(FLOW)/4_place.def PNG=$(FLOW)/placed.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -exit scripts/picture.tcl
+	convert $(FLOW)/placed.png -resize 640x -colors 16 runs/placed.png
+
+clean:
+	rm -rf $(FLOW) $(KIT) $(STAMPS) build/tests

@@ -1,0 +1,27 @@
+====
+Runs
+====
+
+Each row is one run of the flow that decided something. Slacks are at the
+slow corner, in ps, with ideal clocks up to placement. Areas are standard
+cells by their footprints, without the SRAMs. The records beside this file
+give the reports and what followed from them.
+
+=================== ============= ========= ========= ======== ========== ====== ========= =========================
+Run                 Stage         WNS       TNS       Hold     Overflow   DRC    Area um2  Record
+=================== ============= ========= ========= ======== ========== ====== ========= =========================
+first, two lanes    synthesis     -204 (1)  n/a       n/a      n/a        n/a    19,493    ``synthesis_lanes.rst``
+first, one lane     synthesis     -42 (1)   n/a       n/a      n/a        n/a    11,294    ``synthesis_lanes.rst``
+one lane, 270 ps    placement     -75.4     -12,682   +13.3    0          n/a    13,293    ``scan_enable_bound.rst``
+one lane, bounded   placement     +5.5      0         +23.6    0          n/a    13,073    ``scan_enable_bound.rst``
+grid pitches        placement     n/a       n/a       n/a      n/a        n/a    n/a       ``power_grid.rst``
+one lane            placement     +10.9     0         +28.3    0          n/a    13,131    ``placement.rst``
+two lanes           placement     -29.3     -661      +15.4    0          n/a    21,875    ``placement.rst``
+=================== ============= ========= ========= ======== ========== ====== ========= =========================
+
+(1) synthesis's own estimate of the layout, by how much it missed the clock.
+
+``placed.png`` shows the one-lane placement: the line-buffer row sets 0 and 1
+along the north edge, the ray grid and row set 2 along the south edge, the
+lanes and the other units between, and the root clock gates in the small box
+at the centre.
