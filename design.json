@@ -52,9 +52,19 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 12,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=geometry",
+      "+test=framing +gaps=20 +stalls=20 +long_stall=500 +seed=3",
+      "+test=b2b",
+      "+test=backpressure +gaps=25 +stalls=40 +long_stall=500 +seed=5",
+      "+test=limits",
+      "+test=registers +seed=7",
+      "+test=grid +seed=8",
+      "+test=resets +gaps=20 +stalls=20 +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=crossings +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=resets +seed=11 +verilator+rand+reset+2 +verilator+seed+11"
     ]
   },
   "spec": "doc/plan.rst",

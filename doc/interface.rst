@@ -114,8 +114,9 @@ Latency
 
 The latency of an interior pixel (x, y) runs from the cycle in which the input
 beat holding pixel (x+1, y+1) is accepted to the cycle in which the output beat
-holding (x, y) moves. Cycles in between in which ``s_axis_tvalid`` or
-``m_axis_tready`` is low are stalls of the outside and are subtracted. What
+holding (x, y) moves. Cycles strictly between these two in which
+``s_axis_tvalid`` or ``m_axis_tready`` is low are stalls of the outside and are
+subtracted. What
 remains is at most 32 cycles for every interior pixel. Border pixels have no
 complete window and no bound.
 
@@ -182,8 +183,10 @@ write has completed uses the new ray.
 Configuration snapshot
 ----------------------
 
-Before a start-of-frame beat is accepted, the core takes a snapshot of
-FRAME_SIZE, COS2, TAU and MIN_SUPPORT through a handshake. All four are taken
+Once a start-of-frame beat is offered and the previous frame has drained,
+the core takes a snapshot of FRAME_SIZE, COS2, TAU and MIN_SUPPORT through a
+handshake, and only then accepts the beat. A write that completes before the
+beat is first offered is always in that frame's snapshot. All four are taken
 in one ``hclk`` cycle, so a frame never sees half of a register update. A write
 that completes before that cycle is in the snapshot, a later one is not, and
 for a write during the handshake the order is free. Changes after the snapshot
@@ -194,7 +197,9 @@ Resets
 
 Each reset is asynchronous at its pin and synchronised in both clock domains,
 assertion and release alike, so a running domain sees a reset change only at
-its own clock edge. The minimum length of each reset is given in both clocks
+its own clock edge. A reset takes hold at the second edge of a domain's clock
+after the pin falls, and is released at the second edge after the pin rises.
+The minimum length of each reset is given in both clocks
 below. A shorter pulse may be partly seen and is not allowed.
 
 ======== ====================================== =====================================
@@ -214,8 +219,9 @@ has been released. Beats in the output FIFO are discarded.
 
 While the register port is in reset, ``ahb_hreadyout`` is 1 and ``ahb_hresp``
 is 0, and transfers are ignored. The register port leaves reset on the second
-``hclk`` rising edge after ``hresetn`` rises. A transfer whose address phase is
-earlier has no effect, and a read returns 0.
+``hclk`` rising edge after ``hresetn`` rises. A transfer whose address phase
+ends on that edge or earlier has no effect, and a read returns 0. Transfers
+from the third edge on are served.
 
 rst_n alone keeps the registers and the grid. A grid write that is waiting for
 the core ends with ERROR, and the next frame starts from an empty pipeline. When
