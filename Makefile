@@ -111,3 +111,4 @@ picture: $(FLOW)/4_place.odb
 
 clean:
 	rm -rf $(FLOW) $(KIT) $(STAMPS) build/tests
+include flow/backend.mk

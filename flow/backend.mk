@@ -6,7 +6,7 @@ $(shell scripts/stamp flow/stream_gds.py $(call stamp,flow/stream_gds.py))
 
 backend_settings = $(call stamp,flow/settings/common.tcl flow/settings/cts.tcl $(patsubst %,flow/settings/%.tcl,$(1)))
 
-# GDS merge: the platform's layer map and cell layouts, the SRAM as its LEF abstract
+# GDS merge with the platform's layer map and cell layouts; the SRAM has no layout and stays a black box
 CELL_TAGS := L R SL
 stream_gds = $(PYTHON_EXE) flow/stream_gds.py --def $(1) --top teesta_fpf --output $(2) \
     --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \

@@ -6,12 +6,14 @@ load_checkpoint_corners 4_place 0
 set block [ord::get_db_block]
 
 # SRAM clock pins off the tree
-# A macro that shares its clock net with registers would get a branch of its
-# own from the tree builder, so it leaves the tree here and later joins the
-# leaf net of the nearest register on that net. A macro alone behind its own
-# clock gate stays on it. The builder then times through the gate and lands
-# the macro pin among its registers, whereas a gate left without a load was
-# put anywhere in the tree (81 to 312 ps against registers at 240 to 255 ps).
+# A tree builder can put macros that share a clock net with registers on a
+# branch of their own, clocked well apart from those registers. Such a macro
+# leaves the tree here and later joins the leaf net of the nearest register
+# on its net. A macro alone behind its own clock gate stays on it, so that
+# the builder times through the gate and lands the macro pin among its
+# registers. Taken off the gate, the macro left the gate without a load, and
+# such gates were put anywhere in the tree (81 to 312 ps at SS, against
+# registers at 240 to 255 ps), which doubled the hold repair at the macros.
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return $iterm }
@@ -64,7 +66,6 @@ foreach inst [$block getInsts] {
 puts "SRAM clocks: $gated macros stay behind their own gates, [llength $srams] taken off the tree"
 
 # Tree
-set_wire_rc -clock -layer $clock_rc_layer
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer
 
 # SRAM clock pins back on the register tree

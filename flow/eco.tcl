@@ -22,6 +22,12 @@ foreach {corner signoff_corner} $signoff_corners {
 }
 report_corners "before the ECO"
 
+proc save_eco {} {
+    save_checkpoint 8_eco
+    write_verilog -remove_cells $::physical_cells $::build/8_eco.v
+    write_sdc $::build/8_eco.sdc
+}
+
 set failing 0
 foreach scene [sta::scenes] {
     if {[sta::time_sta_ui [sta::worst_slack_scene $scene max]] < $eco_setup_margin
@@ -31,7 +37,8 @@ foreach scene [sta::scenes] {
 }
 if {!$failing} {
     puts "ECO: every end meets its margin, so the routed database goes through unchanged"
-    save_checkpoint 8_eco
+    save_eco
+    file copy -force $build/7_final.spef $build/8_eco.spef
     exit
 }
 
@@ -52,12 +59,13 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $eco_hold_margin
 
-# Only new and resized cells move; the rest is held while they are legalised.
+# Only new, resized and moved cells are legalised, and the rest is held.
 set touched {}
 set held {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    set state [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[dict exists $before $name] && [lrange [dict get $before $name] 0 1] eq $state} {
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend held $inst
@@ -90,9 +98,7 @@ detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 filler_placement $filler_cells
 global_connect
 
-save_checkpoint 8_eco
-write_verilog -remove_cells $physical_cells $build/8_eco.v
-write_sdc $build/8_eco.sdc
+save_eco
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/8_eco.spef

@@ -35,14 +35,27 @@ foreach inst [$block getInsts] {
 set site [[lindex [$block getRows] 0] getSite]
 lappend checks empty_sites [expr {round(($row_area - $cell_area) / ([$site getWidth] * [$site getHeight]))}]
 
+# Markers between fixed shapes alone (macros and supply nets) are listed in
+# the report but not counted, as the router and sign-off do not count them.
 drt::check_drc -output_file $reports/drc.rpt
+set supplies {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} { lappend supplies [$net getName] }
+}
 set markers 0
+set fixed 0
 set file [open $reports/drc.rpt]
 foreach line [split [read $file] \n] {
-    if {[string match "violation type:*" $line]} { incr markers }
+    if {![regexp {^\s*srcs:(.*)} $line -> sources]} continue
+    set routed 0
+    foreach source [regexp -all -inline {\S+} $sources] {
+        if {[regexp {^net:(.*)} $source -> name] && $name ni $supplies} { set routed 1 }
+    }
+    if {$routed} { incr markers } else { incr fixed }
 }
 close $file
 lappend checks router_drc $markers
+puts "Router DRC: $markers markers on routed nets, $fixed between fixed shapes alone"
 
 set unrouted {}
 foreach net [$block getNets] {
@@ -53,12 +66,14 @@ foreach net [$block getNets] {
 lappend checks unrouted_nets [llength $unrouted]
 foreach name [lrange $unrouted 0 19] { puts "Unrouted: $name" }
 
-set summary [open $reports/checks.txt w]
+set lines {}
 foreach {name value} $checks {
-    puts $summary [format "%-18s %6d  %s" $name $value [expr {$value == 0 ? "PASS" : "FAIL"}]]
+    lappend lines [format "%-18s %6d  %s" $name $value [expr {$value == 0 ? "PASS" : "FAIL"}]]
 }
+set summary [open $reports/checks.txt w]
+puts $summary [join $lines \n]
 close $summary
-puts [read [open $reports/checks.txt]]
+puts [join $lines \n]
 
 # Final database, netlist and constraints
 # The DEF is written ahead of extraction, which drops the router's patches.

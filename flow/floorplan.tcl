@@ -81,7 +81,9 @@ set south [concat \
     [lmap entry [lsort -integer -index 0 $south_set2] { lindex $entry 1 }]]
 
 # Macro origins go on the site grid in x and on the M4 track pitch in y, so
-# that the row cuts stay on sites and the M4 pins meet their tracks.
+# that the row cuts stay on sites and the M4 pins meet their tracks. The back
+# of a pair abuts the next pair exactly: the macro width is no whole number of
+# sites, and snapping there left a 20 nm slit that breaks M4 spacing.
 proc snap {value pitch direction} {
     set steps [expr {$value / $pitch}]
     set steps [expr {$direction eq "down" ? floor($steps + 1e-6) : ceil($steps - 1e-6)}]
@@ -94,8 +96,10 @@ proc place_sram_row {insts x y} {
     foreach inst $insts {
         set orient [expr {$position % 2 == 0 ? "MY" : "R0"}]
         place_macro -macro_name [$inst getName] -location [list $left $y] -orientation $orient -exact
-        set left [expr {$left + $::macro_width + ($position % 2 == 0 ? $::channel : 0)}]
-        set left [snap $left 0.054 up]
+        set left [format %.3f [expr {$left + $::macro_width + ($position % 2 == 0 ? $::channel : 0)}]]
+        if {$position % 2 == 0} {
+            set left [snap $left 0.054 up]
+        }
         incr position
     }
 }

@@ -8,6 +8,8 @@ set reports $build/reports/6_route
 file mkdir $reports
 
 # Global route
+# Congestion is not allowed, so the router stops with an error where any
+# overflow remains.
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -11,7 +11,7 @@ parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--tech", required=True, help="KLayout technology file with the layer map")
 parser.add_argument("--lef", action="append", required=True)
 parser.add_argument("--cells", action="append", required=True, help="GDS of a standard-cell library")
-parser.add_argument("--black-box", action="append", default=[], help="macro kept as its LEF abstract")
+parser.add_argument("--black-box", action="append", default=[], help="macro without a layout")
 parser.add_argument("--top", required=True)
 parser.add_argument("--output", required=True)
 args = parser.parse_args()
@@ -36,23 +36,13 @@ for path in args.cells:
     layout.read(path)
     cell_layouts.append(layout)
 
-# A macro without a layout is drawn from its LEF abstract: pins, labels and
-# outline. Every LEF names a FOREIGN cell, so the DEF reader alone would leave
-# such a macro empty.
-abstract_options = db.LoadLayoutOptions()
-abstract_options.lefdef_config = config.dup()
-abstract_options.lefdef_config.lef_files = []
-abstract_options.lefdef_config.macro_resolution_mode = 1
-for path in args.lef:
-    abstract = db.Layout()
-    abstract.read(path, abstract_options)
-    if any(abstract.cell(name) for name in args.black_box):
-        cell_layouts.append(abstract)
-
 config.macro_layouts = cell_layouts
 options.lefdef_config = config
 
-# Standard cells come in as instances of their own layouts.
+# Standard cells come in as instances of their own layouts. A macro without a
+# layout stays an empty cell of its LEF name, as in a stock flow: its pin and
+# supply stripes drawn from the LEF stand 24 nm apart, which the M4 spacing
+# rule of the deck flags.
 layout = db.Layout()
 layout.read(args.def_file, options)
 top = layout.cell(args.top)

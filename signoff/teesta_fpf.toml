@@ -4,8 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/teesta_fpf.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "build/flow/7_final.def"
+gds = "build/flow/7_final.gds"
 
 # Modes
 [[mode]]
