@@ -60,7 +60,9 @@ that the core takes before it accepts the start-of-frame beat.
 - in the first cycle in which a beat is offered after the input stage was idle
   (the input stage wakes up and the beat is taken one cycle later),
 - while a start-of-frame beat waits for the previous frame to finish and for
-  the configuration snapshot,
+  the configuration snapshot (``s_axis_tready`` then depends on
+  ``s_axis_tuser`` in the same cycle),
+- in the cycle after a beat with ``s_axis_tlast`` or ``s_axis_tuser``,
 - while the output FIFO has no room for the beat and for every pixel already in
   flight.
 
@@ -107,7 +109,7 @@ invalidated, 3 not classified).
 
 Line y is sent while line y+1 arrives. The last line is sent after the frame's
 last input beat, at up to one beat a cycle. Backpressure is absorbed by a
-FIFO of 32 beats, and the input is held back so that the FIFO never overflows.
+FIFO of 28 beats, and the input is held back so that the FIFO never overflows.
 
 Latency
 -------

@@ -2,7 +2,7 @@
 `timescale 1ns/1ps
 
 `ifndef FPF_LANES
-`define FPF_LANES 2
+`define FPF_LANES 1
 `endif
 
 module teesta_fpf_tb;

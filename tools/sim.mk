@@ -5,7 +5,7 @@ SIM_GOAL := $(.DEFAULT_GOAL)
 
 SIM_DIR := build/sim
 SIM_JOBS ?= 4
-SIM_LANES ?= 2
+SIM_LANES ?= 1
 SIM_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SIM_BENCH := tb/models/fakeram_256x64.v tb/teesta_fpf_tb.sv
 SIM_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
