@@ -74,22 +74,29 @@ Framing errors
 Errors never change the output geometry. Every frame produces exactly
 ``WIDTH`` x ``HEIGHT`` output samples.
 
-==================== ========================================= ===================================
-Case                 Handling                                  Reported
-==================== ========================================= ===================================
-short line           ``s_axis_tlast`` before ``WIDTH`` samples: STATUS.SHORT_LINE, short-line count
-                     the rest of the line is filled with depth
-                     0
-long line            ``WIDTH`` samples without ``s_axis_tlast``: STATUS.LONG_LINE, long-line count
-                     beats are dropped up to and including the
-                     next one with ``s_axis_tlast``
-short frame          start of frame before ``HEIGHT`` lines:   STATUS.SHORT_FRAME, short-frame
-                     the open line and the missing lines are   count
-                     filled with depth 0, then the new frame
-                     starts
-long frame           a beat without start of frame after the   STATUS.LONG_FRAME, long-frame
-                     last line, or before any frame: dropped   count (once per frame)
-==================== ========================================= ===================================
+.. list-table::
+   :header-rows: 1
+   :widths: 15 55 30
+
+   * - Case
+     - Handling
+     - Reported
+   * - short line
+     - ``s_axis_tlast`` before ``WIDTH`` samples: the rest of the line is
+       filled with depth 0
+     - STATUS.SHORT_LINE, short-line count
+   * - long line
+     - ``WIDTH`` samples without ``s_axis_tlast``: beats are dropped up to and
+       including the next one with ``s_axis_tlast``
+     - STATUS.LONG_LINE, long-line count
+   * - short frame
+     - start of frame before ``HEIGHT`` lines: the open line and the missing
+       lines are filled with depth 0, then the new frame starts
+     - STATUS.SHORT_FRAME, short-frame count
+   * - long frame
+     - a beat without start of frame after the last line, or before any
+       frame: dropped
+     - STATUS.LONG_FRAME, long-frame count (once per frame)
 
 A short or long line is counted once per line. A start-of-frame beat always
 starts a new frame, wherever it arrives. When it arrives in the middle of a

@@ -33,14 +33,14 @@ pixel is a border pixel. Border pixels leave unchanged with class 3.
 
 Each output sample carries a 2-bit class:
 
-===== ============= ===========================================
-Class Name          Output depth
-===== ============= ===========================================
-0     kept          input depth
-1     snapped       mean of the chosen cluster
-2     invalidated   0
+===== ============== ==========================================
+Class Name           Output depth
+===== ============== ==========================================
+0     kept           input depth
+1     snapped        mean of the chosen cluster
+2     invalidated    0
 3     not classified input depth (border, or centre depth 0)
-===== ============= ===========================================
+===== ============== ==========================================
 
 Rays
 ----
@@ -202,3 +202,709 @@ Example: neighbours 1500, 1502, 1498, 8500, 8510, 8490, 0, 0 and a centre of
 5000. lo = 1498, hi = 8510, mid = 5004. The foreground has three points with
 mean 1500 and the background three with mean 8500. The distances are 3500 and
 3500, so the pixel snaps to the foreground at 1500.
+
+Size and lane count
+===================
+
+``LANES`` sets how many neighbouring pixels of one row are processed in a
+cycle. It may be 1, 2 or 3, and the RTL elaborates at each value. The first
+synthesis of the full RTL at two lanes gave 141,730 cells, of which each lane
+took about 56,900. That is above the 110,000 cells that sign-off fits in one
+level on this machine. One lane gave 79,139 cells, 1% under the planned
+80,000, so the block is built with one lane. The figures are in the run
+record of the first synthesis (``runs/synthesis_lanes.rst``).
+
+A lane is large because its arithmetic is about 90 multiplier-sized
+operations (48 squares in the covariance, 15 products in the plane fit and
+about 13 in the classifier), and because each 16 x 16 product has to be split
+over two stages at 740.7 ps on the slow corner. The same lane at a 2 ns clock
+is 40,000 cells.
+
+At one lane a 640 x 480 frame takes 307,868 cycles from the first accepted
+beat to the last output beat (the workload run of the testbench), against
+the specification's goal of 310,000 cycles times lanes.
+
+Memories
+========
+
+========================= ====================================================
+Macros                    Organisation
+========================= ====================================================
+12 x ``fakeram_256x64``   three rows of points: row set y mod 3, bank x mod 4,
+                          address x div 4, word X, Y, Z and depth
+4 x ``fakeram_256x64``    ray grid: bank 2 (gy mod 2) + (gx mod 2), address
+                          (gy div 2) x 17 + (gx div 2), word rz, ry, rx
+========================= ====================================================
+
+Each macro sits in ``fpf_sram_256x64`` with its own clock gate, opened only in
+cycles with an access. The kit's Liberty charges 1.345 pJ for every clock
+edge, enabled or not, which is 3.6 mW a macro at 1.35 GHz. Every macro input
+comes from a register, and every read is captured in a register next to the
+macro's pins, because the macro has a typical view only and is derated by
+10%. The kit's simulation model ORs a write into the old word, so the
+testbench uses its own model with true writes.
+
+Pipeline and latency
+====================
+
+The core handles one group of ``LANES`` neighbouring pixels of a row per
+cycle. The input stage takes 64-bit beats into a small sample buffer and
+launches a group from it into back-projection. The back-projected group is
+the newest column of the 3x3 window, the two rows above it come from the line
+buffer, and every lane gets its own window from the same registers. Lane
+results are packed four to a beat again and leave through the output FIFO.
+
+A group never straddles a row, so the last group of a row is partial when
+``WIDTH`` is not a multiple of ``LANES`` (only possible with three lanes). A
+lane works on the pixel one column to the left of its newest column, because
+the window needs column x+1 before pixel x can be classified. Lane l of the
+group that starts at column c therefore has its centre at column c-1+l. In
+the first group of a row, lane 0 finishes the last pixel of the previous row,
+which is a border pixel and needs only its own depth. With three lanes and a
+partial last group the lanes already reach the last column, and lane 0 of the
+next row's first group stays idle.
+
+Each frame is run as ``HEIGHT`` + 1 rows of groups. The extra row has no
+input and no point; it moves the last image row through the window as the
+middle row, so that the last row drains through the lanes like any other
+(all its pixels are border pixels). When the last group of a row reaches the
+last column, one more group with only lane 0 valid finishes the frame's last
+pixel.
+
+============================== ====== ================================================
+Stage                          Cycles Where
+============================== ====== ================================================
+input (beat to launched group) 1      sample buffer register to back-projection
+back-projection                3      its output register is the newest column
+line buffer and window         0      window registers ready when the point is
+lane                           16     covariance 5, plane fit 5, classifier 6
+output                         2      pack register, then the FIFO head
+============================== ====== ================================================
+
+The stages add up to 22 cycles, three fewer than first planned, because the
+lane fits in 16 cycles. An output beat can leave only when its fourth
+pixel is done, and that pixel needs the first column of the next input beat,
+which comes 4 / ``LANES`` cycles later in a burst. The bound on a pixel is
+counted from the beat that holds pixel (x+1, y+1), so the worst pixel is the
+first of an output beat.
+
+======= ================ ============== ========
+LANES   wait for the     latency        margin
+        next beat        (cycles)       to 32
+======= ================ ============== ========
+1       4                26             6
+2       2                24             8
+3       1 or 2           24             8
+======= ================ ============== ========
+
+For example, with two lanes the beat holding pixels 8 to 11 of row 5 is
+accepted in cycle 0 and pixel 8 of row 4 is its first interior pixel. The
+group (12, 13) of row 5 arrives with the next beat in cycle 2, is launched in
+cycle 3 and leaves back-projection in cycle 6. The lanes classify pixels 11
+and 12 of row 4 from cycle 6 to 25, the pack register completes the beat of
+pixels 8 to 11 at the end of cycle 25, and the beat moves from the FIFO head
+in cycle 27. A stage added for timing comes out of the margin.
+
+These figures were measured in simulation with a stand-in lane of 19
+cycles. A shorter lane shortens the latency by the same amount.
+
+A frame takes ``WIDTH`` x (``HEIGHT`` + 1) / ``LANES`` cycles plus the pipeline,
+because the drain row runs through the lanes at ``LANES`` pixels a cycle. The
+testbench's workload run (640 x 480, source always valid, sink always ready)
+gives these frame times.
+
+======= ================
+LANES   cycles per frame
+======= ================
+1       307,868
+2       153,948
+3       102,962
+======= ================
+
+Input stage
+===========
+
+The sample buffer holds ``LANES`` + 3 samples for the ready decision, which
+is the least that lets a beat in while a group leaves at three lanes. It is
+built ``LANES`` larger. ``s_axis_tready`` for the next cycle is decided one
+cycle ahead on the assumption that the next group leaves, and the spare
+entries take the beat when a missing ray holds the group back.
+
+``s_axis_tready`` is the AND of registered terms (the credits and buffer room,
+the front-end gate enable, both reset stages) and of one port term. A
+start-of-frame beat is only accepted after the snapshot, and the core cannot
+know that the beat at the port is one before it has seen it, so
+``s_axis_tuser`` gates ``s_axis_tready`` directly. This is the one path from
+an input port to an output port, with 148 ps between the two port budgets.
+
+The snapshot is requested once a start-of-frame beat waits at the port, the
+input stage is idle and the previous frame's last beat is in the FIFO. A
+start of frame that arrives while lines are missing is a short frame: the
+input stage pads the open line and the missing lines with depth 0, drains the
+frame and then requests the snapshot. Beats after a long line are dropped up
+to and including the next one with ``s_axis_tlast``. Beats after the last line,
+or before any frame, are dropped as a long frame, counted once per frame.
+
+Padding, the drain row and port beats all enter the sample buffer as beats of
+four samples, and each beat of rows 1 to ``HEIGHT`` takes one credit (row 0
+produces no output).
+
+Line buffer
+===========
+
+Twelve ``fakeram_256x64`` macros hold three rows of points. Row y lives in
+row set y mod 3, and column x in bank x mod 4 at address x div 4. A word is
+{depth, Z, Y, X}, 16 bits each, with X in the low bits. While row r is
+back-projected and written into set r mod 3, the two other sets give rows r-2
+(top) and r-1 (middle) of the window. ``LANES`` consecutive columns fall in
+different banks, so a group reads each macro at most once.
+
+Reads are issued one group ahead. When group g is launched, the line buffer
+loads the macro inputs for the top and middle rows of group g+1. The macro
+reads at the end of the next cycle, its output is captured next to the macro
+one cycle later, and the capture register moves into the window registers in
+the cycle before group g+1 leaves back-projection. A capture register is
+loaded only after a read, so it holds its word however long the source pauses,
+and the next read of that macro is captured on the same edge that takes the
+word into the window.
+
+The window registers hold ``LANES`` + 2 columns of the top and middle rows.
+The bottom row is the back-projection output for the newest ``LANES``
+columns and two history registers for the two columns before them. All lanes
+read the same registers, so the fan-out into the lanes is register to
+register.
+
+Writes and the write queue
+--------------------------
+
+The point of a column is written into its macro from the back-projection
+output, in the cycle after it appears if the macro is free. A macro does one
+access a cycle and reads go first, so a write that meets a read waits in a
+small queue of its macro and takes the next free cycle. Reads of the row set
+being written start with the prefetch for the next row's first group, so the
+last points of row r can wait while row r+1 reads row r as its middle row.
+
+The queue depth follows from three facts that hold for any pattern of gaps:
+
+- A macro of set r mod 3 is read only by the prefetches for rows r+1 and r+2.
+  These begin at the launch of row r's last group. Points of row r that leave
+  back-projection before that launch find the macro free and never wait. A
+  point leaves three cycles after its launch and there is at most one launch
+  a cycle, so the points that can wait come from row r's last four groups.
+- Four consecutive groups of a row hold at most one column of a bank at one
+  lane, at most two at two lanes and at most three at three lanes.
+- The queue is empty again before row r+3 writes the same set. The last read
+  of set r mod 3 is the prefetch at the second-to-last launch of row r+2, and
+  row r+3's first point leaves back-projection at least five cycles later.
+
+At two lanes the bound is one rather than two, because groups alternate
+between banks 0 and 1 and banks 2 and 3, also across a row end. A bank is
+therefore never read in two cycles in a row and never gets points in two
+cycles in a row, so a point that waits is written in the next cycle.
+
+======= ============= ===========================
+LANES   queue depth   read of a waiting point
+======= ============= ===========================
+1       1             never (rows of 8 groups)
+2       1             only at ``WIDTH`` 8
+3       3             at ``WIDTH`` up to 36
+======= ============= ===========================
+
+A cycle model of the banks confirmed the depths and found no read before its
+point exists, for every width from 8 to 68 and several larger ones, at full
+rate and under random, periodic and burst gap patterns.
+
+Forwarding
+----------
+
+A read can find its point still waiting, when rows are short. The read of row
+r's column c for row r+1 is issued at least ``G`` - 1 launches after that
+point's own launch, with ``G`` groups in a row. ``G`` is 3 or more, so the
+point has left back-projection by the cycle of the read, and is then in the
+queue or on its way into it. In the cycle after the read it is either still
+queued or being written from the macro input registers, and the capture
+register takes it from there instead of from the macro. With one lane a row
+has at least eight groups, every write lands before its read, and the
+forwarding logic is left out.
+
+Clock gating and idle
+=====================
+
+Every root gate is an ``fpf_clock_gate`` whose enable is a register on the
+free-running clock. The gate latches its enable in the low phase, so an
+enable register that rises at an edge opens the gate for the next edge. Each
+enable has to cover the cycle in which its unit takes new work and every
+cycle until the unit's outputs are back to idle, because a register behind a
+closed gate keeps whatever it holds.
+
+=============== ================================================ ==================================================
+Gate            Units                                            Enable (registered)
+=============== ================================================ ==================================================
+front end       input, ray interpolator, back-projection         ``s_axis_tvalid`` at the port, input busy (frame,
+                                                                 snapshot, credits out, buffer, the three cycles
+                                                                 after a launch, event pulses), a grid word, and
+                                                                 four cycles after all of these
+line buffer     line buffer and its 12 macro gates               frame in progress or start of frame allowed,
+                                                                 launch pipeline, macro accesses, waiting writes
+lane l          lane l                                           a valid pixel next cycle, or pixels in flight
+output          output stage                                     ``FRAME_ACTIVE``, packed or waiting beats, a
+                                                                 valid head, a credit or frame-done pulse
+=============== ================================================ ==================================================
+
+A lane's gate counts pixels in and out instead of relying on the lane's
+latency, so its output valid is back at 0 before the gate closes. The output
+gate stays open while ``m_axis_tvalid`` is high, so a beat held under a long
+stall is never sent twice.
+
+The first beat after idle waits one cycle. The enable register samples
+``s_axis_tvalid`` at the port, and ``s_axis_tready`` includes that enable, so
+``s_axis_tready`` rises in the cycle in which the front-end clock runs again.
+A grid word in idle opens the front end in the same way. The crossing
+receivers in the register port sit on the free-running clock.
+
+In idle (no traffic, registers programmed) every root gate is closed, the
+macros see no clock, and only the reset stages, the gate enable registers, the
+lane counters, ``FRAME_ACTIVE`` and the register port's clk side run.
+
+Reset sequencing in the core
+============================
+
+``rst_n`` and ``hresetn`` each pass through their own ``fpf_reset_sync`` into
+both clocks. The synchronised core reset feeds a registered fan-out of depth
+2: one root register, then one leaf register per unit (input, ray
+interpolator, line buffer, each lane, output, register port and the top's
+own control). All leaves change in the same cycle.
+
+While the core reset is high, every root gate is held open. The force comes
+from the synchroniser output and the first two fan-out stages, so a gate is
+open one cycle after the synchroniser asserts, one cycle before the leaves
+assert, and stays open until the cycle after the leaves release. A gated unit
+therefore sees a clock edge in every cycle in which its reset is high. This
+matters for the output FIFO under a sink stall and for a unit that powers up
+with its enable low.
+
+``s_axis_tready`` is ANDed with the synchroniser output and with the input
+stage's leaf, so it falls at the first reset stage and rises only when the
+last one has released. ``m_axis_tvalid`` is gated the same way with the output
+stage's leaf.
+
+================================================ ====
+Event, counted in ``clk`` edges after ``rst_n``   edge
+falls (release counts the same from its rise)
+================================================ ====
+synchroniser output changes; ``s_axis_tready``   2
+and ``m_axis_tvalid`` fall at once
+gate enables forced high, root stage changes     3
+leaves change; gates pass this edge and later    4
+units cleared (first edge with their reset)      5
+================================================ ====
+
+The core needs ``rst_n`` low for at least 2 ``clk`` cycles, so that the
+synchroniser samples it at least once. One cycle of reset at every leaf
+clears all control state of the input, line buffer, output and lanes, because
+each unit is reset in a single edge and the gates are already open. The
+``hclk`` side, the grid and snapshot handshakes, sets its own minimum in the
+register port. The specification's 16 ``clk`` and 4 ``hclk`` cycles cover
+both.
+
+Output FIFO and credits
+=======================
+
+Lanes never stall, so the input stage holds beats back instead. It keeps a
+count of credits, takes one for each beat of rows 1 to ``HEIGHT`` that enters
+the sample buffer, and gets one back for each beat that leaves the FIFO head.
+Each such beat produces exactly one output beat, and an output beat is
+written only after its input beat has entered, so the FIFO holds at most as
+many beats as there are credits.
+
+The credit count is set by two limits. A full burst must not run out of
+credits: a credit is held from the beat's entry until its output beat leaves,
+plus two cycles for the return, about 29 cycles, which at three lanes (0.75
+beats a cycle) is 22 beats. And a beat accepted just after a sink stall can
+find every credit's beat ahead of it, so it leaves no sooner than one cycle
+per credit later. With 32 credits that is exactly the 32-cycle bound, which
+the simulation reached. We use 28 credits, which keeps the latency after a
+stall at 28 cycles and leaves six credits above a burst at three lanes.
+
+The FIFO therefore holds 28 beats: the port register, which is its head, and
+27 entries behind it. A packed beat goes straight to the head when the FIFO
+is empty, and a packed beat always finds room. Each entry is 74 bits: four
+depths, four classes, start of frame and end of line.
+
+The drain of the last row runs through the lanes at ``LANES`` pixels a cycle,
+and its beats take credits like any other, so a sink held low during a drain
+never overfills the FIFO (1024 wide with the sink low for 500 and 700 cycles
+was simulated).
+
+Clocks
+======
+
+=========== ======= ================ ===================================
+Clock       Port    Period           Domain
+=========== ======= ================ ===================================
+``clk``     clk     740.7 ps, 10 ns  everything but the register port
+                    in shift
+``hclk``    hclk    2.5 ns, 10 ns    ``fpf_regs``
+                    in shift
+=========== ======= ================ ===================================
+
+The two clocks are asynchronous. The modes are ``func`` and ``shift``,
+selected by ``scan_en`` (0 and 1). Control state has synchronous resets, and
+datapath registers are not reset. Every crossing goes through ``fpf_sync``.
+
+Register port crossings
+=======================
+
+The register port (``fpf_regs``) keeps every register, status bit and counter
+in the ``hclk`` domain. The core never reads them directly. Three toggle
+handshakes and one level synchroniser carry everything that has to cross
+between ``hclk`` and ``clk``, and every one of them enters its receiving domain
+through an ``fpf_sync``. A toggle handshake works the same way in all three
+cases. The sender puts its data in a register that it leaves alone and then
+inverts its request flop. The receiver sees the request differ from its own
+acknowledge flop two or three of its cycles later, takes the data, and inverts
+the acknowledge, which travels back through another ``fpf_sync``. The data
+never passes through a synchroniser. It is captured under an enable or a clock
+gate that follows from the synchronised request (the qualified scheme).
+
+============ =========== ================================ ===================================== ===================
+Crossing     Direction   Request, acknowledge             Data held by the sender               Captured by
+============ =========== ================================ ===================================== ===================
+snapshot     clk, hclk   ``snap_req_c``, ``snap_ack_h``   ``snap_hold`` (57 bits)               ``config_*``, gated
+grid word    hclk to clk ``grid_req_h``, ``grid_ack_c``   GRID_INDEX, GRID_XY, ``grid_rz_send`` ``word_*``, gated
+event counts clk to hclk ``event_req_c``, ``event_ack_h`` ``event_hold`` (30 bits)              ``event_recv``
+frame active clk to hclk none (a level)                   none                                  STATUS.FRAME_ACTIVE
+============ =========== ================================ ===================================== ===================
+
+Configuration snapshot
+----------------------
+
+The core raises ``snap_req`` and holds it until ``snap_done``. The clk side
+inverts ``snap_req_c``. When the request reaches ``hclk``, the port copies
+FRAME_SIZE, COS2, TAU and MIN_SUPPORT into ``snap_hold`` in that one cycle and
+inverts ``snap_ack_h``. A write that completes in the same cycle is not in the
+copy. Once the acknowledge is back in ``clk``, ``snap_capture`` opens the
+configuration clock gate for one cycle, the ``cfg_*`` registers load, and
+``snap_done`` pulses in the next cycle. The ``cfg_*`` outputs then stay as they
+are until the next ``snap_done``, because nothing else clocks them. From
+``snap_req`` to ``snap_done`` takes 12 to 16 ``clk`` cycles.
+
+Grid word
+---------
+
+A write to GRID_Z holds its data phase. In the first data-phase cycle the port
+stores ``ahb_hwdata[15:0]`` in ``grid_rz_send`` and inverts ``grid_req_h``.
+GRID_INDEX and GRID_XY cannot change meanwhile, because the bus is held, so
+they serve as the rest of the word. On the clk side the new request sets
+``grid_capture``, which opens ``u_grid_word_gate`` for one cycle, and
+``grid_valid`` rises in the next cycle. The ray interpolator stores the word
+in a cycle in which it does not read that bank and pulses ``grid_ack``.
+``grid_valid`` falls and ``grid_ack_c`` inverts. Back in ``hclk`` the
+acknowledge passes one more flop (``grid_ack_seen_h``) before it is compared,
+for the reason given under resets. When it matches, GRID_Z takes the new
+``rz``, GRID_INDEX advances and ``ahb_hreadyout`` rises. A write whose
+acknowledge comes at once has 6 wait states.
+
+The range check of GRID_INDEX is made in the address phase, on the value that
+a GRID_INDEX write in the overlapping data phase is storing. A GRID_Z write
+with gx above 32 or gy above 24, of the wrong size, or while the core is in
+reset gets the two-cycle ERROR at once and changes no register.
+
+Event counts
+------------
+
+The core's one-cycle pulses (short line, long line, short frame, long frame,
+frame start) are counted on the clk side in five 6-bit counters. When the
+handshake is idle and a count is pending, the counts move to ``event_hold``,
+the counters restart from the pulses of that cycle, and ``event_req_c``
+inverts. The port copies ``event_hold`` into ``event_recv`` and, one cycle
+later, adds it to the counters and sets the sticky STATUS bits. A round trip
+takes about 20 ``clk`` cycles, so a counter of 63 never fills. When a clearing
+write (STATUS, LINE_ERRORS, FRAME_ERRORS or FRAME_COUNT) meets an arriving
+count in the same ``hclk`` cycle, the register is cleared first and the count
+is added, so no event is lost.
+
+FRAME_ACTIVE is a level and crosses through a plain ``fpf_sync``. STATUS shows
+it two or three ``hclk`` cycles late.
+
+Register port resets
+====================
+
+Each reset pin has two ``fpf_reset_sync`` instances, one per clock. They are
+two plain flops without an asynchronous clear, so a domain sees assertion and
+release only at its own clock edge.
+
+============== ======== ============= ==============================================================
+Output         Clock    Pin           Clears
+============== ======== ============= ==============================================================
+fabric_reset_h ``hclk`` ``hresetn``   registers, counters, AHB response, hclk ends of all handshakes
+core_reset_h   ``hclk`` ``rst_n``     hclk ends of all handshakes, a waiting GRID_Z write (ERROR)
+core_reset     ``clk``  ``rst_n``     clk ends of all handshakes, ``cfg_*`` to reset values
+fabric_reset_c ``clk``  ``hresetn``   clk ends of all handshakes, a snapshot request in progress
+============== ======== ============= ==============================================================
+
+Either reset therefore clears both ends of every handshake, and request and
+acknowledge are equal, both 0, once both domains have seen it. The AHB
+response is forced to OKAY and ready by ``fabric_reset_h`` itself, not by the
+state behind it, and the data-phase flags are cleared, so a read in reset
+returns 0. The port leaves reset on the second ``hclk`` edge after
+``hresetn`` rises, and a transfer whose address phase ends on that edge or
+earlier has no effect.
+
+rst_n alone
+-----------
+
+The clk side normally sees ``rst_n`` first, within 3 ``clk`` cycles, and its
+cleared ``grid_ack_c`` could then look like an acknowledge to a GRID_Z write
+that waits with ``grid_req_h`` at 0. The extra ``grid_ack_seen_h`` flop makes
+that path one ``hclk`` edge slower than ``core_reset_h``. Both paths end in an
+``hclk`` synchroniser, and the one from the clk side starts at least two
+``clk`` cycles after the pin, so the reset always wins and the write ends with
+ERROR. A GRID_Z write that arrives while ``core_reset_h`` is high also ends
+with ERROR, and the registers keep their values.
+
+Note that a word that the core has stored just before ``rst_n``, but whose
+acknowledge has not reached ``hclk``, ends with ERROR although it is in the
+grid. The window is as long as the acknowledge takes to cross, two to three
+``hclk`` cycles. Software should write such a point again.
+
+hresetn alone
+-------------
+
+The registers return to their reset values and the hclk ends are cleared. On
+the clk side ``fabric_reset_c`` clears the snapshot request and a grid word
+that waits in ``grid_valid``, but not ``cfg_*``, so a frame in progress
+finishes with its snapshot. An answer that is already in ``snap_capture`` is
+still used for the same reason. If the core holds ``snap_req`` through the
+reset, the clk side asks again as soon as ``fabric_reset_c`` falls, and the
+port answers after its own release, with the reset values. A snapshot whose
+copy was made in an ``hclk`` cycle before the reset reached ``hclk`` can still
+complete with the old values.
+
+Minimum reset length
+--------------------
+
+Let a reset pin be low from t0 to t1, and let Tx be the period of the domain
+that clears a request or acknowledge flop and Ty that of the domain that reads
+it through ``fpf_sync``.
+
+1. The first X edge after t0 may miss the pin. The next one loads
+   ``reset_stage1``, the one after that ``reset_stage2``, and the flop is
+   cleared at the fourth. The flop has changed by t0 + 3 Tx at the latest.
+2. On release, the Y synchroniser can let go as early as one Ty after t1 (the
+   first edge just after t1 loads ``reset_stage1``, the next one
+   ``reset_stage2``). The first cycle of normal Y logic then uses the value that
+   its ``fpf_sync`` stage 1 sampled at about t1.
+3. So the cleared flop must have changed before t1, which gives
+   t1 - t0 > 3 Tx.
+
+The condition holds in both directions, so a reset must be longer than three
+periods of the slower clock.
+
+=================================== =================== =============
+Case                                Needed              At 740.7 ps
+                                                        and 2.5 ns
+=================================== =================== =============
+hclk flop read in clk               more than 3 Th      7.5 ns
+clk flop read in hclk               more than 3 Tc      2.2 ns
+with a fan-out of D stages on clk   more than (3+D) Tc  3.7 ns (D=2)
+specification, 16 Tc and 4 Th       11.85 ns            margin 4.3 ns
+=================================== =================== =============
+
+In ``clk`` cycles alone the port needs 11 (8.15 ns), in ``hclk`` cycles 4
+(10 ns). The specification's 16 ``clk`` and 4 ``hclk`` cycles cover this at
+any ratio of the two clocks, because 4 Th is always more than 3 Th and 16 Tc
+is always more than 3 Tc.
+
+Floorplan
+=========
+
+The outline is a rectangle of 1.3:1. The core is sized so that the
+synthesised cell area plus 702.24 um2 for each macro is 63% of it. With
+11,294 um2 of cells at one lane this gives a core of 216.3 x 166.6 um.
+
+Data flows west to east. The depth input pins are on the west edge, the
+output pins on the east edge, and the AHB, scan, clock and reset pins on the
+south edge, with ``clk`` at its centre. The macros stand in two rows flush with
+the north and south core edges, so that the band between them stays whole for
+the lane. All pins of a macro are on its left edge (M4), so the macros go in
+pairs that face one shared channel of 14 um, the left one mirrored. The
+channel holds the macro's input and capture registers and their hold
+buffers, and is wide enough for tap rows. The backs of two pairs abut
+exactly. A row is 8 x 16.72 + 4 x 14 = 190 um wide.
+
+====== =======================================================================
+Row    Macros, west to east
+====== =======================================================================
+north  line-buffer row sets 0 and 1
+south  the four ray-grid banks (near the interpolator and the AHB pins), then
+       row set 2
+====== =======================================================================
+
+The root clock gates and their enable registers are held in a small region at
+the die centre. Scan flops are swapped in after the floorplan, and the chains
+are stitched by location after the first global placement: 16 chains on
+``clk`` and one on ``hclk``, so no chain crosses clocks. The reset
+synchronisers stay plain flops outside the chains.
+
+Power grid
+==========
+
+M1 carries the followpins. Straps run on M5 (0.12 um at 5.4 um), M6 (0.288 um
+at 10.8 um) and M7 (0.544 um at 10.8 um), and M8 and M9 carry 1.6 um straps at
+10.8 um. The block's supply pins are the M9 straps. Signals use M2 to M7 only.
+
+The static drop may be 3% of 0.70 V on each rail (21 mV). The placed design
+draws about 51 mW with every macro at its Liberty power plus 1.5 mW, or 2
+uA per um2. Spread evenly, a 0.544 um M7 strap that collects a 21.6 um strip
+and is fed from M8 every 10.8 um loses about 0.5 mV. The drop comes instead
+from the macro channels, where the interface registers crowd into 14 um. With
+M7 at 21.6 um every second channel had no VDD strap and the drop reached 3.5%.
+M7 at 10.8 um puts both nets in every channel. The placed estimate is then
+1.97% on VDD and 0.80% on VSS (``runs/power_grid.rst``).
+
+Clock tree
+==========
+
+The tree is built from the approved cells with the clock wires estimated on
+M5. Each macro keeps its own clock gate, which the tree builder places among
+the macro's interface registers, so a macro is clocked with the registers
+that feed it. After the tree the constraints are read again with the
+propagated clock, setup is repaired, and hold is repaired at the fast corner
+with whole-drive buffers (``BUFx2`` and ``BUFx4``), because the kit's delay
+cells have fractional drives and are barred. The macro inputs need 50 ps of
+hold, which takes about half of the hold buffers.
+
+Reference model
+===============
+
+The reference model computes exactly what ``teesta_fpf`` must send on its
+output stream for a given input stream, calibration grid and register setting.
+It is written with plain Python 3 integers and follows the arithmetic of the
+block plan (Teesta-FPF block plan, section Function) step by step, so every
+intermediate value has the width and rounding of the RTL. The testbench reads
+the case files that the model writes, and RTL engineers use the model to look
+at the intermediate values of any pixel.
+
+The model needs nothing but ``python3``.
+
+Structure
+---------
+
+``model/fpf_model.py`` is built in layers, each usable on its own.
+
+================ ======================= ==================================================
+Layer            Entry point             Work
+================ ======================= ==================================================
+Registers        ``clamp_config``        FRAME_SIZE, COS2, TAU and MIN_SUPPORT as stored
+Rays             ``RayTable``            bilinear ray of every pixel from the 33 x 25 grid
+Back-projection  ``back_project``        point P of a depth and its ray
+Pixel            ``evaluate_window``     covariance, plane fit, classification, cluster
+                                         and snap, giving depth and class
+Frame            ``correct_frame``       border pixels and centre depth 0 pass with class
+                                         3, interior pixels go through the pixel layer
+Stream           ``run_stream``          framing rules and error counts, snapshot per
+                                         frame, output beats with tuser and tlast
+================ ======================= ==================================================
+
+``inspect_pixel`` returns every intermediate value of one pixel in a frame:
+the window depths, rays and points, the offsets, N, the overflow flag, s, S, C,
+e1, c, A, e2, a, D, T, the normal and its axis, the degenerate flag, dot, nn,
+pp with their shifts and mantissas, lhs, t, rhs, the grazing, residual and
+few-points decisions, lo, hi, mid and both clusters (count, sum, mean,
+distance, support). The names are those of the plan. From the command line,
+for frame 4 of the geometry case at pixel (6, 10)::
+
+    python3 model/fpf_model.py tests/cases/geometry 4 6 10
+
+Note that D can come out negative for a nearly perfect plane, because c is
+rounded down to 16 bits. The residual test then passes, which is the intended
+result.
+
+Test cases
+----------
+
+``model/make_cases.py`` writes every case folder under ``tests/cases`` and the
+folder's README, which lists the cases and the file format (Teesta-FPF test
+cases). Every random choice comes from a fixed seed, and the scenes use only
+sums, products, quotients and square roots, which IEEE 754 rounds the same way
+on every machine, so the files come out the same everywhere.
+
+Most cases show a room (floor, ceiling, walls, a box, a pole, a dark window and
+two small objects near the top-left corner) through a pinhole lens with a focal
+length of 460 pixels, which is about 70 x 55 degrees over 640 x 480. Frames
+narrower than the sensor are crops of its top-left corner. A pixel near a depth
+edge takes the mean range over a 1.5-pixel footprint, which gives the flying
+pixels. Noise is 0.05% of the range, and 0.4% of the pixels drop out. The
+geometry case has its own grid, a lens of 64 pixels focal length centred on its
+64 x 16 frames, and builds its windows from the integer rays, so that planes,
+grazing angles, collinear points and 12-bit offsets land exactly where
+intended.
+
+========== ====== ============ ============= ======= ======= =========== ==============
+Case       Frames Input beats  Output beats  Kept    Snapped Invalidated Not classified
+========== ====== ============ ============= ======= ======= =========== ==============
+workload   1      76,800       76,800        289,621 8,054   0           9,525
+geometry   9      2,304        2,304         1,845   2,140   559         4,672
+framing    7      129          144           48      163     0           365
+b2b        11     7,716        7,716         14,999  4,854   17          10,994
+limits     4      197,388      197,388       765,916 8,727   0           14,909
+small      1      32           32            38      46      0           44
+========== ====== ============ ============= ======= ======= =========== ==============
+
+Running
+-------
+
+``make model`` checks the model and the committed cases. It regenerates every
+case into ``build/model/cases`` and compares each file with ``tests/cases``
+byte for byte, reads the cases below 20,000 input beats back from their files
+and runs them through the model again, and checks the model against worked
+examples. It takes about 30 seconds and fails on any difference.
+``MODEL_CASES=DIR`` points it at another copy of the cases.
+
+``make cases`` regenerates ``tests/cases`` in place. It is run after a change
+to the model or the generator, and the resulting change in the case files is
+reviewed with the change that caused it.
+
+The worked examples are these:
+
+======================================== ==========================================
+Input                                    Expected
+======================================== ==========================================
+cluster example of the block plan        lo 1498, hi 8510, mid 5004, means 1500 and
+                                         8500, a tie at 3500, snapped to 1500
+frontal plane, 9 and 6 valid points      class 0
+isolated return at MIN_SUPPORT 2         N = 1, class 2, depth 0
+plane at 85 degrees to the ray           grazing test fails, residual test passes,
+                                         class 1
+plane at 60 degrees to the ray           class 0
+8 x 3 frames with framing errors         1 short line, 1 long line, 1 short frame
+                                         and 2 long frames, short line padded with
+                                         0, long line cut, short frame padded
+FRAME_SIZE 1031 x 1, 7 x 0, 2047 x 1023  1024 x 3, 8 x 3, 1024 x 768
+rays at and between grid points          the grid value, the rounded mean
+exponent of 32767, 32768, -32768, -32769 0, 1, 0, 1
+======================================== ==========================================
+
+Points the model settles
+------------------------
+
+The plan and the interface specification leave a few points open, and the
+model takes these readings:
+
+- An offset outside 12 bits is used as its low 12 bits read as a signed
+  number. Only the trace sees this, because the pixel is flagged anyway.
+- A start of frame inside a line counts as a short frame only. The open line
+  is not counted as a short line.
+- When the last line of a frame is long, the beats up to its ``tlast`` belong
+  to that line. A long frame is counted only for beats after that.
+- Beats before the first start of frame count as one long frame, and so do
+  the beats after each frame's last line, until the next start of frame.
+- The FRAME_SIZE fields are masked to their widths (WIDTH 11 bits, HEIGHT 10
+  bits, MIN_SUPPORT 4 bits) before clamping. The case files hold no value
+  wider than its field.
+- The k-th start of frame in a case takes the k-th line of ``cfg.hex``.
+- A pixel with no valid neighbour has empty clusters and is invalidated,
+  whatever MIN_SUPPORT is.
+- The largest diagonal of a is found in the order x, y, z, and a tie keeps the
+  earlier axis.

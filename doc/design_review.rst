@@ -1,0 +1,147 @@
+=============
+Design review
+=============
+
+The plan was reviewed twice by readers who had only the requirements and the
+plan, and who worked concrete cases through it. Each row below is a fault they
+showed, with its fix and the test or run that covers it. Rows 1 to 10 come from
+the first round and rows 11 to 16 from the second. Run names refer to the
+testbench runs in ``tb/README.rst`` and to the flow runs in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 30 17
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The latency sum left out the wait for an output beat's fourth pixel,
+       whose window ends in the next input beat, and gave the classifier too
+       few cycles. One lane reached 33 cycles against 32.
+     - serious
+     - Pipeline of 25 cycles plus 4/LANES: 29 at one lane, 27 at two and
+       three. The bound is defined for a burst, with outside stalls
+       subtracted.
+     - Latency assertion on every interior pixel in every run,
+       ``FIGURE latency_max`` in the workload run, ``make regress`` at
+       LANES 1, 2 and 3.
+   * - 2
+     - The classifier had no ray for its centre pixel. At two lanes the ray of
+       (100, 50) was made 320 cycles before the pixel was classified.
+     - serious
+     - The grazing test uses the centre point, which has the ray's direction
+       for any depth above 0.
+     - ``geometry`` case: grazing walls on both sides of the threshold.
+   * - 3
+     - The residual threshold scaled with N^2, so one patch was flagged with 9
+       valid points and kept with 6. Fewer than 3 points, or collinear points,
+       gave a zero adjugate and the pixel was kept.
+     - serious
+     - Threshold TAU x N^2 from a nine-entry table. N below 3 or a degenerate
+       normal flags the pixel.
+     - ``geometry`` case: one patch with 9 and 6 valid points, an isolated
+       return, collinear neighbours.
+   * - 4
+     - Back-to-back frames with HEIGHT = 1 mod 3 overwrote a row set that was
+       still draining, and the configuration arrived too late for an 8 x 3
+       frame after a 640-wide one.
+     - serious
+     - A start-of-frame beat is held until the previous frame has entered the
+       output FIFO and the snapshot is taken.
+     - ``b2b`` run: heights 3, 4, 5 at W = 8 and 1024, register changes
+       between frames, 8 x 3 after a 1024-wide frame.
+   * - 5
+     - With the front-end gate closed in idle, the first beat after idle was
+       accepted without a clock and the start of frame was lost. A grid word
+       met the same gate, and a held FIFO beat could be sent twice.
+     - serious
+     - Wake-up register on ``s_axis_tvalid``, ``s_axis_tready`` includes it,
+       the enable covers grid words and frames, the output gate stays open
+       while ``m_axis_tvalid`` is high, crossing receivers ungated.
+     - Idle wake-up and grid-while-idle runs, long sink stalls in
+       ``backpressure``, idle power from the flow.
+   * - 6
+     - rst_n during a grid-word handshake left request and acknowledge
+       unequal, and ``s_axis_tready`` stayed high while the units were still
+       in reset.
+     - serious
+     - Each reset enters the other domain through its own synchroniser and
+       clears both ends of each crossing. A grid write ends with ERROR if a
+       reset comes first. Minimum reset lengths are stated in both clocks.
+     - Reset runs: each reset alone and both, in every cycle of the grid
+       handshake, at the minimum length, from a random start state, with an
+       access in the first cycle after each reset.
+   * - 7
+     - The last-row drain and the padding of short lines ignored the credits.
+       W = 1024 with the sink low for 500 cycles overflowed the FIFO.
+     - moderate
+     - Drain reader and padding generator take a credit for each beat.
+     - ``backpressure`` run: 500-cycle stalls across a 1024-wide drain and a
+       padded frame.
+   * - 8
+     - The arithmetic is about 87 multipliers a lane, so two lanes might pass
+       the cell count that sign-off fits on this machine.
+     - serious
+     - Trial synthesis at two lanes first, then LANES set nearest 80,000
+       cells, outline and budgets from the synthesised area.
+     - First synthesis record in ``runs/``.
+   * - 9
+     - The macro's Liberty charges every clock edge, enabled or not, so twelve
+       line-buffer macros burned about 44 mW in idle.
+     - moderate
+     - A clock gate per macro on its access enable and a root gate for the
+       line buffer. The grid is sized for Liberty power plus 1.5 mW a macro.
+     - Idle-power script and sign-off IR drop at the workload.
+   * - 10
+     - Channels of 10 um between macros get no tap rows, and the 50 ps hold at
+       the macro inputs needs whole-drive buffers.
+     - moderate
+     - Channels of at least 14 um, taps placed by script, hold buffers in the
+       cell budget.
+     - Tap rule in the early sign-off run on the placed design, hold at the
+       fast corner in the first full pass.
+   * - 11
+     - Reads of row y for row y+1's first columns hit the banks into which row
+       y's last points were still being written, two cycles apart each way.
+       A bank allows one access a cycle and the lanes never stall.
+     - serious
+     - A write buffer per bank: reads go first, writes take the next free
+       cycle, and a read that matches a waiting write is forwarded.
+     - Every run that crosses a row boundary (all frame runs), random source
+       gaps in ``backpressure``.
+   * - 12
+     - Root clock gates closed during reset, so synchronously reset units did
+       not see a clock edge. Five beats left in the output FIFO were sent
+       after the reset.
+     - serious
+     - Every root gate is forced open from reset assertion until the last
+       unit has left reset, and the minimum reset length counts it.
+     - Reset runs with beats held in the FIFO under a sink stall.
+   * - 13
+     - Asynchronous reset assertion changed ``ahb_hreadyout`` and
+       ``ahb_hresp`` inside the fabric's input budget, and cleared crossing
+       flops of a running domain in mid-cycle.
+     - serious
+     - Assertion is synchronised as well as release, in each domain.
+     - Reset runs with the reset applied at random phases.
+   * - 14
+     - A 12-bit offset overflow had no rule, and clipping kept a flying pixel
+       on a plane that contains the ray.
+     - serious
+     - An offset that does not fit in 12 signed bits flags the pixel.
+     - ``geometry`` case: offsets just inside and just outside 12 bits.
+   * - 15
+     - A fabric reset during the configuration snapshot left the frame with
+       stale registers or hung the stream.
+     - serious
+     - The fabric reset cancels the snapshot, the start-of-frame beat stays
+       held, and the core asks again after the fabric leaves reset.
+     - Reset runs: hresetn in every cycle of a snapshot.
+   * - 16
+     - ``s_axis_tready`` rose D cycles before the input stage left reset.
+     - serious
+     - ``s_axis_tready`` is gated by the last stage of the reset fan-out.
+     - Reset runs: a source that keeps offering beats through the reset.
