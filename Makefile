@@ -112,3 +112,21 @@ picture: $(FLOW)/4_place.odb
 clean:
 	rm -rf $(FLOW) $(KIT) $(STAMPS) build/tests
 include flow/backend.mk
+
+# Continuous integration: the function checks, the model, and the flow at full
+# size through detailed routing with its checks and the equivalence proof
+.PHONY: ci ci-function ci-slack
+
+ci: ci-function model
+	bash .ci/flow_part.sh
+	$(MAKE) finish
+	$(MAKE) eco
+	$(MAKE) ci-slack
+	$(MAKE) equiv
+
+ci-function:
+	signoff run signoff/teesta_fpf.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_function
+
+# Negative slack on the routed design fails unless signoff/pending lists it
+ci-slack: $(FLOW)/8_eco.odb
+	signoff run signoff/teesta_fpf.toml --only slack -j 8 --out build/signoff/ci_slack

@@ -47,12 +47,12 @@ $(FLOW)/7_final.gds: $(FLOW)/7_final.odb $(call stamp,flow/stream_gds.py)
 VIEWS := $(FLOW)/views
 views: $(VIEWS)/teesta_fpf_slow.lib $(VIEWS)/teesta_fpf_fast.lib $(VIEWS)/teesta_fpf.gds
 
-$(VIEWS)/teesta_fpf_%.lib: $(FLOW)/7_final.odb $(call stamp,flow/views.tcl) $(call backend_settings)
+$(VIEWS)/teesta_fpf_%.lib: $(FLOW)/8_eco.odb $(call stamp,flow/views.tcl) $(call backend_settings)
 	mkdir -p $(VIEWS)
 	VIEW_CORNER=$* $(LAYOUT_RUN) flow/views.tcl > $(FLOW)/logs/views_$*.log 2>&1 \
 	    || { tail -30 $(FLOW)/logs/views_$*.log; exit 1; }
 
-$(VIEWS)/teesta_fpf.gds: $(FLOW)/7_final.gds
+$(VIEWS)/teesta_fpf.gds: $(FLOW)/8_eco.gds
 	mkdir -p $(VIEWS)
 	cp $< $@
 
@@ -68,5 +68,5 @@ $(FLOW)/8_eco.gds: $(FLOW)/8_eco.odb $(call stamp,flow/stream_gds.py)
 
 # Picture of the routed design
 picture-routed: $(FLOW)/7_final.odb
-	DEF=$(FLOW)/7_final.def PNG=runs/routed.png QT_QPA_PLATFORM=offscreen \
+	DEF=$(FLOW)/7_final.def PNG=runs/routed.png SHOW_ROUTING=1 RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -exit scripts/picture.tcl

@@ -9,13 +9,13 @@ file mkdir $views
 # clock-to-output and would hide hold misses at the top.
 foreach lef [list $tech_lef {*}$cell_lefs $macro_lef] { read_lef $lef }
 foreach lib [dict get $corner_libs $corner] { read_liberty $lib }
-read_db $build/7_final.odb
+read_db $build/8_eco.odb
 source $platform/setRC.tcl
 
 # Constraints without set_driving_cell
 # A model counts the clock port's driving cell into every arc (25 ps), so the
 # views are written with ideal drivers at the ports.
-set source [open $build/7_final.sdc]
+set source [open $build/8_eco.sdc]
 set model_sdc [open $views/model_$corner.sdc w]
 foreach line [split [read $source] \n] {
     if {![string match set_driving_cell* $line]} { puts $model_sdc $line }
@@ -33,6 +33,6 @@ write_timing_model -library_name teesta_fpf_$corner $views/teesta_fpf_$corner.li
 # Corner-free views, from the slow session alone so that both can run at once
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/teesta_fpf.lef
-    file copy -force $build/7_final.v $views/teesta_fpf.v
-    file copy -force $build/7_final.sdc $views/teesta_fpf.sdc
+    file copy -force $build/8_eco.v $views/teesta_fpf.v
+    file copy -force $build/8_eco.sdc $views/teesta_fpf.sdc
 }

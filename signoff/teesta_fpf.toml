@@ -4,8 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/teesta_fpf.v"
-def = "build/flow/7_final.def"
-gds = "build/flow/7_final.gds"
+def = "build/flow/8_eco.def"
+gds = "build/flow/8_eco.gds"
 
 # Modes
 [[mode]]
@@ -20,6 +20,12 @@ sdc = ["constraints/shift.sdc"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
+
+# The slave treats NONSEQ and SEQ alike, so htrans[0] has nothing to decide
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "single transfers and bursts are served alike: only htrans[1] (a transfer is active) is read"
 
 [[inserted]]
 hold = { scan_en = 0 }
