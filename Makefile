@@ -1,5 +1,6 @@
 # Teesta-FPF build: cell list, synthesis, layout and checks
 include tools/*.mk
+include model/model.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
