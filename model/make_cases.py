@@ -457,12 +457,78 @@ def special_windows(rays, rng):
     return frame
 
 
+def window_trace(rays, centre, depths, settings):
+    cx, cy = centre
+    points = [model.back_project(depth, rays.row(cy + k // 3 - 1)[cx + k % 3 - 1])
+              for k, depth in enumerate(depths)]
+    return model.inspect_window(depths, points, settings)
+
+
+def grazing_one_bit_coarser(trace):
+    """Grazing decision with |n.P| cut one bit shorter than the model cuts it."""
+    shift = max(0, trace["dot"].bit_length() - 16) + 1
+    mantissa = trace["dot"] >> shift
+    return (mantissa * mantissa << (2 * shift)) < (trace["rhs"] << (trace["sn"] + trace["sp"]))
+
+
+def limit_window(rays, centre, bits, rng, settings):
+    """Planar window kept by less than the rounding of one more bit of |n.P|.
+
+    |n.P| has the given bit length. The tilt is bisected to the grazing limit,
+    then two neighbours are moved by a few mm until the pixel is kept but
+    would be flagged if |n.P| lost one more bit when cut to 16 bits.
+    """
+    centre_ray = unit_ray(rays, *centre)
+    for _ in range(2000):
+        # |n| is near 2^14.5 and |P| is half the depth, so this puts |n.P| near 2^bits
+        depth = 2.0 ** rng.uniform(bits - 12.2, bits - 10.6)
+        angle = rng.uniform(0.0, 2.0 * math.pi)
+        toward = (math.cos(angle), math.sin(angle), 0.0)
+        low, high = 0.10, 0.30
+        depths = None
+        for _ in range(30):
+            normal = tilted_normal(centre_ray, toward, (low + high) / 2)
+            depths = plane_window(rays, centre, normal, dot3(normal, scale3(centre_ray, depth / 2)))
+            if 0 in depths:
+                break
+            if window_trace(rays, centre, depths, settings)["grazing"]:
+                low = (low + high) / 2
+            else:
+                high = (low + high) / 2
+        if 0 in depths:
+            continue
+        normal = tilted_normal(centre_ray, toward, high)
+        depths = plane_window(rays, centre, normal, dot3(normal, scale3(centre_ray, depth / 2)))
+        trace = window_trace(rays, centre, depths, settings)
+        if trace["dot"].bit_length() != bits or trace["flagged"]:
+            continue
+        for _ in range(300):
+            moved = list(depths)
+            for k in rng.sample(model.NEIGHBOURS, 2):
+                moved[k] += rng.randint(-3, 3)
+            trace = window_trace(rays, centre, moved, settings)
+            if (trace["dot"].bit_length() == bits and not trace["flagged"]
+                    and grazing_one_bit_coarser(trace)):
+                return moved
+    raise RuntimeError("no window at the grazing limit with |n.P| of %d bits" % bits)
+
+
+def limit_windows(rays, rng, settings):
+    """Eight windows at the grazing limit for each |n.P| length from 19 to 26 bits."""
+    frame = empty_frame()
+    for slot, centre in enumerate(window_slots()):
+        put_window(frame, centre, limit_window(rays, centre, 19 + slot % 8, rng, settings))
+    return frame
+
+
 def geometry_case(rng):
     grid = pinhole_grid(GEOMETRY_FOCAL, *GEOMETRY_CENTRE)
     rays = model.RayTable(grid)
     walls = grazing_walls(rays)
     patches = residual_patches(rays)
     special = special_windows(rays, rng)
+    limit_settings = config(64, 16)
+    limit = limit_windows(rays, rng, model.clamp_config(*limit_settings))
     frames = [
         (walls, config(64, 16)),
         (walls, config(64, 16, cos2=1100)),
@@ -471,6 +537,7 @@ def geometry_case(rng):
     ]
     for min_support in (2, 0, 1, 3, 9):
         frames.append((special, config(64, 16, min_support=min_support)))
+    frames.append((limit, limit_settings))
     beats, configs = plain_stream(frames)
     return grid, beats, configs
 
@@ -634,8 +701,9 @@ Case        Contents
 README_TAIL = """
 The other files here are bad inputs that the project's own checks must
 reject, written by hand: ``barred_cell.v`` holds a cell outside the approved
-list, and ``bad_floorplan.def`` with ``bad_floorplan.v`` a layout that breaks
-the floorplan rules.
+list, ``slvt_heavy.v`` more SLVT cells than the specification's share, and
+``bad_floorplan.def`` with ``bad_floorplan.v`` a layout that breaks the
+floorplan rules.
 """
 
 CASES = [
@@ -644,9 +712,11 @@ CASES = [
      "window, seen through a 70 x 55 degree lens, with flying pixels at the depth "
      "edges, dropouts and mild noise"),
     ("geometry", geometry_case,
-     "nine 64 x 16 frames: grazing walls at two COS2 values, planar patches with "
-     "9 and 6 valid points at two TAU values, and cluster, degenerate and offset "
-     "windows at MIN_SUPPORT 2, 0, 1, 3 and 9"),
+     "ten 64 x 16 frames: grazing walls at two COS2 values, planar patches with "
+     "9 and 6 valid points at two TAU values, cluster, degenerate and offset "
+     "windows at MIN_SUPPORT 2, 0, 1, 3 and 9, and planar windows at the grazing "
+     "limit, with |n.P| from 2^18 to 2^26, that one more bit cut from |n.P| "
+     "would flag"),
     ("framing", framing_case,
      "seven frames 8 to 32 wide with short and long lines, short and long frames "
      "and beats before the first frame"),

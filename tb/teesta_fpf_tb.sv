@@ -74,32 +74,32 @@ module teesta_fpf_tb;
   localparam int RUN_FINAL = 2;
 
   // Ports
-  logic        clk = 1'b0;
-  logic        rst_n = 1'b0;
-  logic [63:0] s_axis_tdata = '0;
-  logic        s_axis_tvalid = 1'b0;
+  logic        clk;
+  logic        rst_n;
+  logic [63:0] s_axis_tdata;
+  logic        s_axis_tvalid;
   wire         s_axis_tready;
-  logic        s_axis_tuser = 1'b0;
-  logic        s_axis_tlast = 1'b0;
+  logic        s_axis_tuser;
+  logic        s_axis_tlast;
   wire  [63:0] m_axis_tdata;
   wire         m_axis_tvalid;
-  logic        m_axis_tready = 1'b0;
+  logic        m_axis_tready;
   wire   [8:0] m_axis_tuser;
   wire         m_axis_tlast;
-  logic        hclk = 1'b0;
-  logic        hresetn = 1'b0;
-  logic        ahb_hsel = 1'b0;
-  logic [11:0] ahb_haddr = '0;
-  logic  [1:0] ahb_htrans = '0;
-  logic        ahb_hwrite = 1'b0;
-  logic  [2:0] ahb_hsize = 3'd2;
-  logic [31:0] ahb_hwdata = '0;
+  logic        hclk;
+  logic        hresetn;
+  logic        ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic  [1:0] ahb_htrans;
+  logic        ahb_hwrite;
+  logic  [2:0] ahb_hsize;
+  logic [31:0] ahb_hwdata;
   wire         ahb_hready;
   wire         ahb_hreadyout;
   wire         ahb_hresp;
   wire  [31:0] ahb_hrdata;
-  logic        scan_en = 1'b0;
-  logic [16:0] scan_in = '0;
+  logic        scan_en;
+  logic [16:0] scan_in;
   wire  [16:0] scan_out;
 
   // The block is the only slave on the bus, so its own ready closes the loop
@@ -136,25 +136,25 @@ module teesta_fpf_tb;
   );
 
   // Settings
-  string test_name = "small";
-  string case_root = "tests/cases";
-  int    seed = 1;
-  int    gap_percent = 0;
-  int    stall_percent = 0;
-  int    long_stall = 0;
-  real   clk_period = 0.7407;
-  real   hclk_period = 2.5;
-  real   hclk_phase = 1.0;
+  string test_name;
+  string case_root;
+  int    seed;
+  int    gap_percent;
+  int    stall_percent;
+  int    long_stall;
+  real   clk_period;
+  real   hclk_period;
+  real   hclk_phase;
 
   // Results
-  int errors = 0;
-  int latency_max = 0;
-  int latency_checks = 0;
-  int first_input_cycle = -1;
-  int last_output_cycle = 0;
-  int unknown_stream = 0;
-  int unknown_port = 0;
-  bit stop_request = 1'b0;
+  int errors;
+  int latency_max;
+  int latency_checks;
+  int first_input_cycle;
+  int last_output_cycle;
+  int unknown_stream;
+  int unknown_port;
+  bit stop_request;
 
   task automatic finish_run();
     if (unknown_stream > 0) $display("stream control outputs were unknown in %0d clk cycles", unknown_stream);
@@ -181,11 +181,11 @@ module teesta_fpf_tb;
     wait (1'b0);
   endtask
 
-  initial begin : stopper
+  task automatic stopper();
     wait (stop_request);
     $display("[%0t] stopping", $realtime);
     finish_run();
-  end
+  endtask
 
   // Random numbers, one stream per process so that runs repeat in any simulator
   logic [31:0] main_state = 32'h1234_5678;
@@ -258,40 +258,43 @@ module teesta_fpf_tb;
   int event_next [0:KINDS-1];
   int settled_events [0:KINDS-1];
 
-  // Clock and reset bookkeeping
-  int cycle = 0;
-  int stall_count = 0;
-  int quiet_cycles = 0;
-  int core_resets = 0;
-  int fabric_resets = 0;
-  int core_low_edges = 0;
-  int core_high_edges = 0;
-  int fabric_low_edges = 0;
-  int fabric_high_edges = 0;
-  bit x_armed = 1'b0;
-  realtime fabric_release_time = 0.0;
-  int progress = 0;
-  int progress_seen = 0;
-  int progress_idle = 0;
+  // Clock and reset bookkeeping. The monitors of a domain start once its first reset has acted
+  // (core_armed, fabric_armed), and the X checks once it has ended (x_armed).
+  int cycle;
+  int stall_count;
+  int quiet_cycles;
+  int core_resets;
+  int fabric_resets;
+  int core_low_edges;
+  int core_high_edges;
+  int fabric_low_edges;
+  int fabric_high_edges;
+  bit core_armed;
+  bit fabric_armed;
+  bit x_armed;
+  realtime fabric_release_time;
+  int progress;
+  int progress_seen;
+  int progress_idle;
 
   // Source
-  bit source_on = 1'b0;
+  bit source_on;
   bit source_tight = 1'b0;
   bit source_paused = 1'b0;
   bit source_done = 1'b0;
-  bit presenting = 1'b0;
+  bit presenting;
   bit sof_pending = 1'b0;
   bit sof_hold = 1'b0;
   int source_ptr = 0;
   int source_pass = 0;
-  int source_gap = 0;
+  int source_gap;
   int next_sof_frame = 0;
   realtime sof_present_time = 0.0;
   realtime sof_accept_time = 0.0;
-  int wake_cycle = -1;
+  int wake_cycle;
   int wake_checks = 0;
   bit stray_request = 1'b0;
-  bit presenting_stray = 1'b0;
+  bit presenting_stray;
   realtime stray_time = 0.0;
 
   // Framing model of the accepted input
@@ -304,15 +307,15 @@ module teesta_fpf_tb;
   int epoch = 0;
 
   // Scoreboard
-  int passes = 1;
-  int exp_ptr = 0;
-  int exp_frame = 0;
-  int exp_pass = 0;
-  bit discard = 1'b0;
-  bit abort_request = 1'b0;
-  bit sense_mode = 1'b0;
+  int passes;
+  int exp_ptr;
+  int exp_frame;
+  int exp_pass;
+  bit discard;
+  bit abort_request;
+  bit sense_mode;
   int sense_mismatches = 0;
-  bit classify_active = 1'b0;
+  bit classify_active;
   bit classify_reset = 1'b0;
   int classify_frame = 0;
   int classify_pass = 0;
@@ -321,25 +324,25 @@ module teesta_fpf_tb;
   int classified_written = 0;
 
   // Sink
-  int sink_stall = 0;
-  int long_stall_request = 0;
+  int sink_stall;
+  int long_stall_request;
   int drain_stalls = 0;
   int padding_stalls = 0;
 
   // Register port
-  bit          ahb_lock = 1'b0;
-  int          ahb_request = 0;
-  int          ahb_answer = 0;
+  bit          ahb_lock;
+  int          ahb_request;
+  int          ahb_answer;
   bit          request_write = 1'b0;
   logic [11:0] request_address = '0;
   logic [31:0] request_data = '0;
   logic  [2:0] request_size = 3'd2;
-  int          request_mode = 0;
+  int          request_mode;
   int          request_check = 0;
   logic [31:0] request_expected = '0;
   logic [31:0] answer_data = '0;
   int          answer_outcome = 0;
-  int          master_state = MASTER_IDLE;
+  int          master_state;
   int          master_cuts = 0;
   int          master_waits = 0;
   bit          master_error = 1'b0;
@@ -352,10 +355,10 @@ module teesta_fpf_tb;
   bit grid_rewrites = 1'b0;
 
   // Service and case runner
-  int service_request = 0;
-  int service_answer = 0;
-  int runner_request = 0;
-  int runner_answer = 0;
+  int service_request;
+  int service_answer;
+  int runner_request;
+  int runner_answer;
   int runner_command = 0;
   string runner_case = "";
   bit runner_tight = 1'b0;
@@ -950,7 +953,7 @@ module teesta_fpf_tb;
     wait (service_answer == service_request);
   endtask
 
-  initial begin : frame_service
+  task automatic frame_service();
     forever begin
       wait (service_request != service_answer);
       if (abort_request) begin
@@ -967,7 +970,7 @@ module teesta_fpf_tb;
       end
       service_answer = service_request;
     end
-  end
+  endtask
 
   task automatic serve_until_done();
     while (!(scoreboard_complete() && source_done && !abort_request)) serve_once();
@@ -1037,7 +1040,7 @@ module teesta_fpf_tb;
     wait_quiet();
   endtask
 
-  initial begin : case_runner
+  task automatic case_runner();
     forever begin
       wait (runner_request != runner_answer);
       case (runner_command)
@@ -1054,7 +1057,7 @@ module teesta_fpf_tb;
       endcase
       runner_answer = runner_request;
     end
-  end
+  endtask
 
   task automatic count_event(input int kind);
     events[kind]++;
@@ -1301,8 +1304,6 @@ module teesta_fpf_tb;
     bit moved_in, moved_out;
     int stalls_before;
     cycle++;
-    moved_in = s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1;
-    moved_out = m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1;
 
     // reset windows and unknown outputs
     if (rst_n) begin
@@ -1312,6 +1313,9 @@ module teesta_fpf_tb;
       core_low_edges++;
       core_high_edges = 0;
     end
+    if (core_low_edges >= 3) core_armed = 1'b1;
+    moved_in = core_armed && s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1;
+    moved_out = core_armed && m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1;
     if (core_low_edges >= 3 || (core_high_edges == 1 && core_resets > 0)) begin
       if (s_axis_tready === 1'b1) fail("s_axis_tready is high while the core is in reset");
       if (m_axis_tvalid === 1'b1) fail("m_axis_tvalid is high while the core is in reset");
@@ -1358,7 +1362,8 @@ module teesta_fpf_tb;
       fabric_low_edges++;
       fabric_high_edges = 0;
     end
-    if (fabric_low_edges >= 3 || (fabric_high_edges <= 2 && fabric_resets > 0 && hresetn)) begin
+    if (fabric_low_edges >= 3) fabric_armed = 1'b1;
+    if (fabric_armed && (fabric_low_edges >= 3 || (fabric_high_edges <= 2 && hresetn))) begin
       if (ahb_hreadyout === 1'b0 || ahb_hresp === 1'b1)
         fail($sformatf("register port answers while in reset: hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
     end
@@ -1561,8 +1566,10 @@ module teesta_fpf_tb;
 
   task automatic run_registers();
     logic [31:0] word, expected;
+    logic [31:0] patterns [0:3];
     logic [31:0] sizes [0:7];
     logic [11:0] unmapped [0:5];
+    int outcome;
 
     load_case("small");
 
@@ -1593,17 +1600,35 @@ module teesta_fpf_tb;
     end
     expect_read(ADDR_TAU, 32'd64);
 
-    // read and write
-    expect_write(ADDR_COS2, 32'hFFFF_FFFF);
-    expect_read(ADDR_COS2, 32'h0000_FFFF);
-    expect_write(ADDR_TAU, 32'hA5A5_1234);
-    expect_read(ADDR_TAU, 32'h0000_1234);
-    expect_write(ADDR_MIN_SUPPORT, 32'hFFFF_FFF7);
-    expect_read(ADDR_MIN_SUPPORT, 32'h0000_0007);
-    expect_write(ADDR_GRID_INDEX, 32'hFFFF_FFFF);
-    expect_read(ADDR_GRID_INDEX, 32'h0000_1F3F);
-    expect_write(ADDR_GRID_XY, 32'hDEAD_BEEF);
-    expect_read(ADDR_GRID_XY, 32'hDEAD_BEEF);
+    // read and write, every bit both ways
+    // Each pattern goes to all the RW registers before any is read back, so that a register that
+    // loses a bit on another register's write is seen.
+    patterns[0] = 32'h5555_AAAA;
+    patterns[1] = 32'hAAAA_5555;
+    patterns[2] = 32'hFFFF_FFFF;
+    patterns[3] = 32'h0000_0000;
+    for (int i = 0; i < 4; i++) begin
+      word = patterns[i];
+      expect_write(ADDR_GRID_XY, word);
+      expect_write(ADDR_FRAME_SIZE, word);
+      expect_write(ADDR_COS2, word);
+      expect_write(ADDR_TAU, word);
+      expect_write(ADDR_MIN_SUPPORT, word);
+      expect_write(ADDR_GRID_INDEX, word);
+      expect_read(ADDR_GRID_XY, word);
+      expect_read(ADDR_FRAME_SIZE, clamp_frame_size(word));
+      expect_read(ADDR_COS2, {16'b0, word[15:0]});
+      expect_read(ADDR_TAU, {16'b0, word[15:0]});
+      expect_read(ADDR_MIN_SUPPORT, {28'b0, word[3:0]});
+      expect_read(ADDR_GRID_INDEX, {19'b0, word[12:8], 2'b0, word[5:0]});
+
+      // GRID_Z through a grid write to a point that no case of this run uses
+      grid_word(5, 3, {word[15:0], word}, 1'b1, outcome);
+      if (outcome != OKAY) fail($sformatf("grid write of pattern %08h: outcome %0d", word, outcome));
+      expect_read(ADDR_GRID_Z, {16'b0, word[15:0]});
+      expect_read(ADDR_GRID_XY, word);
+      expect_read(ADDR_GRID_INDEX, index_word(6, 3));
+    end
 
     // FRAME_SIZE clamping
     sizes[0] = 32'h0000_0000;
@@ -1899,16 +1924,98 @@ module teesta_fpf_tb;
              $realtime, classified_written, classified_reset);
   endtask
 
+  // Start state, assigned at time 0 before any clock runs. The gate-level runs fill the bench's
+  // variables at random along with the design's, so nothing that decides a check or drives a
+  // port is left to its declaration.
+  task automatic set_start_state();
+    // ports
+    clk = 1'b0;
+    hclk = 1'b0;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    s_axis_tdata = '0;
+    s_axis_tvalid = 1'b0;
+    s_axis_tuser = 1'b0;
+    s_axis_tlast = 1'b0;
+    m_axis_tready = 1'b0;
+    ahb_hsel = 1'b0;
+    ahb_haddr = '0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    ahb_hwdata = '0;
+    scan_en = 1'b0;
+    scan_in = '0;
+
+    // results
+    errors = 0;
+    stop_request = 1'b0;
+    latency_max = 0;
+    latency_checks = 0;
+    first_input_cycle = -1;
+    last_output_cycle = 0;
+    unknown_stream = 0;
+    unknown_port = 0;
+
+    // both resets are low from time 0
+    cycle = 0;
+    stall_count = 0;
+    quiet_cycles = 0;
+    core_resets = 1;
+    fabric_resets = 1;
+    core_low_edges = 0;
+    core_high_edges = 0;
+    fabric_low_edges = 0;
+    fabric_high_edges = 0;
+    core_armed = 1'b0;
+    fabric_armed = 1'b0;
+    x_armed = 1'b0;
+    fabric_release_time = 0.0;
+    progress = 0;
+    progress_seen = 0;
+    progress_idle = 0;
+
+    // source, sink and scoreboard
+    source_on = 1'b0;
+    presenting = 1'b0;
+    presenting_stray = 1'b0;
+    source_gap = 0;
+    wake_cycle = -1;
+    sink_stall = 0;
+    long_stall_request = 0;
+    passes = 1;
+    exp_ptr = 0;
+    exp_frame = 0;
+    exp_pass = 0;
+    discard = 1'b0;
+    abort_request = 1'b0;
+    sense_mode = 1'b0;
+    classify_active = 1'b0;
+
+    // register port master and servers
+    master_state = MASTER_IDLE;
+    request_mode = QUEUED;
+    ahb_lock = 1'b0;
+    ahb_request = 0;
+    ahb_answer = 0;
+    service_request = 0;
+    service_answer = 0;
+    runner_request = 0;
+    runner_answer = 0;
+  endtask
+
   // Main sequence
   initial begin : main
+    set_start_state();
     $timeformat(-9, 3, " ns", 0);
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("cases=%s", case_root));
-    void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("gaps=%d", gap_percent));
-    void'($value$plusargs("stalls=%d", stall_percent));
-    void'($value$plusargs("long_stall=%d", long_stall));
-    void'($value$plusargs("period_ns=%f", clk_period));
+    if (!$value$plusargs("test=%s", test_name)) test_name = "small";
+    if (!$value$plusargs("cases=%s", case_root)) case_root = "tests/cases";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("gaps=%d", gap_percent)) gap_percent = 0;
+    if (!$value$plusargs("stalls=%d", stall_percent)) stall_percent = 0;
+    if (!$value$plusargs("long_stall=%d", long_stall)) long_stall = 0;
+    if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 0.7407;
+    hclk_period = 2.5;
     main_state = scramble(32'h9E37_79B9 ^ seed);
     source_state = scramble(main_state ^ 32'h5bd1_e995);
     sink_state = scramble(source_state ^ 32'h1b87_3593);
@@ -1928,6 +2035,11 @@ module teesta_fpf_tb;
     end
     $display("[%0t] test %s, seed %0d, clk %0.4f ns, hclk %0.4f ns from %0.3f ns, %0d lanes", $realtime, test_name,
              seed, clk_period, hclk_period, hclk_phase, LANES);
+    fork
+      stopper();
+      frame_service();
+      case_runner();
+    join_none
     run_clocks();
 
     // both resets from time 0, at the minimum length
@@ -1935,8 +2047,6 @@ module teesta_fpf_tb;
       realtime release_time;
       release_time = reset_length();
       while (edge_distance(release_time) < EDGE_MARGIN) release_time = release_time + 0.013;
-      core_resets = 1;
-      fabric_resets = 1;
       #(release_time);
       rst_n = 1'b1;
       hresetn = 1'b1;
