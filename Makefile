@@ -113,6 +113,7 @@ picture: $(FLOW)/4_place.odb
 clean:
 	rm -rf $(FLOW) $(KIT) $(STAMPS) build/tests
 include flow/backend.mk
+include scripts/checks.mk
 
 # Continuous integration: the function checks, the model, and the flow at full
 # size through detailed routing with its checks and the equivalence proof
