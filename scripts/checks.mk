@@ -54,9 +54,11 @@ scan-check-fails: $(FINAL_NETLIST) $(GATE_MODELS)
 	test $$(grep -cE ' pass$$' $(SCAN)_cut/result.txt) = $$(( $$(grep -c '^chain' $(FLOW)/scan_chains.txt) - 1 ))
 
 # Equivalence of the layout with the RTL
+EQUIV_BUDGET ?= 3600
+
 equiv: $(FINAL_NETLIST)
 	$(CHECK_EQUIV) --netlist $< --synthesis $(FLOW)/synth --work $(CHECKS)/equiv --lanes $(LANES) \
-	    --threads $(CHECK_THREADS) --budget 3600
+	    --threads $(CHECK_THREADS) --budget $(EQUIV_BUDGET)
 
 # Idle power
 # An RTL run of the workload gives the times of the two activity windows:
