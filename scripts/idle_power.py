@@ -29,7 +29,7 @@ def bench_times(log):
 
 
 def windows(args):
-    done, frame_cycles, verdict = bench_times(args.log)
+    done, frame_cycles, _ = bench_times(args.log)
     if done is None or frame_cycles is None:
         sys.exit(f"error: {args.log} has no end of the workload case or no frame length")
 
