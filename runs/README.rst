@@ -17,6 +17,7 @@ one lane, bounded   placement     +5.5      0         +23.6    0          n/a   
 grid pitches        placement     n/a       n/a       n/a      n/a        n/a    n/a       ``power_grid.rst``
 one lane            placement     +10.9     0         +28.3    0          n/a    13,131    ``placement.rst``
 two lanes           placement     -29.3     -661      +15.4    0          n/a    21,875    ``placement.rst``
+one lane, full pass sign-off      +5.9      0         +8.1     0          0      12,900    ``first_full_pass.rst``
 =================== ============= ========= ========= ======== ========== ====== ========= =========================
 
 (1) synthesis's own estimate of the layout, by how much it missed the clock.
