@@ -179,7 +179,7 @@ proc next_scan_pins {net} {
             set master [[$inst getMaster] getName]
             set pin [[$iterm getMTerm] getName]
             if {$pin eq "SI"} { lappend found $iterm; continue }
-            if {[regexp {^(BUF|INV|HB)} $master] && [$iterm isInputSignal]} {
+            if {[regexp {^(BUF|INV|CKINV|HB)} $master] && [$iterm isInputSignal]} {
                 foreach out [$inst getITerms] {
                     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend todo [$out getNet] }
                 }
