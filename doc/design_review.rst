@@ -144,4 +144,6 @@ testbench runs in ``tb/README.rst`` and to the flow runs in ``runs/``.
      - ``s_axis_tready`` rose D cycles before the input stage left reset.
      - serious
      - ``s_axis_tready`` is gated by the last stage of the reset fan-out.
-     - Reset runs: a source that keeps offering beats through the reset.
+     - Reset runs: a source that keeps offering beats through the reset. A
+       copy without the fan-out term passed them too, because no port shows
+       it (listed under what is not checked in ``tb/README.rst``).
