@@ -35,7 +35,7 @@ done < <($(SIM_LIST)); \
 exit $$failed
 endef
 
-.PHONY: sim sim-poppy regress
+.PHONY: sim sim-four-state regress
 
 # Verilator, one build per lane count
 $(SIM_DIR)/lanes%/Vteesta_fpf_tb: $(SIM_RTL) $(SIM_BENCH) design.json
@@ -63,8 +63,8 @@ SIM_POPPY = poppy sim $(SIM_RTL) $(SIM_BENCH) -v $(SIM_CELLS) --top teesta_fpf_t
             +define+FPF_LANES=$(SIM_LANES) --threads $(SIM_JOBS) --build-threads $(SIM_JOBS) \
             --cache $(SIM_DIR)/poppy/cache
 
-sim-poppy: SHELL := /bin/bash
-sim-poppy:
+sim-four-state: SHELL := /bin/bash
+sim-four-state:
 	mkdir -p $(SIM_DIR)/poppy
 	@$(call SIM_EACH,$(SIM_DIR)/poppy,\
 	    random=$$(echo "$$args" | sed -n 's/.*+verilator+seed+\([0-9]*\).*/\1/p'); \
