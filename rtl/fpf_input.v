@@ -135,6 +135,9 @@ module fpf_input #(parameter LANES = 2) (
     function [FLAGS-1:0] group_flags;
         input [10:0] column;
         input [10:0] row;
+        input [11:0] columns;
+        input [10:0] rows;
+        input flush;
         reg [1:0] kind;
         reg [11:0] remaining;
         reg [1:0] pixels;
@@ -144,35 +147,35 @@ module fpf_input #(parameter LANES = 2) (
         reg [LANES-1:0] valid;
         reg [LANES-1:0] border;
         begin
-            if (row < height)
+            if (row < rows)
                 kind = KIND_PIXEL;
-            else if (row == height)
+            else if (row == rows)
                 kind = KIND_DRAIN;
-            else if (row == height + 11'd1 && column == 11'd0 && flush_needed)
+            else if (row == rows + 11'd1 && column == 11'd0 && flush)
                 kind = KIND_FLUSH;
             else
                 kind = KIND_NONE;
 
-            remaining = width - {1'b0, column};
+            remaining = columns - {1'b0, column};
             pixels = (remaining < LANES) ? remaining[1:0] : LANES;
 
             for (l = 0; l < LANES; l = l + 1) begin
-                lanes[l] = ({1'b0, column} + l) < width;
-                write[l] = lanes[l] && (row < height);
+                lanes[l] = ({1'b0, column} + l) < columns;
+                write[l] = lanes[l] && (row < rows);
                 if (l == 0 && column == 11'd0) begin
                     // Lane 0 of a row's first group finishes the previous row
-                    valid[l] = flush_needed && (row >= 11'd2) && (row <= height + 11'd1);
+                    valid[l] = flush && (row >= 11'd2) && (row <= rows + 11'd1);
                     border[l] = 1'b1;
                 end else begin
                     centre = {1'b0, column} + l - 12'd1;
-                    valid[l] = (centre < width) && (row >= 11'd1) && (row <= height);
-                    border[l] = (centre == 12'd0) || (centre == width - 12'd1) ||
-                                (row == 11'd1) || (row == height);
+                    valid[l] = (centre < columns) && (row >= 11'd1) && (row <= rows);
+                    border[l] = (centre == 12'd0) || (centre == columns - 12'd1) ||
+                                (row == 11'd1) || (row == rows);
                 end
             end
 
-            group_flags = {kind, pixels, column == 11'd0, (row >= 11'd1) && (row <= height),
-                           (row >= 11'd2) && (row <= height), lanes, write, valid, border};
+            group_flags = {kind, pixels, column == 11'd0, (row >= 11'd1) && (row <= rows),
+                           (row >= 11'd2) && (row <= rows), lanes, write, valid, border};
         end
     endfunction
 
@@ -181,8 +184,8 @@ module fpf_input #(parameter LANES = 2) (
     wire [11:0] step_column = {1'b0, second_column} + LANES;
     wire wrap = (step_column >= width);
     wire [10:0] next_row = second_row + 11'd1;
-    wire [FLAGS-1:0] flags_along = group_flags(step_column[10:0], second_row);
-    wire [FLAGS-1:0] flags_wrap = group_flags(11'd0, next_row);
+    wire [FLAGS-1:0] flags_along = group_flags(step_column[10:0], second_row, width, height, flush_needed);
+    wire [FLAGS-1:0] flags_wrap = group_flags(11'd0, next_row, width, height, flush_needed);
     wire [FLAGS-1:0] flags_after = wrap ? flags_wrap : flags_along;
 
     always @(*) begin
@@ -225,6 +228,15 @@ module fpf_input #(parameter LANES = 2) (
         input accepted;
         input user;
         input last;
+        input [2:0] mode_now;
+        input [9:0] line_now;
+        input [7:0] beat_now;
+        input drop_now;
+        input generated;
+        input [7:0] final_beat;
+        input [9:0] lines;
+        input short;
+        input [1:0] head;
         reg store;
         reg drop;
         reg enter;
@@ -236,17 +248,17 @@ module fpf_input #(parameter LANES = 2) (
         reg [7:0] beat_after;
         reg drop_after;
         begin
-            store = accepted && (user || (!drop_line && mode == MODE_RECEIVE));
-            drop = accepted && !user && (drop_line || mode != MODE_RECEIVE);
-            enter = store || generate_beat;
-            at_line = (accepted && user) ? 10'd0 : line;
-            at_beat = (accepted && user) ? 8'd0 : beat;
-            at_last = (at_beat == last_beat);
+            store = accepted && (user || (!drop_now && mode_now == MODE_RECEIVE));
+            drop = accepted && !user && (drop_now || mode_now != MODE_RECEIVE);
+            enter = store || generated;
+            at_line = (accepted && user) ? 10'd0 : line_now;
+            at_beat = (accepted && user) ? 8'd0 : beat_now;
+            at_last = (at_beat == final_beat);
 
-            mode_after = (accepted && user) ? MODE_RECEIVE : mode;
+            mode_after = (accepted && user) ? MODE_RECEIVE : mode_now;
             line_after = at_line;
             beat_after = at_beat;
-            drop_after = (accepted && user) ? 1'b0 : drop_line;
+            drop_after = (accepted && user) ? 1'b0 : drop_now;
 
             if (drop && last)
                 drop_after = 1'b0;
@@ -255,11 +267,11 @@ module fpf_input #(parameter LANES = 2) (
                 if (at_last) begin
                     beat_after = 8'd0;
                     line_after = at_line + 10'd1;
-                    if (mode == MODE_DRAIN)
+                    if (mode_now == MODE_DRAIN)
                         mode_after = MODE_CLOSE;
-                    else if (at_line + 10'd1 == cfg_height)
+                    else if (at_line + 10'd1 == lines)
                         mode_after = MODE_DRAIN;
-                    else if (mode != MODE_PAD_FRAME)
+                    else if (mode_now != MODE_PAD_FRAME)
                         mode_after = MODE_RECEIVE;
                     if (store && !last)
                         drop_after = 1'b1;
@@ -270,12 +282,12 @@ module fpf_input #(parameter LANES = 2) (
                 end
             end
 
-            if (short_frame) begin
+            if (short) begin
                 drop_after = 1'b0;
                 mode_after = MODE_PAD_FRAME;
             end
 
-            if (mode == MODE_CLOSE && head_kind == KIND_NONE)
+            if (mode_now == MODE_CLOSE && head == KIND_NONE)
                 mode_after = MODE_IDLE;
 
             entry_side = {mode_after, line_after, beat_after, drop_after, enter, enter && at_line != 10'd0};
@@ -285,24 +297,24 @@ module fpf_input #(parameter LANES = 2) (
     // Whether a beat can be taken in the next cycle, for a given entry side
     function readiness;
         input [23:0] side;
+        input [4:0] count_left;
+        input [6:0] credits_left;
+        input [1:0] kind_next;
+        input [1:0] pixels_next;
         reg [2:0] mode_after;
         reg [9:0] line_after;
         reg [4:0] count_after;
         reg [6:0] credits_after;
-        reg [1:0] kind_after;
-        reg [1:0] pixels_after;
         reg [4:0] fill;
         begin
             mode_after = side[23:21];
             line_after = side[20:11];
-            count_after = count - consumed + (side[1] ? 5'd4 : 5'd0);
-            credits_after = credits - side[0] + credit_return;
-            kind_after = launch ? second_kind : head_kind;
-            pixels_after = launch ? second_pixels : head_pixels;
+            count_after = count_left + (side[1] ? 5'd4 : 5'd0);
+            credits_after = credits_left - side[0];
             // Assume the next group leaves if it is complete; the spare
             // LANES entries of the buffer cover a missing ray.
-            if ((kind_after == KIND_PIXEL || kind_after == KIND_DRAIN) && count_after >= pixels_after)
-                fill = count_after - pixels_after + 5'd4;
+            if ((kind_next == KIND_PIXEL || kind_next == KIND_DRAIN) && count_after >= pixels_next)
+                fill = count_after - pixels_next + 5'd4;
             else
                 fill = count_after + 5'd4;
             readiness = side[2] || mode_after == MODE_IDLE || mode_after == MODE_DRAIN ||
@@ -314,11 +326,21 @@ module fpf_input #(parameter LANES = 2) (
 
     // Each outcome at the port is worked out from registers alone, and the
     // late port inputs choose among them at the end.
-    wire [23:0] side_none = entry_side(1'b0, 1'b0, 1'b0);
-    wire [23:0] side_beat = entry_side(1'b1, 1'b0, 1'b0);
-    wire [23:0] side_beat_last = entry_side(1'b1, 1'b0, 1'b1);
-    wire [23:0] side_first = entry_side(1'b1, 1'b1, 1'b0);
-    wire [23:0] side_first_last = entry_side(1'b1, 1'b1, 1'b1);
+    wire [23:0] side_none = entry_side(1'b0, 1'b0, 1'b0,
+                                       mode, line, beat, drop_line, generate_beat,
+                                       last_beat, cfg_height, short_frame, head_kind);
+    wire [23:0] side_beat = entry_side(1'b1, 1'b0, 1'b0,
+                                       mode, line, beat, drop_line, generate_beat,
+                                       last_beat, cfg_height, short_frame, head_kind);
+    wire [23:0] side_beat_last = entry_side(1'b1, 1'b0, 1'b1,
+                                            mode, line, beat, drop_line, generate_beat,
+                                            last_beat, cfg_height, short_frame, head_kind);
+    wire [23:0] side_first = entry_side(1'b1, 1'b1, 1'b0,
+                                        mode, line, beat, drop_line, generate_beat,
+                                        last_beat, cfg_height, short_frame, head_kind);
+    wire [23:0] side_first_last = entry_side(1'b1, 1'b1, 1'b1,
+                                             mode, line, beat, drop_line, generate_beat,
+                                             last_beat, cfg_height, short_frame, head_kind);
     wire [23:0] side_next = !beat_accept ? side_none :
                             s_axis_tuser ? (s_axis_tlast ? side_first_last : side_first) :
                             (s_axis_tlast ? side_beat_last : side_beat);
@@ -338,8 +360,10 @@ module fpf_input #(parameter LANES = 2) (
 
     // A beat with tuser or tlast is followed by one cycle of tready low, which
     // costs nothing but at the end of a line at three lanes.
-    wire ready_after_none = readiness(side_none);
-    wire ready_after_beat = readiness(side_beat);
+    wire [1:0] kind_after = launch ? second_kind : head_kind;
+    wire [1:0] pixels_after = launch ? second_pixels : head_pixels;
+    wire ready_after_none = readiness(side_none, count_kept, credits_kept, kind_after, pixels_after);
+    wire ready_after_beat = readiness(side_beat, count_kept, credits_kept, kind_after, pixels_after);
     wire port_ready_next = beat_accept ? (ready_after_beat && !s_axis_tuser && !s_axis_tlast) : ready_after_none;
 
     always @(posedge clk) begin

@@ -221,9 +221,13 @@ module fpf_line_buffer #(parameter LANES = 2) (
                             queue_data[i] <= queue_data[i + 1];
                         end
                     end
-                    if (queue_push) begin
-                        queue_address[queue_level] <= write_address[b];
-                        queue_data[queue_level] <= write_word[b];
+                    // Each entry compares its own index, so that a level past
+                    // the end writes nowhere in the netlist as in the RTL.
+                    for (i = 0; i < WRITE_DEPTH; i = i + 1) begin
+                        if (queue_push && queue_level == i) begin
+                            queue_address[i] <= write_address[b];
+                            queue_data[i] <= write_word[b];
+                        end
                     end
                 end
 

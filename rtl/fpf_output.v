@@ -49,12 +49,12 @@ module fpf_output #(parameter LANES = 2) (
     // Packing
     reg [17:0] held [0:2];
     reg [1:0] held_count;
-    reg [17:0] ordered [0:5];
+    reg [17:0] ordered [0:6];
     reg [2:0] total;
 
     always @(*) begin
         total = held_count + arriving_count;
-        for (i = 0; i < 6; i = i + 1) begin
+        for (i = 0; i < 7; i = i + 1) begin
             if (i < held_count)
                 ordered[i] = held[i];
             else if (i - held_count < LANES)

@@ -302,9 +302,10 @@ module fpf_ray_interp #(
     // window columns at the FIFO head
     wire [2:0] read_slot1 = slot_after(column_read, 2'd1);
     wire [2:0] read_slot2 = slot_after(column_read, 2'd2);
-    wire [3*VBITS-1:0] window0 = column_fifo[column_read];
-    wire [3*VBITS-1:0] window1 = column_fifo[read_slot1];
-    wire [3*VBITS-1:0] window2 = column_fifo[read_slot2];
+    // Slots past the depth read zero, so that no index reads outside the array
+    wire [3*VBITS-1:0] window0 = (column_read < COLUMN_DEPTH) ? column_fifo[column_read] : {3*VBITS{1'b0}};
+    wire [3*VBITS-1:0] window1 = (read_slot1 < COLUMN_DEPTH) ? column_fifo[read_slot1] : {3*VBITS{1'b0}};
+    wire [3*VBITS-1:0] window2 = (read_slot2 < COLUMN_DEPTH) ? column_fifo[read_slot2] : {3*VBITS{1'b0}};
 
     // ------------------------------------------------------------------
     // horizontal blend, one per lane
