@@ -46,6 +46,7 @@ read_sdc -read_dir /opt/signoff $::env(SDC)
 
 synthesize -stages $out/stages
 write_netlist -flat -paths $out/teesta_fpf.v
+write_hints $out/hints
 
 report_results > $out/results.rpt
 report_estimate > $out/estimate.rpt
