@@ -2,17 +2,17 @@ name,figure,value
 teesta_fpf,bench_frame_cycles,307868
 teesta_fpf,bench_lanes,1
 teesta_fpf,bench_latency_max,26
-teesta_fpf,cell_area_um2,12900.4
-teesta_fpf,core_area_um2,35219.4
-teesta_fpf,die_area_um2,36873.4
+teesta_fpf,cell_area_um2,13083.4
+teesta_fpf,core_area_um2,35495.5
+teesta_fpf,die_area_um2,37156
 teesta_fpf,excepted_endpoints,2260
 teesta_fpf,exceptions,16
 teesta_fpf,frame_lane_cycles,307868
-teesta_fpf,hold_slack_ns,0.008116
+teesta_fpf,hold_slack_ns,0.006285
 teesta_fpf,max_delays_ns,7.5
 teesta_fpf,period_ns,0.7407
-teesta_fpf,power_mw,82.4611
-teesta_fpf,setup_slack_ns,0.005936
-teesta_fpf,synth_cells,75006
+teesta_fpf,power_mw,83.3518
+teesta_fpf,setup_slack_ns,0.022725
+teesta_fpf,synth_cells,76863
 teesta_fpf,timed_endpoints,58966
-teesta_fpf,wire_length_um,525179
+teesta_fpf,wire_length_um,532504
