@@ -31,6 +31,11 @@ layout_settings = $(call stamp,flow/settings/common.tcl flow/settings/$(1).tcl)
 run_layout = $(LAYOUT_RUN) flow/$(1).tcl > $(FLOW)/logs/$(1).log 2>&1 \
              || { tail -30 $(FLOW)/logs/$(1).log; exit 1; }
 
+# Everything from the committed files: layout to GDS and the hand-off views
+.DEFAULT_GOAL := all
+.PHONY: all
+all: views
+
 .PHONY: cells synth floorplan place reports early check-floorplan check-cells \
         check-cells-fails check-floorplan-fails picture clean
 
@@ -127,7 +132,7 @@ ci: ci-function model
 	$(MAKE) equiv EQUIV_BUDGET=900 || scripts/listed_miss equivalence_layout_rtl
 
 ci-function:
-	signoff run signoff/teesta_fpf.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_function
+	signoff run signoff/teesta_fpf.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
 
 # Negative slack on the routed design fails unless signoff/pending lists it
 ci-slack: $(FLOW)/8_eco.odb

@@ -83,6 +83,7 @@ check on the routed layout, and the equivalence proof of the final netlist.
 
 | Target | What it does |
 |---|---|
+| `make` | every result: synthesis, the layout through the ECO stage, the GDS and the hand-off views |
 | `make model` | regenerates the test cases from the reference model and compares them with `tests/cases` |
 | `make sim`, `make sim-four-state`, `make regress` | the testbench in two states, in four states, and at LANES 1, 2 and 3 |
 | `make synth place` | approved cell list, synthesis, floorplan, grid, scan and placement |
