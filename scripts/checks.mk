@@ -12,7 +12,7 @@ FINAL_DEF = $(FLOW)/$(FINAL_STAGE).def
 FINAL_SPEF = $(if $(filter 4_place,$(FINAL_STAGE)),,$(FLOW)/$(FINAL_STAGE).spef)
 FINAL_NETLIST = $(CHECKS)/netlist/$(FINAL_STAGE).v
 
-.PHONY: scan-check scan-check-fails equiv idle-power idle-power-fails check-vt check-vt-fails xcheck signoff
+.PHONY: scan-check scan-check-fails equiv equiv-fails idle-power idle-power-fails check-vt check-vt-fails xcheck signoff
 
 # Netlist of the layout
 $(CHECKS)/netlist/%.v: $(FLOW)/%.odb $(call stamp,scripts/layout_netlist.tcl)
@@ -59,6 +59,23 @@ EQUIV_BUDGET ?= 3600
 equiv: $(FINAL_NETLIST)
 	$(CHECK_EQUIV) --netlist $< --synthesis $(FLOW)/synth --work $(CHECKS)/equiv --lanes $(LANES) \
 	    --threads $(CHECK_THREADS) --budget $(EQUIV_BUDGET)
+
+# One AND gate of the output stage becomes an OR in a copy of the synthesis
+# netlist. The layout proof must end with a difference. The RTL proof found no
+# register relation on this copy and ended without an answer, which fails too.
+EQUIV_BAD := $(CHECKS)/equiv_bad
+
+equiv-fails: $(FINAL_NETLIST)
+	rm -rf $(EQUIV_BAD) && mkdir -p $(EQUIV_BAD)/synth
+	cp -r $(FLOW)/synth/stages $(EQUIV_BAD)/synth/
+	if [ -d $(FLOW)/synth/hints ]; then cp -r $(FLOW)/synth/hints $(EQUIV_BAD)/synth/; fi
+	python3 scripts/mutate_cell.py $(FLOW)/synth/teesta_fpf.v $(EQUIV_BAD)/synth/teesta_fpf.v \
+	    --cell AND2x2 --into OR2x2 --under u_output.
+	! $(CHECK_EQUIV) --netlist $< --synthesis $(EQUIV_BAD)/synth --work $(EQUIV_BAD)/run --lanes $(LANES) \
+	    --threads $(CHECK_THREADS) --budget 300 > $(EQUIV_BAD)/result.txt
+	cat $(EQUIV_BAD)/result.txt
+	grep -q '^layout  exit 1 ' $(EQUIV_BAD)/run/summary.txt
+	grep -q '^rtl     exit [12] ' $(EQUIV_BAD)/run/summary.txt
 
 # Idle power
 # An RTL run of the workload gives the times of the two activity windows:
