@@ -121,15 +121,19 @@ include flow/backend.mk
 include scripts/checks.mk
 
 # Continuous integration: the function checks, the model, and the flow at full
-# size through detailed routing with its checks and the equivalence proof
-.PHONY: ci ci-function ci-slack
+# size through detailed routing with its checks and the equivalence proof.
+# The function checks and the flow use 8 threads each and run side by side.
+.PHONY: ci ci-function ci-flow ci-slack
 
-ci: ci-function model
+ci:
+	$(MAKE) -j 2 ci-function ci-flow
+
+ci-flow: model
 	bash .ci/flow_part.sh
-	$(MAKE) finish
-	$(MAKE) eco
-	$(MAKE) ci-slack
-	$(MAKE) equiv EQUIV_BUDGET=900 || scripts/listed_miss equivalence_layout_rtl
+	$(MAKE) -j 1 finish
+	$(MAKE) -j 1 eco
+	$(MAKE) -j 1 ci-slack
+	$(MAKE) -j 1 equiv EQUIV_BUDGET=900 || scripts/listed_miss equivalence_layout_rtl
 
 ci-function:
 	signoff run signoff/teesta_fpf.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
