@@ -170,9 +170,9 @@ signoff: $(FLOW)/$(FINAL_STAGE).odb $(if $(value backend_settings),$(FLOW)/$(FIN
 	mkdir -p $(CHECKS)
 	rm -f $(CHECKS)/signoff.failed
 	signoff run signoff/teesta_fpf.toml > $(CHECKS)/signoff.log 2>&1; \
-	    verdict=$$(tail -1 $(CHECKS)/signoff.log); \
+	    status=$$?; verdict=$$(tail -1 $(CHECKS)/signoff.log); \
 	    echo "signoff: $$verdict"; \
-	    [ "$$verdict" = "SIGNOFF PASS" ] || echo signoff >> $(CHECKS)/signoff.failed
+	    case "$$status $$verdict" in "0 SIGNOFF PASS "*) ;; *) echo signoff >> $(CHECKS)/signoff.failed ;; esac
 	@for check in $(SIGNOFF_CHECKS); do \
 	    start=$$(date +%s); \
 	    $(MAKE) --no-print-directory $$check > $(CHECKS)/$$check.log 2>&1 || echo $$check >> $(CHECKS)/signoff.failed; \
