@@ -16,6 +16,9 @@ function bit-exactly, the pipeline, the memories, the clocks and resets, and the
 floorplan, clock and power plans. The reference model under ``model/``
 implements the function section and is the golden source for the testbench.
 
+The RTL is frozen at commit f09866f. A later change to it cites the sign-off
+report, the review row or the failing test that calls for it.
+
 Function
 ========
 
