@@ -18,6 +18,7 @@ grid pitches        placement     n/a       n/a       n/a      n/a        n/a   
 one lane            placement     +10.9     0         +28.3    0          n/a    13,131    ``placement.rst``
 two lanes           placement     -29.3     -661      +15.4    0          n/a    21,875    ``placement.rst``
 one lane, full pass sign-off      +5.9      0         +8.1     0          0      12,900    ``first_full_pass.rst``
+RTL freeze          sign-off      +22.7     0         +6.3     0          0      13,083    ``rtl_freeze.rst``
 =================== ============= ========= ========= ======== ========== ====== ========= =========================
 
 (1) synthesis's own estimate of the layout, by how much it missed the clock.

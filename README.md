@@ -10,57 +10,50 @@ its neighbours, or is invalidated. Registers and the ray grid are loaded over a
 32-bit AHB-Lite port on the fabric clock.
 
 The block is one flat level, `teesta_fpf`, on ASAP7 at 1.35 GHz (740.7 ps)
-with one lane, 16 `fakeram_256x64` macros and about 78,000 synthesised cells,
+with one lane, 16 `fakeram_256x64` macros and about 77,000 synthesised cells,
 built from the approved cell list only.
 
 ![Routed layout](runs/routed.png)
 
 ## Targets and results
 
-Measured by the whole sign-off run recorded in `runs/first_full_pass.rst`
-(commit 0c7477b, one lane), and by the project's own checks on the same
-layout. Paths, power and drop that touch the SRAMs rest on their
-typical-only view and are estimates.
+Measured by `make signoff` at commit cd5fb4f (RTL frozen at f09866f, one
+lane), which ran the sign-off command whole and the project's own checks on
+the same layout. The run is recorded in `runs/rtl_freeze.rst`. Paths, power
+and drop that touch the SRAMs rest on their typical-only view and are
+estimates.
 
 | Target | Limit | Measured |
 |---|---|---|
-| core clock, setup at SS 0.63 V 100 C, 22 ps uncertainty, 5% OCV | 740.7 ps, slack >= 0 | +5.9 ps |
-| hold at FF and SS, 8 ps uncertainty | slack >= 0 | +8.1 ps (shift, FF), +8.5 ps (func, FF) |
+| core clock, setup at SS 0.63 V 100 C, 22 ps uncertainty, 5% OCV | 740.7 ps, slack >= 0 | +22.7 ps |
+| hold at FF and SS, 8 ps uncertainty | slack >= 0 | +6.3 ps (func, FF), +8.5 ps (shift, FF) |
 | fabric clock and scan shift | 2.5 ns, 10 ns | met in both modes at every corner |
-| port budgets (270 ps in, 300 ps out, AHB 1.25 ns, scan 3 ns) | from the mean clock arrival | sdc and clocks checks pass, port skew 19 ps |
+| port budgets (270 ps in, 300 ps out, AHB 1.25 ns, scan 3 ns) | from the mean clock arrival | sdc and clocks checks pass, port skew 11 ps |
 | throughput, 640 x 480 frame | 310,000 cycles x lanes | 307,868 cycles at one lane |
-| latency of a corrected pixel | 32 cycles | 26 in the workload, 28 at most over all runs |
-| outline | 1.3:1 at 63% starting utilisation | 1.298:1, 62.9% at the floorplan, 69.0% final |
+| latency of a corrected pixel, less stalls | 32 cycles | 26 in the workload, 28 at most over all runs |
+| outline | 1.3:1 at 63% starting utilisation | core 214.8 x 165.2 um (1.300:1), 63.0% at the floorplan, 68.9% final |
 | signal layers, supply layers | M2 to M7, M8 and M9 | M2 to M7, supply pins on M9 |
-| static IR drop per rail, each SRAM at 1.5 mW over Liberty | 3% | 1.22% |
-| SLVT share of standard cells | 28% | 11.9% |
+| static IR drop per rail, each SRAM at 1.5 mW over Liberty | 3% | 0.86% |
+| SLVT share of standard cells | 28% | 10.1% |
 | cells outside the approved list | 0 | 0 |
-| idle power against workload standard-cell power | 15% | 5.5% (placed layout) |
-| size | about 80,000 cells | 75,006 synthesised, 83,560 placed |
+| idle power against workload standard-cell power | 15% | 5.5% (2.73 mW against 49.7 mW) |
+| size | about 80,000 cells | 76,863 synthesised, 85,023 placed |
 | router and DRC markers | 0 | 0 and 0 |
-| coverage, mutants | 90%, 85% and 70% | 99.9% lines, 98.7% branches, 97% and 90% |
+| coverage, mutants | 90%, 85% and 70% | 99.9% lines, 98.1% branches, 93% and 90% |
+| equivalence of the final netlist with the RTL | proved | proved (layout to synthesis 4 s, synthesis to RTL 43 s) |
 
 ## What is closed and what is open
 
-The block is **not signed off**. The last whole sign-off run ended SIGNOFF
-FAIL with 27 checks passed and one failed: the `rtl` check finds 864
-registers of the line buffer's write queues whose next state differs from
-the RTL in a queue state that the design never reaches (a push past the end
-of a one-entry queue). The RTL fix is small and is the next change. The
-equivalence proof of the synthesised netlist against the RTL by the
-project's equivalence tool ended inconclusive, while the final netlist is
-proved equal to the synthesised one. Both items stand in `signoff/pending`
-with their figures.
+The block **passes sign-off**: the whole run ended SIGNOFF PASS with 29
+checks passed and none pending, and the scan shift, approved-list, Vt share,
+floorplan, equivalence, idle-power and four-state reset checks passed on the
+same layout. `signoff/pending` is empty and has been removed.
 
-Closed at commit 0c7477b: the full RTL at one lane with the self-checking
-testbench (11 runs, two-state and four-state, and LANES 1, 2 and 3 in the
-regression), the reference model and its cases, constraints for `func` and
-`shift`, the flow from synthesis to GDS with scan, clock tree, routing, fill
-and an ECO stage, and every other sign-off check (timing at all corners in
-both modes, electrical, crossings, gate simulation, equivalence of the final
-netlist with the synthesised one, power, IR drop, DRC, LVS). The scan shift,
-approved-list, Vt share, floorplan, four-state reset and idle-power checks
-pass. The RTL is not yet declared frozen, because of the `rtl` item above.
+The RTL is frozen at commit f09866f. The sign-off command's DRC deck samples
+75 of the die's 374 windows, and the SRAMs have a typical view only, so their
+paths, power and drop are estimates. Four mutants survive; the testbench notes
+(`tb/README.rst`) give the reason for each, and list the weaknesses of the
+bench.
 
 ## Documents
 
@@ -76,10 +69,13 @@ pass. The RTL is not yet declared frozen, because of the `rtl` item above.
 ## Building and testing
 
 The test command is `bash .ci/run`, which installs what it needs and runs
-`make ci`: the reference model check, the testbench and its mutants through
-the sign-off command, synthesis, floorplan and placement with their checks,
-the early sign-off run, the clock tree, routing and final database, the slack
-check on the routed layout, and the equivalence proof of the final netlist.
+`make ci`. That runs two parts side by side, on 8 threads each. One is the
+testbench with its coverage and mutants through the sign-off command. The
+other is the reference model check, synthesis, floorplan and placement with
+their checks, the early sign-off run, the clock tree, routing and final
+database, the slack check on the routed layout, and the equivalence proof of
+the final netlist against the RTL. In a fresh clone with an empty home
+folder it took 15 minutes at commit 958cd4e.
 
 | Target | What it does |
 |---|---|
