@@ -26,7 +26,7 @@ follows the Verilog standard. One of them had only constant arguments. The
 functions now take all they read as arguments. Two reads past the end of an
 array that gave unknowns in simulation went too (the output packing array and
 the ray column FIFO). The bench passed before the changes and after them,
-in Verilator at LANES 1, 2 and 3 and in Poppy.
+in Verilator at LANES 1, 2 and 3 and in the four-state simulator.
 
 Synthesis of the new RTL gave 76,879 instances against 75,022 (76,863
 standard cells and the 16 SRAMs). Of the growth, 1,482 cells are in the lane,
