@@ -521,6 +521,113 @@ def limit_windows(rays, rng, settings):
     return frame
 
 
+def jitter(depths, rng):
+    return [min(max(depth + rng.randint(-2, 2), 1), 65535) for depth in depths]
+
+
+def grazing_with(trace, settings):
+    """Grazing decision of a trace whose |n|^2 may have been changed."""
+    norm_n_m, norm_n_shift = model.reduce16(trace["nn"])
+    rhs = ((settings.cos2 * trace["pm"]) >> 16) * norm_n_m
+    return (trace["lhs"] << (2 * trace["sd"])) < (rhs << (norm_n_shift + trace["sp"]))
+
+
+def flagged_without_grazing(trace):
+    return trace["few_points"] or trace["overflow"] or trace["degenerate"] or trace["residual"]
+
+
+def small_normal_window(rays, centre, rng, settings):
+    """Centre and two close neighbours whose class changes if |n|^2 is off by 32.
+
+    At depths below 200 mm the neighbours lie a few mm from the centre, the
+    adjugate is not shifted and |n|^2 keeps its low bits in the mantissa.
+    """
+    for _ in range(5000):
+        depth = rng.randrange(20, 200)
+        depths = [0] * 9
+        depths[model.CENTRE] = depth
+        for k in rng.sample(model.NEIGHBOURS, 2):
+            depths[k] = depth + rng.randint(-5, 5)
+        trace = window_trace(rays, centre, depths, settings)
+        moved = dict(trace, nn=trace["nn"] ^ 32)
+        if grazing_with(moved, settings) != trace["grazing"] and not flagged_without_grazing(trace):
+            return depths
+    raise RuntimeError("no window with a small normal near %s" % (centre,))
+
+
+def facing_window(rays, centre, rng, settings):
+    """Planar window facing the camera, flagged as grazing at COS2 65535.
+
+    Twice the shift of |n.P| exceeds the shifts of |n|^2 and |P|^2, so the
+    left side of the compare is shifted up, and one more bit of that shift
+    keeps the pixel.
+    """
+    centre_ray = unit_ray(rays, *centre)
+    for _ in range(5000):
+        depth = 2.0 ** rng.uniform(8, 15.9)
+        angle = rng.uniform(0.0, 2.0 * math.pi)
+        toward = (math.cos(angle), math.sin(angle), 0.0)
+        normal = tilted_normal(centre_ray, toward, rng.uniform(0.5, 1.0))
+        depths = plane_window(rays, centre, normal, dot3(normal, scale3(centre_ray, depth / 2)))
+        if 0 in depths:
+            continue
+        depths = jitter(depths, rng)
+        trace = window_trace(rays, centre, depths, settings)
+        difference = trace["sn"] + trace["sp"] - 2 * trace["sd"]
+        if difference >= 0 or not trace["grazing"] or flagged_without_grazing(trace):
+            continue
+        if trace["lhs"] << (1 - difference) >= trace["rhs"]:
+            return depths
+    raise RuntimeError("no facing window near %s" % (centre,))
+
+
+def residual_zero_window(rays, centre, count, rng, settings):
+    """Planar window of count points flagged only by the residual test at TAU 0.
+
+    D 2^e1 lies in (0, T], so a TAU N^2 of 1 or more would keep the pixel.
+    """
+    centre_ray = unit_ray(rays, *centre)
+    for _ in range(5000):
+        depth = 2.0 ** rng.uniform(8, 14)
+        angle = rng.uniform(0.0, 2.0 * math.pi)
+        toward = (math.cos(angle), math.sin(angle), 0.0)
+        normal = tilted_normal(centre_ray, toward, rng.uniform(0.3, 1.0))
+        depths = plane_window(rays, centre, normal, dot3(normal, scale3(centre_ray, depth / 2)))
+        if 0 in depths:
+            continue
+        depths = jitter(depths, rng)
+        for k in rng.sample(model.NEIGHBOURS, 9 - count):
+            depths[k] = 0
+        trace = window_trace(rays, centre, depths, settings)
+        scaled = trace["D"] << trace["e1"]
+        if (trace["N"] == count and 0 < scaled <= trace["T"] and not trace["grazing"]
+                and not trace["few_points"] and not trace["overflow"] and not trace["degenerate"]):
+            return depths
+    raise RuntimeError("no window at the residual limit with %d points" % count)
+
+
+def decision_frames(rays, rng):
+    """Frames of windows placed right at the grazing and residual decisions."""
+    small_settings = config(64, 16, cos2=20000)
+    facing_settings = config(64, 16, cos2=65535)
+    residual_settings = config(64, 16, tau=0)
+    frames = []
+    for _ in range(2):
+        small = empty_frame()
+        facing = empty_frame()
+        residual = empty_frame()
+        for slot, centre in enumerate(window_slots()):
+            put_window(small, centre, small_normal_window(
+                rays, centre, rng, model.clamp_config(*small_settings)))
+            put_window(facing, centre, facing_window(
+                rays, centre, rng, model.clamp_config(*facing_settings)))
+            put_window(residual, centre, residual_zero_window(
+                rays, centre, 4 + slot % 6, rng, model.clamp_config(*residual_settings)))
+        frames += [(small, small_settings), (facing, facing_settings),
+                   (residual, residual_settings)]
+    return frames
+
+
 def geometry_case(rng):
     grid = pinhole_grid(GEOMETRY_FOCAL, *GEOMETRY_CENTRE)
     rays = model.RayTable(grid)
@@ -538,6 +645,7 @@ def geometry_case(rng):
     for min_support in (2, 0, 1, 3, 9):
         frames.append((special, config(64, 16, min_support=min_support)))
     frames.append((limit, limit_settings))
+    frames += decision_frames(rays, rng)
     beats, configs = plain_stream(frames)
     return grid, beats, configs
 
@@ -712,11 +820,14 @@ CASES = [
      "window, seen through a 70 x 55 degree lens, with flying pixels at the depth "
      "edges, dropouts and mild noise"),
     ("geometry", geometry_case,
-     "ten 64 x 16 frames: grazing walls at two COS2 values, planar patches with "
+     "sixteen 64 x 16 frames: grazing walls at two COS2 values, planar patches with "
      "9 and 6 valid points at two TAU values, cluster, degenerate and offset "
-     "windows at MIN_SUPPORT 2, 0, 1, 3 and 9, and planar windows at the grazing "
-     "limit, with |n.P| from 2^18 to 2^26, that one more bit cut from |n.P| "
-     "would flag"),
+     "windows at MIN_SUPPORT 2, 0, 1, 3 and 9, planar windows at the grazing "
+     "limit, with ``|n.P|`` from 2^18 to 2^26, that one more bit cut from ``|n.P|`` "
+     "would flag, then twice three frames of windows at a decision: three-point "
+     "windows at COS2 20000 whose class changes if ``|n|^2`` is off by 32, windows "
+     "facing the camera at COS2 65535 whose grazing compare shifts the ``|n.P|`` "
+     "side up, and windows of 4 to 9 points at TAU 0 with ``D 2^e1`` from 1 to T"),
     ("framing", framing_case,
      "seven frames 8 to 32 wide with short and long lines, short and long frames "
      "and beats before the first frame"),
