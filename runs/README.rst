@@ -23,6 +23,9 @@ RTL freeze          sign-off      +22.7     0         +6.3     0          0     
 
 (1) synthesis's own estimate of the layout, by how much it missed the clock.
 
+``review_draws.rst`` records other draws of the sign-off command's mutants and
+DRC windows on the layout of the RTL freeze, and the cases that they led to.
+
 ``placed.png`` shows the one-lane placement: the line-buffer row sets 0 and 1
 along the north edge, the ray grid and row set 2 along the south edge, the
 lanes and the other units between, and the root clock gates in the small box

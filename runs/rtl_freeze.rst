@@ -6,7 +6,7 @@ The first full pass failed sign-off on the ``rtl`` check alone: 864 write-queue
 registers of the line buffer had next states that differ from the RTL. We
 fixed that and three smaller RTL faults that the equivalence runs pointed
 to, rebuilt the flow from synthesis, and ran the sign-off
-command whole three times on the same layout. The RTL is frozen at commit
+command whole four times on the same layout. The RTL is frozen at commit
 f09866f.
 
 Cause and fix
@@ -65,6 +65,11 @@ fixed (commit cd5fb4f), a second ``make signoff`` on the same layout ended::
     equiv: EQUIVALENCE PROVED (50 s)
     idle-power: IDLE POWER CHECK PASSED (2 s)
     xcheck: X CHECK PASSED (9 s)
+
+After the geometry case grew by six frames (see the record of the review
+draws), ``make signoff`` at commit 8ba4fbc ran on the same layout once more
+and again gave SIGNOFF PASS with 29 checks, every own check passing, with the
+same figures as below.
 
 The idle-power check reused the gate-level power runs of the first
 ``make signoff``, since the layout had not changed; they read 5.5% (2.729 mW

@@ -17,9 +17,10 @@ built from the approved cell list only.
 
 ## Targets and results
 
-Measured by `make signoff` at commit cd5fb4f (RTL frozen at f09866f, one
+Measured by `make signoff` at commit 8ba4fbc (RTL frozen at f09866f, one
 lane), which ran the sign-off command whole and the project's own checks on
-the same layout. The run is recorded in `runs/rtl_freeze.rst`. Paths, power
+the same layout. The run is recorded in `runs/rtl_freeze.rst`, and further
+draws of mutants and DRC windows in `runs/review_draws.rst`. Paths, power
 and drop that touch the SRAMs rest on their typical-only view and are
 estimates.
 
@@ -45,15 +46,18 @@ estimates.
 ## What is closed and what is open
 
 The block **passes sign-off**: the whole run ended SIGNOFF PASS with 29
-checks passed and none pending, and the scan shift, approved-list, Vt share,
+checks passed and none pending (five are not applicable: nothing frozen, no
+antenna rules in the kit, no rebuilt views, no hardened sub-blocks, no
+project faults), and the scan shift, approved-list, Vt share,
 floorplan, equivalence, idle-power and four-state reset checks passed on the
 same layout. `signoff/pending` is empty and has been removed.
 
 The RTL is frozen at commit f09866f. The sign-off command's DRC deck samples
-75 of the die's 374 windows, and the SRAMs have a typical view only, so their
-paths, power and drop are estimates. Four mutants survive; the testbench notes
-(`tb/README.rst`) give the reason for each, and list the weaknesses of the
-bench.
+75 of the die's 374 windows a run, and three draws passed, so at most 225
+windows have been through the deck. The SRAMs have a typical view only, so their
+paths, power and drop are estimates. The default mutant draw leaves four
+survivors and a second draw three. The testbench notes (`tb/README.rst`) give
+the reason for each, and list the weaknesses of the bench.
 
 ## Documents
 
