@@ -37,8 +37,8 @@ set_clock_gating -cells ICGx1_ASAP7_75t_L
 set_keep_hierarchy -all -across
 
 # SLVT may make up at most 28% of the cells. Pricing the leakiest twin of each
-# cell 10% larger (0.04 by default) keeps the netlist near 10% SLVT, which
-# leaves room for layout repair.
+# cell 10% larger (0.04 by default) keeps the netlist near 17% SLVT, and the
+# layout's repair brings that down to about 10%.
 set_layout_estimate -figures {leak_price 0.1}
 
 read_rtl -top teesta_fpf -parameter LANES=$::env(LANES) {*}$::env(RTL_FILES)
