@@ -80,3 +80,17 @@ max = 310000
 [[goal]]
 figure = "bench_latency_max"
 max = 32
+
+# Outline, from the netlist at RTL freeze: 16 SRAMs of 702.24 um2 and the
+# synthesised cells at 63% starting utilisation give a die of 37,156 um2;
+# the bound leaves room for rounding to whole rows and sites only
+[[goal]]
+figure = "die_area_um2"
+max = 37250
+
+# Rectangle of 1.3:1, read on the die that integration receives
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.29
+max = 1.31
