@@ -34,7 +34,7 @@ run_layout = $(LAYOUT_RUN) flow/$(1).tcl > $(FLOW)/logs/$(1).log 2>&1 \
 # Everything from the committed files: layout to GDS and the hand-off views
 .DEFAULT_GOAL := all
 .PHONY: all
-all: views
+all: finish eco views
 
 .PHONY: cells synth floorplan place reports early check-floorplan check-cells \
         check-cells-fails check-floorplan-fails picture clean
@@ -93,8 +93,10 @@ check-floorplan: $(FLOW)/4_place.odb
 	DEF=$(FLOW)/4_place.def NETLIST=$(FLOW)/synth/teesta_fpf.v \
 	    openroad -no_splash -exit scripts/check_floorplan.tcl
 
-check-cells: $(FLOW)/4_place.odb
-	python3 scripts/check_cell_list.py $(FLOW)/4_place.def --macro $(MACRO)
+# The placed layout by default; sign-off names the final one
+CELLS_STAGE ?= 4_place
+check-cells: $(FLOW)/$(CELLS_STAGE).odb
+	python3 scripts/check_cell_list.py $(FLOW)/$(CELLS_STAGE).def --macro $(MACRO)
 
 # The checks must catch a bad input: each of these passes only if its check
 # runs and reports the fault.

@@ -164,12 +164,15 @@ xcheck: $(CHECK_RTL_FILES) $(CHECK_BENCH)
 # Sign-off: the command, then every project check, each to its own log
 # The command stays off the line that calls make, because make -n runs such
 # lines and would start a whole sign-off run.
-SIGNOFF_CHECKS := check-cells check-vt check-floorplan scan-check equiv idle-power xcheck
+# SIGNOFF_FLAGS passes options to the command, such as --record.
+SIGNOFF_CHECKS := check-cells check-vt check-floorplan check-views scan-check equiv idle-power xcheck
+SIGNOFF_FLAGS ?=
 
-signoff: $(FLOW)/$(FINAL_STAGE).odb $(if $(value backend_settings),$(FLOW)/$(FINAL_STAGE).gds)
+signoff: export CELLS_STAGE = $(FINAL_STAGE)
+signoff: $(FLOW)/$(FINAL_STAGE).odb $(if $(value backend_settings),$(FLOW)/$(FINAL_STAGE).gds views)
 	mkdir -p $(CHECKS)
 	rm -f $(CHECKS)/signoff.failed
-	signoff run signoff/teesta_fpf.toml > $(CHECKS)/signoff.log 2>&1; \
+	signoff run signoff/teesta_fpf.toml $(SIGNOFF_FLAGS) > $(CHECKS)/signoff.log 2>&1; \
 	    status=$$?; verdict=$$(tail -1 $(CHECKS)/signoff.log); \
 	    echo "signoff: $$verdict"; \
 	    case "$$status $$verdict" in "0 SIGNOFF PASS "*) ;; *) echo signoff >> $(CHECKS)/signoff.failed ;; esac

@@ -67,3 +67,12 @@ scheme = "reset"
 from = ["hresetn"]
 modes = ["func"]
 reason = "the fabric reset pin enters only its two reset synchronisers, one in each clock domain"
+
+# Released hand-off views: every build must give them again
+[[rebuilt]]
+committed = "views/teesta_fpf.lef"
+built = "build/flow/views/teesta_fpf.lef"
+
+[[rebuilt]]
+committed = "views/teesta_fpf_*.lib"
+built = "build/flow/views/teesta_fpf_*.lib"
