@@ -4,7 +4,7 @@ set row_height 0.270
 set site_width 0.054
 set aspect 1.3
 set utilisation 0.63
-# Area that each SRAM takes from the outline budget, its share of the halo included
+# Outline budget of each SRAM, its bare 16.72 x 42.0 um footprint without the halo
 set macro_budget_area 702.24
 set core_margin 2.16
 set channel 14.0
