@@ -122,6 +122,7 @@ def judge(args):
     for group in ("sequential", "combinational", "clock", "macro", "total"):
         rows.append((group, f"{1000 * active(group, total):.3f} mW", f"{1000 * idle[group][total]:.3f} mW"))
     rows.append(("leakage", f"{1000 * active('total', 2):.3f} mW", f"{1000 * idle['total'][2]:.3f} mW"))
+    rows.append(("root gates", f"{1000 * active('root_gates', total):.4f} mW", f"{1000 * idle['root_gates'][total]:.4f} mW"))
     print(f"{'':14s} {'workload':>24s} {'idle':>24s}")
     for name, workload_text, idle_text in rows:
         print(f"{name:14s} {workload_text:>24s} {idle_text:>24s}")

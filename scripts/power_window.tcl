@@ -39,4 +39,22 @@ foreach group $groups {
     set first [expr {4 * [lsearch $groups $group]}]
     puts $out "$group [lrange $figures $first [expr {$first + 3}]]"
 }
+
+# Root clock gates, part of the clock group: every gate wrapper outside the SRAMs
+set roots {}
+foreach cell [get_cells -hierarchical *_gate.u_icg] {
+    if {![string match *u_sram* [get_full_name $cell]]} { lappend roots $cell }
+}
+if {![llength $roots]} { error "no root clock gate found" }
+with_output_to_variable text { report_power -instances $roots }
+set sums {0 0 0 0}
+set counted 0
+foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+\S+_gate\.u_icg$} $line -> internal switching leakage total]} {
+        set sums [lmap sum $sums value [list $internal $switching $leakage $total] { expr {$sum + $value} }]
+        incr counted
+    }
+}
+if {$counted != [llength $roots]} { error "read the power of $counted of [llength $roots] root gates" }
+puts $out "root_gates $sums"
 close $out
