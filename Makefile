@@ -103,7 +103,11 @@ check-cells: $(FLOW)/$(CELLS_STAGE).odb
 check-cells-fails: $(KIT)/approved_cells.txt
 	mkdir -p build/tests
 	! python3 scripts/check_cell_list.py tests/cases/barred_cell.v > build/tests/barred_cell.out
-	grep "FAIL: instances outside the approved cell list" build/tests/barred_cell.out
+	cat build/tests/barred_cell.out
+	grep -q "FAIL: instances outside the approved cell list" build/tests/barred_cell.out
+	for cell in AND4x1_ASAP7_75t_R INVxp67_ASAP7_75t_R DFFHQNx1_ASAP7_75t_SL; do \
+	    grep -q "outside: $$cell 1" build/tests/barred_cell.out || exit 1; done
+	! grep -q "outside: INVx2_ASAP7_75t_R" build/tests/barred_cell.out
 
 check-floorplan-fails:
 	mkdir -p build/tests
