@@ -98,6 +98,8 @@ $(FLOW)/8_eco.gds: $(FLOW)/8_eco.odb $(call stamp,flow/stream_gds.py)
 
 # The ECO on a copy of the finished database, with margins above its slacks,
 # so that it has something to repair. The released database does not use it.
+# The target fails on the layout checks; ends left below the raised margins
+# are printed.
 ECO_TRIAL := build/eco_trial
 ECO_TRIAL_SETUP_MARGIN ?= 30
 ECO_TRIAL_HOLD_MARGIN ?= 10
@@ -111,7 +113,7 @@ eco-trial: $(FLOW)/7_final.odb $(FLOW)/7_final.spef
 	    $(LAYOUT_RUN) flow/eco.tcl > $(ECO_TRIAL)/logs/eco.log 2>&1 || { tail -30 $(ECO_TRIAL)/logs/eco.log; exit 1; }
 	grep '^ECO:\|^Timing\|^Cells:\|^Router DRC' $(ECO_TRIAL)/logs/eco.log
 	cat $(ECO_TRIAL)/reports/8_eco/checks.txt
-	! grep -qw FAIL $(ECO_TRIAL)/reports/8_eco/checks.txt
+	! grep -E '^(placement_faults|empty_sites|router_drc|unrouted_nets) .*FAIL' $(ECO_TRIAL)/reports/8_eco/checks.txt
 
 # Picture of the routed design
 picture-routed: $(FLOW)/8_eco.odb
