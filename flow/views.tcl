@@ -67,7 +67,10 @@ switch -glob $view {
         read_db $build/8_eco.odb
         write_abstract_lef -bloat_occupied_layers $views/teesta_fpf.lef
         write_with_header $views/teesta_fpf.lef "# $header"
-        file copy -force $build/8_eco.v $views/teesta_fpf.v
-        file copy -force $build/8_eco.spef $views/teesta_fpf.spef
+        # A copy keeps its source's date, which would leave make's target stale.
+        foreach {source view} [list $build/8_eco.v $views/teesta_fpf.v $build/8_eco.spef $views/teesta_fpf.spef] {
+            file copy -force $source $view
+            file mtime $view [clock seconds]
+        }
     }
 }
