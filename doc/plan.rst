@@ -215,7 +215,7 @@ synthesis of the full RTL at two lanes gave 141,730 cells, of which each lane
 took about 56,900. That is above the 110,000 cells that sign-off fits in one
 level on this machine. One lane gave 79,139 cells, 1% under the planned
 80,000, so the block is built with one lane. The figures are in the run
-record of the first synthesis (``runs/synthesis_lanes.rst``).
+record of the first synthesis (First synthesis and the number of lanes).
 
 A lane is large because its arithmetic is about 90 multiplier-sized
 operations (48 squares in the covariance, 15 products in the plane fit and
@@ -300,16 +300,22 @@ LANES   wait for the     latency        margin
 3       1 or 2           24             8
 ======= ================ ============== ========
 
-For example, with two lanes the beat holding pixels 8 to 11 of row 5 is
-accepted in cycle 0 and pixel 8 of row 4 is its first interior pixel. The
-group (12, 13) of row 5 arrives with the next beat in cycle 2, is launched in
-cycle 3 and leaves back-projection in cycle 6. The lanes classify pixels 11
-and 12 of row 4 from cycle 6 to 25, the pack register completes the beat of
-pixels 8 to 11 at the end of cycle 25, and the beat moves from the FIFO head
-in cycle 27. A stage added for timing comes out of the margin.
+For example, at one lane the beat holding pixels 8 to 11 of row 5 is accepted
+in cycle 0, and pixel 8 of row 4 is the first pixel of its output beat. Pixel
+11 of row 4 needs pixel 12 of row 5, which arrives with the next beat in
+cycle 4. That group is launched in cycle 5 and leaves back-projection in
+cycle 8. The lane classifies pixel 11 of row 4 from cycle 8 to 24, the pack
+register completes the beat of pixels 8 to 11 at the end of cycle 24, and the
+beat moves from the FIFO head in cycle 26. A stage added for timing comes out
+of the margin.
 
-These figures were measured in simulation with a stand-in lane of 19
-cycles. A shorter lane shortens the latency by the same amount.
+The testbench measures the same figures on the frozen RTL. In the sign-off
+run at commit 8ba4fbc (RTL frozen at f09866f, one lane) the workload run
+gave 26 cycles. The worst over all runs was 28, within the bound of 32, in
+the runs with long sink stalls, where a beat accepted just after the stall
+waits behind every credit's beat (see Output FIFO and credits). That run is
+recorded in RTL freeze and a passing sign-off, section Sign-off. The workload
+run of the same RTL at two and three lanes gave 24 cycles.
 
 A frame takes ``WIDTH`` x (``HEIGHT`` + 1) / ``LANES`` cycles plus the pipeline,
 because the drain row runs through the lanes at ``LANES`` pixels a cycle. The
@@ -719,22 +725,154 @@ In ``clk`` cycles alone the port needs 11 (8.15 ns), in ``hclk`` cycles 4
 any ratio of the two clocks, because 4 Th is always more than 3 Th and 16 Tc
 is always more than 3 Tc.
 
+Technology and approved cells
+=============================
+
+The block uses the ASAP7 7.5-track standard cells at three thresholds (LVT,
+RVT and SLVT) and the kit's ``fakeram_256x64``. Every netlist of the flow
+may hold only cells from the approved list, which removes:
+
+- every cell with a fractional drive (``NAND2xp5``, ``INVxp67``, the ``HB``
+  delay cells, ``ICGx2p67DC``),
+- every cell with four or more transistors in series in either network, which
+  covers the four-input NAND, NOR, AND and OR,
+- every SLVT flop, latch and clock gate.
+
+SLVT combinational cells stay on the list, but they must make up no more
+than 28% of the standard cells. That cap is checked on the netlist, not
+built into the list (run record Approved cells in the final layout). Taps,
+fillers and decaps carry no logic and stay on the list.
+
+Derivation
+----------
+
+The list is not kept in the repository. Before synthesis, ``make cells``
+derives it from the installed kit with ``scripts/approved_cells.py`` and
+writes it under ``build/kit``.
+
+- The cells and their kinds come from the slow-corner Liberty. A cell with
+  an ``ff``, ``latch`` or ``statetable`` group is sequential, and one marked
+  ``clock_gating_integrated_cell`` is a clock gate.
+- A fractional drive is read from the name, where a ``p`` after the ``x``
+  marks the fraction.
+- Transistors in series are counted in the kit's SPICE netlist of each
+  threshold. These netlists are extracted layouts, so the script first
+  merges the nodes that each parasitic resistor network joins. It then
+  walks the n and p networks of the cell for the longest chain of devices
+  through nodes that only that network's diffusion touches. A cell with no
+  netlist cannot be judged and is barred as well.
+
+Besides the two lists, the script writes ``dont_use.tcl`` for the tools and
+``cells.tsv`` with each cell's threshold, longest chain and verdict. Note that
+make derives the list again when the script changes, not when the installed
+kit does, so a new kit needs ``build/kit`` removed first.
+
+Of the 663 cells at the three thresholds, 288 are barred and 375 stay (125
+LVT, 125 RVT and 95 SLVT logic cells and 30 physical cells). A cell can fall
+under more than one rule.
+
+============================ ======== ==========
+Rule                         Removes  Alone
+============================ ======== ==========
+fractional drive             207      183
+four or more in series       45       24
+SLVT sequential or gate      42       30
+no cell netlist              27       18
+============================ ======== ==========
+
+The series rule finds 15 cells at each threshold: ``AND4x1``, ``AND4x2``,
+``AND5x1``, ``AND5x2``, ``NAND4xp25``, ``NAND4xp75``, ``NAND5xp2``,
+``NOR4xp25``, ``NOR4xp75``, ``NOR5xp2``, ``OR4x1``, ``OR4x2``, ``OR5x1``,
+``OR5x2`` and the delay cell ``HB4xp67``. The cells without a netlist are the
+``DFFHQNV2X``, ``DFFHQNV4X`` and ``DFFHQNH2V2X`` flops. The script also reads
+the kit's SRAM-threshold library, which the tools never load, and bars all
+202 of its cells for want of a netlist. Its printed totals (865 cells, 490
+barred) include them.
+
+Use in the flow
+---------------
+
+Every stage from synthesis to the ECO loads ``dont_use.tcl`` after it reads
+the design, and every repair (sizing, buffering, threshold swaps, hold
+buffers) chooses from what is left. A few steps name their cells themselves,
+and the dont-use setting does not govern those. Their names are all on the
+list.
+
+================== ==========================================================
+Stage              Cells it adds
+================== ==========================================================
+synthesis          mapped from the list only, with ``DFFHQx4``, ``DFFLQx4``
+                   and the scan flops barred as well, and ``ICGx1`` (LVT)
+                   named for clock gating
+floorplan          taps, named (``TAPCELL_ASAP7_75t_R``)
+power grid         none
+scan swap          ``SDFHx1`` to ``SDFHx3`` at LVT and RVT, named, and any
+                   other flop stops the stage
+placement          port buffers and repair, from the list
+clock tree         tree buffers named in the settings (LVT ``BUFx4`` to
+                   ``BUFx24``), then setup and hold repair from the list
+routing            repair on the global routes, from the list
+fill               fillers named in the settings (``FILLER`` and
+                   ``FILLERxp5``, each threshold)
+ECO                setup and hold repair from the list, then the same fill
+================== ==========================================================
+
+Hold is repaired with whole-drive buffers, because the kit's delay cells have
+fractional drives. The view stage loads no list but adds no cells. The named
+cells are checked only after the fact, when the check of the final layout
+counts every instance outside the list.
+
 Floorplan
 =========
 
-The outline is a rectangle of 1.3:1. The core is sized so that the
-synthesised cell area plus 702.24 um2 for each macro is 63% of it. With
-11,294 um2 of cells at one lane this gives a core of 216.3 x 166.6 um.
+The outline is a rectangle of 1.3:1, sized so that the standard cells and
+the SRAMs fill 63% of the core at the start of placement. Each SRAM counts
+with its bare footprint of 16.72 x 42.0 um (702.24 um2). Its 0.5 um halo is
+not in that figure, so the halo comes out of the other 37%.
+
+The floorplan computes the core from the synthesised netlist itself. It sums
+the footprints of the standard cells, adds the SRAMs, divides by 0.63, takes
+the height for 1.3:1 and rounds it up to whole rows and the width up to whole
+sites. The die adds a margin of 2.16 um on every side. For the netlist of
+the RTL freeze (synthesis of the RTL at commit f09866f, in the sign-off run
+at commit 8ba4fbc) the floorplan log reads::
+
+    Outline: cells 11122.0 um2, 16 macros, core 214.812 x 165.240 um, starting utilisation 63.0%
+
+============================== =============================================
+Step                           Result
+============================== =============================================
+standard cells                 76,863 cells, 11,122.0 um2
+with 16 SRAMs                  11,122.0 + 16 x 702.24 = 22,357.8 um2
+core area at 63%               35,488.6 um2
+height at 1.3:1                165.224 um, up to 612 rows of 0.270 um
+width, 1.3 x 165.224 um        214.791 um, up to 3,978 sites of 0.054 um
+core                           214.812 x 165.240 um (1.300:1), 35,495.5 um2,
+                               63.0% starting utilisation
+die                            219.132 x 169.560 um (1.292:1), 37,156 um2
+============================== =============================================
+
+The die must stay within 37,250 um2, with a width over height of 1.29 to
+1.31. The equal margins pull the die's ratio below the core's 1.300. The die
+of the RTL freeze is 94 um2 under its limit, which about 38 um2 more of
+standard cells would use up (0.3%), so a netlist that grows needs its outline
+checked against the limit again.
 
 Data flows west to east. The depth input pins are on the west edge, the
 output pins on the east edge, and the AHB, scan, clock and reset pins on the
 south edge, with ``clk`` at its centre. The macros stand in two rows flush with
 the north and south core edges, so that the band between them stays whole for
 the lane. All pins of a macro are on its left edge (M4), so the macros go in
-pairs that face one shared channel of 14 um, the left one mirrored. The
-channel holds the macro's input and capture registers and their hold
-buffers, and is wide enough for tap rows. The backs of two pairs abut
-exactly. A row is 8 x 16.72 + 4 x 14 = 190 um wide.
+pairs that face one shared channel, the left one mirrored. The channel holds
+the macro's input and capture registers and their hold buffers, and is wide
+enough for tap rows. The backs of two pairs abut exactly.
+
+The floorplan asks for a channel of 14.0 um and starts the right-hand macro
+of a pair on the next 0.054 um site. In the layout of the RTL freeze the
+channel of the westmost pair in each row is 14.006 um and the other three are
+14.026 um. A row is 8 x 16.72 + 4 x 14.0 = 189.76 um wide as planned and
+189.844 um as placed. The north row is centred in the core, and the south row
+starts at its west edge.
 
 ====== =======================================================================
 Row    Macros, west to east
@@ -764,7 +902,7 @@ and is fed from M8 every 10.8 um loses about 0.5 mV. The drop comes instead
 from the macro channels, where the interface registers crowd into 14 um. With
 M7 at 21.6 um every second channel had no VDD strap and the drop reached 3.5%.
 M7 at 10.8 um puts both nets in every channel. The placed estimate is then
-1.97% on VDD and 0.80% on VSS (``runs/power_grid.rst``).
+1.97% on VDD and 0.80% on VSS (run record Power grid pitch).
 
 Clock tree
 ==========
