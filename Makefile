@@ -125,6 +125,7 @@ clean:
 	rm -rf $(FLOW) $(KIT) $(STAMPS) build/tests
 include flow/backend.mk
 include scripts/checks.mk
+include scripts/closure.mk
 
 # Continuous integration: the function checks, the model, and the flow at full
 # size through detailed routing with its checks and the equivalence proof.
