@@ -62,17 +62,23 @@ after detailed routing came in up to 0.4 ps short.
 
 The hold end that was left is the path from ``s_axis_tuser`` to
 ``s_axis_tready``, the block's one path from an input port to an output port.
-It had 25.6 ps of setup at SS and 5.0 ps of hold at FF. Setup repair made it
-faster to reach 30 ps (31.4 ps after), which cost hold (3.4 ps), and hold
-repair then found no buffer that kept the setup margin. The path spends both
-stream budgets (270 ps and 300 ps of 740.7 ps), and both checks are made
-against the clock latency of a reference register at the port, with 5% derate
-on the clock path and no common-path credit. That puts 42 ps of derate into
-setup and 25 ps into hold. A cell that adds 1 ps at FF adds about 2.5 to 3 ps
-at SS, so the path cannot hold both margins. A first run, in which hold repair
+In the layout tool's timing it had 25.6 ps of setup at SS and 5.0 ps of hold
+at FF. Setup repair made it faster to reach 30 ps (31.4 ps after), which cost
+hold (3.4 ps), and hold repair then found no buffer that kept the setup
+margin. A cell that adds 1 ps at FF adds about 2.5 to 3 ps at SS, so in that
+timing the path cannot hold both margins. A first run, in which hold repair
 did not protect the setup margin, padded 1,523 ends that already met hold,
 reached 11.0 ps of hold, and left this path at 6.9 ps of setup. Hold repair
 now pads only the ends that miss and keeps the setup margin.
+
+The path spends both stream budgets (270 ps and 300 ps of 740.7 ps), and both
+ends are timed against the clock latency of a reference register at the port.
+The layout tool takes that latency late at one end and early at the other, so
+the 5% derate on the clock path costs the path 42 ps of setup at SS and 25 ps
+of hold at FF. Sign-off's timer takes the same latency at both ends and gives
+the path 67.5 ps of setup at SS and 29.5 ps of hold at FF (see the closure
+record). So the conflict is one of the layout tool's timing, which is the
+more cautious of the two on paths to output ports.
 
 A second trial at 22 ps and 6 ps repaired the two setup ends under 22 ps and
 could not pad the same path, for the same reason.
