@@ -5,7 +5,8 @@ Design review
 The plan was reviewed twice by readers who had only the requirements and the
 plan, and who worked concrete cases through it. Each row below is a fault they
 showed, with its fix and the test or run that covers it. Rows 1 to 10 come from
-the first round and rows 11 to 16 from the second. Run names refer to the
+the first round and rows 11 to 16 from the second. Rows 17 to 23 come from a
+reading of the signed-off layout's scripts, records and hand-off views. Run names refer to the
 testbench runs in ``tb/README.rst`` and to the flow runs in ``runs/``.
 
 .. list-table::
@@ -147,3 +148,60 @@ testbench runs in ``tb/README.rst`` and to the flow runs in ``runs/``.
      - Reset runs: a source that keeps offering beats through the reset. A
        copy without the fan-out term passed them too, because no port shows
        it (listed under what is not checked in ``tb/README.rst``).
+   * - 17
+     - The ECO read sign-off's parasitics whenever they were newer than its
+       database, an input that its make rule did not list, so two clean
+       builds could differ by whether a sign-off ran between them. The stage
+       had also never repaired anything.
+     - serious
+     - The ECO reads the finishing stage's own extraction of its database,
+       which make lists, and hold repair keeps the setup margin. A trial on
+       a copy with raised margins repairs and reroutes.
+     - Record of the ECO trial; the release run from a clean checkout.
+   * - 18
+     - The README's picture showed the database before the ECO, not the one
+       handed off.
+     - minor
+     - ``make picture-routed`` draws the final database.
+     - README picture, release record.
+   * - 19
+     - The plan derived the outline from the first synthesis, called the
+       SRAM's bare footprint a budget with its halo, and gave latency figures
+       of a stand-in lane.
+     - moderate
+     - The plan derives the core, the die, the channels and the latency from
+       the frozen design's own figures, and the settings comment is fixed.
+     - Block plan, sections Floorplan and Pipeline and latency; the outline
+       goals of sign-off in the release run.
+   * - 20
+     - The records did not show the worst paths by class, the clock tree's
+       figures or where the cells added after synthesis came from.
+     - moderate
+     - ``make closure-report`` writes them from the final layout.
+     - Closure record.
+   * - 21
+     - The hand-off SDC and timing models came from the layout's constraints,
+       where the scan ports carry functional budgets, not from the modes
+       that sign-off judged.
+     - serious
+     - One SDC for each sign-off mode, resolved against the final netlist,
+       and the timing models from the functional mode without
+       ``set_driving_cell``.
+     - ``make check-views`` and ``check-views-fails``; the released views
+       under ``[[rebuilt]]`` in every sign-off run.
+   * - 22
+     - The path from ``s_axis_tuser`` to ``s_axis_tready`` spends both stream
+       budgets, and no record gave its slack.
+     - moderate
+     - The closure record gives its slack at SS and FF, and the timing
+       models carry it as a combinational arc.
+     - Closure record; integration notes, section on that path.
+   * - 23
+     - The integration notes called M8 and M9 free for the chip's grid while
+       the block's supply pins are its own M9 straps.
+     - moderate
+     - The notes give the supply pins' layer, width, pitch and offsets, what
+       the LEF abstract blocks, and the share of the 3% drop left for the
+       chip.
+     - Integration notes, section Supply pins and the chip's grid; sign-off's
+       drop figure in the release run.
