@@ -5,6 +5,7 @@ teesta_fpf,bench_latency_max,26
 teesta_fpf,cell_area_um2,13083.4
 teesta_fpf,core_area_um2,35495.5
 teesta_fpf,die_area_um2,37156
+teesta_fpf,die_aspect,1.29236
 teesta_fpf,excepted_endpoints,2260
 teesta_fpf,exceptions,16
 teesta_fpf,frame_lane_cycles,307868
