@@ -2,69 +2,287 @@
 Integration notes
 =================
 
-``teesta_fpf`` is delivered as a hard block for the perception SoC. This page
-lists what chip integration needs beyond the interface specification
-(Teesta-FPF interface).
+``teesta_fpf`` is a flat hard block on ASAP7 for the perception SoC. The die is
+219.132 x 169.56 um, with the core 2.16 um inside each edge, and it holds 16
+``fakeram_256x64`` SRAMs among about 85,000 placed cells. The core clock
+``clk`` runs at 740.7 ps and the fabric clock ``hclk`` at 2.5 ns, and the two
+are asynchronous. Ports, registers and resets are specified in the interface
+specification (Teesta-FPF interface). This page gives what chip integration
+needs beyond it. Unless a table says otherwise, the figures come from the
+release run at commit 0eb55f4, recorded in the run record Release 1.0,
+whose layout is the one that passed sign-off at 8ba4fbc.
 
 Views
 =====
 
-``make views`` (and ``make`` alone) writes the hand-off views under ``build/flow/views/`` from the
-final database: the GDS, a LEF abstract, Liberty for the slow and the fast
-corner (each written in a session with one corner loaded, from constraints
-without a driving cell, so the fast view keeps the fast clock-to-output), the
-Verilog netlist, the SPEF and the SDC. The SRAMs have no layout in the kit, so
-the GDS holds them as empty cells that the chip's merge must fill.
+``make views`` writes the hand-off views to ``build/flow/views/``, every one
+of them from the final database of the layout.
 
-Pins and power
-==============
+======================== ======================================================
+File                     How it is written
+======================== ======================================================
+``teesta_fpf.gds``       the final layout, SRAMs left out (see below)
+``teesta_fpf.lef``       LEF abstract of the final layout
+``teesta_fpf_slow.lib``  Liberty, in a session with the slow (SS) corner
+                         alone, from the functional mode's constraints as
+                         sign-off reads them, without ``set_driving_cell``
+``teesta_fpf_fast.lib``  the same with the fast (FF) corner alone
+``teesta_fpf.v``         the final netlist
+``teesta_fpf.spef``      our own extraction of the final layout
+``teesta_fpf_func.sdc``  the functional mode's constraints as sign-off reads
+                         them, resolved against the final netlist with both
+                         corners loaded
+``teesta_fpf_shift.sdc`` the same for the scan shift mode
+======================== ======================================================
 
-==================== ====== ===========================================
-Interface            Edge   Notes
-==================== ====== ===========================================
-depth in             west   abuts the depth engine
-depth out            east
-AHB, ``hclk``,       south
-``hresetn``
-scan                 south  17 chains, 16 on ``clk`` and 1 on ``hclk``
-``clk``, ``rst_n``   south  ``clk`` at the centre of the edge
-==================== ====== ===========================================
+The port budgets in the SDC are counted from the mean clock arrival at the
+block's registers (see Clocks and port budgets), so each budget names a
+reference register. With both corners loaded, that is the register nearest
+the mean arrival at both. Sign-off reads the same constraints one corner at a
+time and may name a neighbouring register, within the skew among the port
+registers.
 
-The die is 219.13 x 169.56 um. The supply pins are the M9 straps of VDD and
-VSS, 1.6 um at 10.8 um. Signals
-use M2 to M7, so M8 and M9 over the block are free for the chip's grid. The
-specification's static drop limit of 3% is shared between the block and the
-chip: the block's own share is measured by sign-off with ideal supplies on its
-M9 pins.
+The Liberty views are written without driving cells because a timing model
+counts the clock port's driving cell into every arc, and the chip adds its own
+clock driver. The model leaves out exceptions with ``-to``, so the 7 ns
+bounds on ``scan_out`` and the other ports without a budget are tighter in
+the model than at sign-off. They model the functional mode only, so the shift mode is timed
+at chip level from the netlist, the SPEF and the ``shift`` SDC. The LEF and
+both Liberty files are also committed in the repository's ``views`` folder,
+and every sign-off run checks that they equal the ones rebuilt from the final
+database.
 
-Timing
+The kit has no layout for the SRAMs. The GDS references the cell
+``fakeram_256x64`` 16 times but holds no geometry for it, so the chip's merge
+must fill it in.
+
+Pins
+====
+
+Signal pins are 0.024 x 0.084 um shapes on the die edge, on M4 on the west and
+east edges and on M5 on the south edge. The north edge has none. Positions
+are along the edge from the die's origin (y on the west and east edges, x on
+the south edge).
+
+========================================= ====== ===== ===================
+Pins                                      Edge   Layer Span (um)
+========================================= ====== ===== ===================
+depth in, ``s_axis_*`` (68)               west   M4    99.276 to 115.788
+depth out, ``m_axis_*`` (76)              east   M4    20.364 to 70.860
+AHB, ``ahb_*`` (85)                       south  M5    31.212 to 53.388
+``ahb_htrans[0]``, not read by the block  south  M5    2.028
+``hclk``                                  south  M5    37.260
+``hresetn``                               south  M5    32.268
+``rst_n``                                 south  M5    58.092
+``clk``                                   south  M5    106.572
+``scan_en``                               south  M5    24.972
+``scan_in`` 0 to 7 and 10 to 16           south  M5    2.124 to 3.468
+``scan_in`` 8 and 9                       south  M5    216.972 to 217.068
+``scan_out`` (17)                         south  M5    100.812 to 116.364
+========================================= ====== ===== ===================
+
+``clk`` is 3 um west of the centre of the south edge (109.566 um), inside the
+6 um window that the floorplan keeps for it.
+
+Supply pins and the chip's grid
+===============================
+
+The block's supply pins are its own M9 straps, 20 of VDD and 20 of VSS. They
+run south to north over the core, 1.6 um wide, with one strap of each net
+every 10.8 um, so the nets alternate every 5.4 um. Below them the block draws
+M8 straps of the same width and pitch in the other direction, which are not
+pins. Widths, pitches and positions are in um, and positions are strap
+centres from the die's origin.
+
+===== ===== ========== ===== ===== ============ =========== ===== ===================
+Net   Layer Direction  Width Pitch First strap  Last strap  Count Extent (um)
+===== ===== ========== ===== ===== ============ =========== ===== ===================
+VSS   M9    vertical   1.6   10.8  x = 4.86     x = 210.06  20    y 2.151 to 167.660
+VDD   M9    vertical   1.6   10.8  x = 10.26    x = 215.46  20    y 2.151 to 167.409
+VSS   M8    horizontal 1.6   10.8  y = 4.86     y = 166.86  16    x 4.06 to 210.86
+VDD   M8    horizontal 1.6   10.8  y = 10.26    y = 161.46  15    x 9.46 to 216.26
+===== ===== ========== ===== ===== ============ =========== ===== ===================
+
+VSS starts 2.7 um inside the core from the west and from the south, and VDD
+follows 5.4 um later, so the easternmost M9 strap is VDD and the northernmost
+M8 strap is VSS. The rest of the block's grid is described in the block plan,
+section Power grid.
+
+The LEF abstract obstructs the whole die on every metal layer from M1 to M9.
+Apart from landing on the pins, the chip can put nothing over the block on
+those layers. Its grid reaches the pins either from above through V9, or with
+M9 straps laid exactly over them at the width, pitch and offsets of the table.
+Inside the block, signals use M2 to M7 only.
+
+The specification allows a static drop of 3% of 0.70 V (21 mV) on each rail,
+from the chip's supply to the block's cells. Sign-off measures the block's own
+share with ideal supplies on its M9 pins, at the typical corner under the
+workload's activity, with the block drawing 83.4 mW (about 119 mA). What is
+left is the chip grid's budget up to the block's pins.
+
+===== ======= ===================== ======================
+Rail  Allowed Block, at ideal pins  Left for the chip grid
+===== ======= ===================== ======================
+VDD   3%      0.86% (6.03 mV)       2.14% (14.97 mV)
+VSS   3%      0.84% (5.90 mV)       2.16% (15.10 mV)
+===== ======= ===================== ======================
+
+The SRAMs enter these figures at their Liberty power plus 1.5 mW each. Their
+view is typical only, so the block's share is an estimate.
+
+Clocks and port budgets
+=======================
+
+The block's clock tree puts the mean arrival at its port registers at the
+times below, and the chip's tree must match them at its own registers on the
+other side of the ports. The skew among the port registers is 11 ps on ``clk``
+and 3 ps on ``hclk`` at SS.
+
+======== ======== ======== ========
+Clock    SS       TT       FF
+======== ======== ======== ========
+``clk``  236 ps   175 ps   141 ps
+``hclk`` 110 ps   81 ps    65 ps
+======== ======== ======== ========
+
+Every port budget is the time left to the logic outside the block, counted
+from the mean clock arrival at the block's port registers. The minimum delay
+outside is 0 in every case.
+
+================================= ======== ===== ======= ======= =====
+Ports                             Clock    Mode  Input   Output  Load
+================================= ======== ===== ======= ======= =====
+``s_axis_*`` and ``m_axis_*``,    ``clk``  func  270 ps  300 ps  5 fF
+both tready included
+``ahb_*``                         ``hclk`` func  1.25 ns 1.25 ns 10 fF
+``scan_in``, ``scan_out`` 0 to 15 ``clk``  shift 3 ns    3 ns    10 fF
+``scan_in``, ``scan_out`` 16      ``hclk`` shift 3 ns    3 ns    10 fF
+================================= ======== ===== ======= ======= =====
+
+Sign-off drives every input through a ``BUFx4_ASAP7_75t_R``. In each mode the
+ports that have no budget there are bounded to 7 ns, and ``scan_en`` is held by
+case analysis. The reset pins have no budget either. They are bounded to 500 ps
+into their synchronisers. Every crossing between the two clocks inside the
+block goes through a two-flop synchroniser, or is a word held still until a
+synchronised toggle lets it be captured, and is bounded to 500 ps.
+
+From ``s_axis_tuser`` to ``s_axis_tready``
+==========================================
+
+While a start-of-frame beat waits, ``s_axis_tready`` depends on
+``s_axis_tuser`` in the same cycle (the interface specification, section
+Depth stream in). This is the block's only path from an input port to an
+output port, and it spends both stream budgets, 270 ps before the block and
+300 ps after it, out of 740.7 ps. The path inside the block therefore has
+170.7 ps less the clock uncertainty. On the chip, the logic that drives
+``s_axis_tuser`` and the logic that reads ``s_axis_tready`` must each stay
+within its own budget, since the two meet in the same cycle.
+
+The Liberty views carry the path as a combinational, negative-unate arc from
+``s_axis_tuser`` to ``s_axis_tready``. Each arc is listed twice, and the group
+with an ``sdf_cond`` holds the early times. At 40 ps input transition and 5 fF
+load the arcs read:
+
+======= ========== ========== =========== ===========
+View    Late rise  Late fall  Early rise  Early fall
+======= ========== ========== =========== ===========
+SS      80 ps      76 ps      76 ps       69 ps
+FF      46 ps      45 ps      44 ps       42 ps
+======= ========== ========== =========== ===========
+
+Sign-off's timer gives the path +67.5 ps of setup at SS and +29.5 ps of
+hold at FF in the release run. The router's timer, which counts the
+reference register's clock latency late at one end and early at the other,
+gives it 27.5 ps and 6.2 ps, so the layout was closed against the smaller
+figures (run record Closure report).
+
+Resets
 ======
 
-Port budgets are counted from the mean arrival of the clock at the block's
-registers: 270 ps of input delay and 300 ps of output delay on both streams,
-and 1.25 ns each way on the AHB port. ``s_axis_tready`` depends on
-``s_axis_tuser`` in the same cycle, which is the block's one path from an
-input port to an output port. The two clocks are asynchronous, and every
-crossing inside the block goes through a two-flop synchroniser.
+Both resets are active low and asynchronous at their pins. Each is
+synchronised in both clock domains, on assertion and on release, so it may
+come from any source. Each of ``rst_n`` and ``hresetn`` must be held low
+for at least 16 ``clk`` cycles and 4 ``hclk`` cycles, which is 11.85 ns at
+the nominal periods. A domain sees a reset change only at its own clock edges,
+so both clocks must run while a reset is low. What each reset clears is given
+in the interface specification, section Resets.
 
-The clock tree's mean arrival at the port registers, which the chip's tree
-must match, was measured by the sign-off run recorded in the run record of
-the RTL freeze:
+Scan
+====
 
-======== ========= ========= =========
-Clock    SS        TT        FF
-======== ========= ========= =========
-``clk``  236 ps    175 ps    141 ps
-``hclk`` 110 ps    81 ps     65 ps
-======== ========= ========= =========
+The block has 17 scan chains and 13,630 scan flops. No chain crosses clocks.
+The 8 flops of the four reset synchronisers are plain flops outside the
+chains. Some chains deliver the shifted data inverted at ``scan_out``.
 
-The Liberty views carry these latencies in their arcs from the clock pins.
+============================ ======== ===== ===============
+Chains                       Clock    Flops ``scan_out``
+============================ ======== ===== ===============
+0, 2, 4, 6, 7, 9, 11, 13, 15 ``clk``  832   as shifted in
+1, 3, 5, 8, 10, 12, 14       ``clk``  831   inverted
+16                           ``hclk`` 325   inverted
+============================ ======== ===== ===============
 
-Resets and scan
-===============
+The shift mode runs both clocks at 10 ns with ``scan_en`` at 1, and the scan
+ports then have the 3 ns budgets above. ``scan_en`` must be held at 0 in
+functional operation. It also drives the test enable of every clock gate, so
+all gates are open during shift. Sign-off holds ``scan_en`` constant in both
+modes, so no sign-off figure covers a change of it. The layout bounds its tree
+to 700 ps from the pin, well inside the 10 ns shift clock.
 
-Each reset must be held low for at least 16 ``clk`` cycles and 4 ``hclk``
-cycles. Both reset pins are synchronised in both clock domains, on assertion
-and on release, so they may come from any source. ``scan_en`` is 0 in
-functional operation and selects the shift mode at 10 ns on both clocks. It
-also drives the test enable of every clock gate.
+Power
+=====
+
+Power is at the typical corner (0.70 V), with activity from gate-level runs
+of the testbench's workload case (one 640 x 480 frame) on the final layout.
+The sign-off figure covers the whole run of 239.9 us, grid load included, with
+each SRAM at its Liberty power plus 1.5 mW. The idle-power check of the same
+``make signoff`` takes the SRAMs at their Liberty power alone. It reads the
+frame, and an idle window that starts 32 cycles after the workload case
+ends. Idle means that both clocks run, the registers are programmed and the
+grid is loaded, and no beat moves on either stream (run record Idle power).
+
+=================== ================ ================= =================
+Group (mW)          Workload,        Workload, frame   Idle, 268 cycles
+                    sign-off         (307,900 cycles)
+=================== ================ ================= =================
+clock tree, gates   9.81             10.42             0.362
+sequential          19.07            20.45             0.135
+combinational       17.67            18.85             0.171
+SRAMs               36.80            13.34             2.062
+total               83.35            63.06             2.729
+of which leakage    2.19             2.19              2.257
+=================== ================ ================= =================
+
+The six root clock gates take 0.069 mW of the clock row under the
+workload and 4.7 uW in idle, as the idle-power check reports them. Under the
+workload the standard cells draw 49.7 mW, and idle power is 5.5% of that
+against the specification's 15%. The activity comes from runs without cell
+delays, so glitch power is left out.
+
+Estimates and what was not checked
+==================================
+
+These figures rest on the SRAMs' typical-only view and are estimates:
+
+- timing of every path to or from an SRAM, at SS and FF alike, with the
+  SRAMs' own delays derated by 10%,
+- the SRAMs' power (their Liberty power plus 1.5 mW each, 24 mW of the 83.35
+  mW at the workload),
+- the static drop, which includes that power.
+
+These were not checked, or only in part:
+
+- Sign-off runs the DRC deck on 75 of the die's 374 windows, drawn by a
+  seed. Three draws passed, so at most 225 windows have been through the deck.
+  The rest was seen only by the router's own check, which found no violation.
+- The kit has no LVS deck. The GDS's metal and vias were traced to the cells'
+  pins without device extraction. The inside of the SRAMs cannot be checked,
+  because they are black boxes with only their LEF pins.
+- The kit has no antenna rules.
+- Dynamic drop was not analysed, and electromigration was not judged against
+  any limit.
+- One set of extraction rules serves both the slow and the fast corner, so
+  wire capacitance is the same in the SS and FF views.
+- Equivalence of the final netlist with the RTL was proved with ``scan_en`` at
+  0 only. The chains were checked by a gate-level shift through each of them.
+- The crossing check is structural and did not search the shift mode.
