@@ -19,9 +19,12 @@ one lane            placement     +10.9     0         +28.3    0          n/a   
 two lanes           placement     -29.3     -661      +15.4    0          n/a    21,875    ``placement.rst``
 one lane, full pass sign-off      +5.9      0         +8.1     0          0      12,900    ``first_full_pass.rst``
 RTL freeze          sign-off      +22.7     0         +6.3     0          0      13,083    ``rtl_freeze.rst``
+ECO trial, 30/10 ps ECO           +29.6 (2) 0         +3.4 (2) n/a        0      n/a       ``eco_trial.rst``
+release 1.0         sign-off      +22.7     0         +6.3     0          0      13,083    ``release_1_0.rst``
 =================== ============= ========= ========= ======== ========== ====== ========= =========================
 
 (1) synthesis's own estimate of the layout, by how much it missed the clock.
+(2) the layout tool's timing on the trial's own extraction, not sign-off's.
 
 ``review_draws.rst`` records other draws of the sign-off command's mutants and
 DRC windows on the layout of the RTL freeze, and the cases that they led to.
@@ -30,3 +33,8 @@ DRC windows on the layout of the RTL freeze, and the cases that they led to.
 along the north edge, the ray grid and row set 2 along the south edge, the
 lanes and the other units between, and the root clock gates in the small box
 at the centre.
+
+``closure.rst`` gives the worst paths by class, the clock tree's figures and
+the cell growth from synthesis of the released layout. ``cell_list.rst`` and
+``idle_power.rst`` hold the measured cell-list and idle-power results of the
+release run. ``routed.png`` shows the final layout that is handed off.

@@ -17,12 +17,12 @@ built from the approved cell list only.
 
 ## Targets and results
 
-Measured by `make signoff` at commit 8ba4fbc (RTL frozen at f09866f, one
-lane), which ran the sign-off command whole and the project's own checks on
-the same layout. The run is recorded in `runs/rtl_freeze.rst`, and further
-draws of mutants and DRC windows in `runs/review_draws.rst`. Paths, power
-and drop that touch the SRAMs rest on their typical-only view and are
-estimates.
+This is release 1.0, at commit 0eb55f4 (RTL frozen at f09866f, one
+lane). The figures come from its release run from a clean checkout, recorded
+in `runs/release_1_0.rst`: `make`, then `make signoff` (the sign-off command
+whole with `--record`, and the project's own checks), then the command with
+`--release`, each on the same layout. Paths, power and drop that touch the
+SRAMs rest on their typical-only view and are estimates.
 
 | Target | Limit | Measured |
 |---|---|---|
@@ -30,34 +30,39 @@ estimates.
 | hold at FF and SS, 8 ps uncertainty | slack >= 0 | +6.3 ps (func, FF), +8.5 ps (shift, FF) |
 | fabric clock and scan shift | 2.5 ns, 10 ns | met in both modes at every corner |
 | port budgets (270 ps in, 300 ps out, AHB 1.25 ns, scan 3 ns) | from the mean clock arrival | sdc and clocks checks pass, port skew 11 ps |
+| `s_axis_tuser` to `s_axis_tready` in one cycle | both stream budgets | +67.5 ps setup at SS, +29.5 ps hold at FF |
 | throughput, 640 x 480 frame | 310,000 cycles x lanes | 307,868 cycles at one lane |
 | latency of a corrected pixel, less stalls | 32 cycles | 26 in the workload, 28 at most over all runs |
 | outline | 1.3:1 at 63% starting utilisation | core 214.8 x 165.2 um (1.300:1), 63.0% at the floorplan, 68.9% final |
+| die area, die aspect | at most 37,250 um2, 1.29 to 1.31 | 37,156 um2, 219.132 x 169.56 um (1.292) |
 | signal layers, supply layers | M2 to M7, M8 and M9 | M2 to M7, supply pins on M9 |
-| static IR drop per rail, each SRAM at 1.5 mW over Liberty | 3% | 0.86% |
+| static IR drop per rail, each SRAM at 1.5 mW over Liberty | 3% | 0.86% (block share, ideal supplies at its M9 pins) |
 | SLVT share of standard cells | 28% | 10.1% |
 | cells outside the approved list | 0 | 0 |
 | idle power against workload standard-cell power | 15% | 5.5% (2.73 mW against 49.7 mW) |
 | size | about 80,000 cells | 76,863 synthesised, 85,023 placed |
 | router and DRC markers | 0 | 0 and 0 |
 | coverage, mutants | 90%, 85% and 70% | 99.9% lines, 98.1% branches, 93% and 90% |
-| equivalence of the final netlist with the RTL | proved | proved (layout to synthesis 4 s, synthesis to RTL 43 s) |
+| equivalence of the final netlist with the RTL | proved | proved (layout to synthesis and synthesis to RTL) |
+| hand-off views | load cleanly, equal to the released ones | `make check-views` passes, sign-off's rebuilt check passes |
 
 ## What is closed and what is open
 
-The block **passes sign-off**: the whole run ended SIGNOFF PASS with 29
-checks passed and none pending (five are not applicable: nothing frozen, no
-antenna rules in the kit, no rebuilt views, no hardened sub-blocks, no
-project faults), and the scan shift, approved-list, Vt share,
-floorplan, equivalence, idle-power and four-state reset checks passed on the
-same layout. `signoff/pending` is empty and has been removed.
+The block **passes sign-off** and is released as 1.0. The whole run ended
+SIGNOFF PASS with none pending, the release run passed its bars, and the scan
+shift, approved-list, Vt share, floorplan, view, equivalence, idle-power and
+four-state reset checks passed on the same layout. `signoff/pending` does not
+exist. The closure record (`runs/closure.rst`) gives the worst paths by class,
+the clock tree and where the cells added after synthesis came from.
 
-The RTL is frozen at commit f09866f. The sign-off command's DRC deck samples
-75 of the die's 374 windows a run, and three draws passed, so at most 225
-windows have been through the deck. The SRAMs have a typical view only, so their
-paths, power and drop are estimates. The default mutant draw leaves four
-survivors and a second draw three. The testbench notes (`tb/README.rst`) give
-the reason for each, and list the weaknesses of the bench.
+What is not checked: the sign-off command's DRC deck samples 75 of the die's
+374 windows a run, and three draws have passed (the default seed and seeds 2
+and 3), so at most 225 windows have been through the deck. The kit has no LVS
+deck and no antenna rules, and the SRAMs are black boxes. The SRAMs have a
+typical view only, so their paths, power and drop are estimates. The default
+mutant draw leaves four survivors and a second draw three. The testbench
+notes (`tb/README.rst`) give the reason for each, and list the weaknesses of
+the bench. `doc/integration.rst` lists the rest, such as dynamic drop.
 
 ## Documents
 
@@ -65,6 +70,7 @@ the reason for each, and list the weaknesses of the bench.
 |---|---|
 | `doc/plan.rst` | the block plan: bit-exact function, pipeline and latency, memories, clocks and resets, floorplan, power grid, clock tree, reference model |
 | `doc/interface.rst` | ports, stream rules, framing errors, latency, registers, grid load, snapshot and resets, to verify from |
+| `doc/integration.rst` | what chip integration receives: views, pins, supply pins and the chip's grid, clocks and budgets, resets, scan, power, and what was not checked |
 | `doc/design_review.rst` | the review findings, their fixes and the runs that cover them |
 | `tb/README.rst` | the testbench runs and what each checks |
 | `runs/README.rst` | the table of flow runs and a record of each run that decided something |
@@ -88,7 +94,11 @@ folder it took 15 minutes at commit 958cd4e.
 | `make sim`, `make sim-four-state`, `make regress` | the testbench in two states, in four states, and at LANES 1, 2 and 3 |
 | `make synth place` | approved cell list, synthesis, floorplan, grid, scan and placement |
 | `make finish` | clock tree, routing, fill, final database and GDS |
-| `make views` | hand-off views: LEF, Liberty per corner, SPEF, SDC and netlist |
+| `make views` | hand-off views: GDS, LEF, Liberty at SS and FF, SPEF, one SDC per mode, netlist |
+| `make check-views` | loads each view in a fresh session and fails on any warning |
+| `make release-views` | copies the LEF and Liberty views to `views/`, which sign-off holds every build to |
+| `make closure-report` | worst paths by class, clock tree figures and cell growth of the final layout |
+| `make eco-trial` | the ECO stage on a copy of the routed database with raised margins |
 | `make signoff` | the whole sign-off run and the project's own checks |
 
 The project needs the machine's `signoff` command, which is its sign-off:
