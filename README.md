@@ -85,7 +85,7 @@ other is the reference model check, synthesis, floorplan and placement with
 their checks, the early sign-off run, the clock tree, routing and final
 database, the slack check on the routed layout, and the equivalence proof of
 the final netlist against the RTL. In a fresh clone with an empty home
-folder it took 15 minutes at commit 958cd4e.
+folder it took 12 minutes at commit fec1821.
 
 | Target | What it does |
 |---|---|
