@@ -54,17 +54,21 @@ A frame starts with a beat whose ``s_axis_tuser`` is 1. Each line is
 ``HEIGHT`` lines. ``WIDTH`` and ``HEIGHT`` come from the configuration snapshot
 that the core takes before it accepts the start-of-frame beat.
 
-``s_axis_tready`` is low in these cases:
+``s_axis_tready`` comes from a register and never depends on an input in
+the same cycle. Behind it, a buffer of two beats holds each accepted beat for
+at least one cycle before the input stage takes it. ``s_axis_tready`` is low
+in these cases:
 
 - while the core is in reset, and until every unit has left reset,
-- in the first cycle in which a beat is offered after the input stage was idle
-  (the input stage wakes up and the beat is taken one cycle later),
-- while a start-of-frame beat waits for the previous frame to finish and for
-  the configuration snapshot (``s_axis_tready`` then depends on
-  ``s_axis_tuser`` in the same cycle),
-- in the cycle after a beat with ``s_axis_tlast`` or ``s_axis_tuser``,
-- while the output FIFO has no room for the beat and for every pixel already in
-  flight.
+- in the first two cycles in which a beat is offered after the input stage
+  was idle (the input stage wakes up and the beat is taken in the third),
+- while both entries of the buffer are full. The buffer fills when the input
+  stage holds its head: a start-of-frame beat waiting for the previous frame
+  to finish and for the configuration snapshot, the cycle after a beat with
+  ``s_axis_tlast`` or ``s_axis_tuser``, or an output FIFO that has no room for
+  a beat and for every pixel already in flight. At one lane the input stage
+  takes a beat every four cycles, so the buffer is full for part of every
+  burst.
 
 The source may insert gaps anywhere. Beats are never lost or reordered.
 
@@ -224,7 +228,10 @@ hresetn  16 ``clk`` cycles and 4 ``hclk``       every register and counter of th
 
 While the core is in reset, ``s_axis_tready`` and ``m_axis_tvalid`` are low.
 ``s_axis_tready`` stays low until the last stage of the core's reset fan-out
-has been released. Beats in the output FIFO are discarded.
+has been released. Beats in the input buffer and in the output FIFO are
+discarded. ``hresetn`` alone leaves beats in the input buffer where they are,
+and a start-of-frame beat held there waits for the snapshot that the core
+asks for again.
 
 While the register port is in reset, ``ahb_hreadyout`` is 1 and ``ahb_hresp``
 is 0, and transfers are ignored. The register port leaves reset on the second
@@ -244,3 +251,48 @@ reset reached the register port completes with those values. A snapshot that
 is still under way when the reset arrives is cancelled, the start-of-frame beat stays held, and the core asks again once
 the register port has left reset, so the frame starts with the reset values. A
 grid word under way is discarded.
+
+Changes at release 1.1
+======================
+
+Release 1.1 registers the depth input port. A user of 1.0 sees these
+differences, and nothing else changes at the ports or registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - 1.0
+     - 1.1
+   * - ``s_axis_tready``
+     - AND of registered terms and ``s_axis_tuser`` in the same cycle; the
+       timing models carry an arc from ``s_axis_tuser`` to ``s_axis_tready``
+     - a register, ANDed only with the core reset synchroniser's output; no
+       arc from any input port to any output port
+   * - where an accepted beat goes
+     - straight into the input stage
+     - into a two-beat buffer, which the input stage reads one or more cycles
+       later
+   * - a start of frame that must wait for the previous frame or the snapshot
+     - ``s_axis_tready`` low while the beat is at the port
+     - the beat is accepted into the buffer and waits there; ``s_axis_tready``
+       falls once the buffer holds a second beat
+   * - after a beat with ``s_axis_tlast`` or ``s_axis_tuser``
+     - ``s_axis_tready`` low for one cycle
+     - the input stage pauses for one cycle, and the port sees it only when
+       the buffer is full
+   * - first beat after idle
+     - ``s_axis_tready`` rises in the second cycle of ``s_axis_tvalid``
+     - ``s_axis_tready`` rises in the third cycle of ``s_axis_tvalid``
+   * - latency of an interior pixel, less stalls
+     - 26 cycles at one lane in a burst
+     - one cycle more; the bound of 32 holds
+   * - ``rst_n`` with beats in the buffer
+     - (no buffer)
+     - the beats are discarded; ``s_axis_tready`` falls at the second ``clk``
+       edge after ``rst_n`` falls, as in 1.0
+   * - ``hresetn`` alone with beats in the buffer
+     - (no buffer)
+     - the beats stay; a held start of frame waits for the repeated snapshot
+

@@ -19,6 +19,10 @@ implements the function section and is the golden source for the testbench.
 The RTL is frozen at commit f09866f. A later change to it cites the sign-off
 report, the review row or the failing test that calls for it.
 
+Release 1.1 adds a two-entry buffer at the depth input port by a functional
+ECO on the 1.0 layout (section Input buffer (release 1.1)). The 1.0 RTL and
+scripts stay as they are, and the change is a patch under ``eco/``.
+
 Function
 ========
 
@@ -357,6 +361,141 @@ or before any frame, are dropped as a long frame, counted once per frame.
 Padding, the drain row and port beats all enter the sample buffer as beats of
 four samples, and each beat of rows 1 to ``HEIGHT`` takes one credit (row 0
 produces no output).
+
+Input buffer (release 1.1)
+==========================
+
+Release 1.1 puts a two-entry buffer between the depth input port and the
+input stage, so that the block presents registered stream ports to the depth
+engine. In 1.0 ``s_axis_tready`` depended on ``s_axis_tuser`` in the same
+cycle, so the timing models carried a combinational arc from ``s_axis_tuser``
+to ``s_axis_tready`` that spent both stream budgets, and every stream input
+ran through the whole acceptance decision (11 to 13 cells) into the input
+stage's registers. The change is a functional ECO on the 1.0 layout. The
+frozen RTL stays as it is, and the change is a patch that make applies to a
+copy (section ECO of release 1.1 below).
+
+Structure
+---------
+
+``fpf_input_buffer`` sits in the top on the front-end clock. It holds two
+entries of 66 bits (``tdata``, ``tuser``, ``tlast``), a write index, a read
+index, a level of 0 to 2 and one ready register.
+
+=================== ==========================================================
+Signal              Meaning
+=================== ==========================================================
+``ready``           register, ``s_axis_tready`` for the next cycle
+``s_axis_tready``   ``ready`` AND NOT the core reset synchroniser's output
+push                ``s_axis_tvalid`` AND ``s_axis_tready``: the port beat is
+                    written into the entry at the write index
+head                the entry at the read index, valid while the level is
+                    above 0
+take                the input stage accepts the head, with the 1.0 condition
+                    (reset stages, front-end enable, input ready, and a
+                    start of frame only after the snapshot) applied to the
+                    head instead of the port
+=================== ==========================================================
+
+The level after an edge is the level plus push minus take. ``ready`` is set
+at that edge when the new level is at most 1, the input stage's reset leaf is
+low, the core reset synchroniser's output is low, and the front-end gate will
+run in the next cycle. A beat that arrives while ``ready`` is high always
+finds a free entry, because ``ready`` promised a level of at most 1. One
+entry would not do: ``ready`` is decided a cycle ahead, so an entry must be
+free for the beat that is offered in the cycle in which the head is held.
+With two entries the buffer takes one beat a cycle and gives one a cycle in
+steady state, at the level of 1.
+
+The input stage reads only the head, and the head is a register. The port
+inputs reach only the entries, the level, the indices, ``ready`` and the
+front-end enable, through a few cells each. ``s_axis_tready`` comes from
+``ready`` through one AND gate with the synchroniser output, and no input
+port is in its fan-in. The start-of-frame condition that made the 1.0 arc now
+acts on the head: a start-of-frame beat that meets a pending snapshot waits
+in the buffer, and the port sees ``s_axis_tready`` fall only when the second
+entry is taken as well.
+
+Clocking and idle
+-----------------
+
+The buffer is behind the front-end gate, with the input stage, so that in
+idle it takes no clock. Its registers can only change when the gate passes
+an edge, and the gate's enable is a register on the free-running clock whose
+input is the front-end activity (now also a non-empty buffer). ``ready`` is
+therefore set only together with the enable: its input includes the same
+next-state term as the enable register. In idle both are low and
+``s_axis_tready`` is low.
+
+The first beat after idle waits two cycles. In the first cycle in which
+``s_axis_tvalid`` is high the enable register samples it, in the second the
+front-end clock runs and sets ``ready``, and the beat is written into the
+buffer at the end of the third. In 1.0 it waited one cycle. Inside a frame the
+input stage is busy and the gate stays open, so this only applies to the
+first beat after idle.
+
+Latency
+-------
+
+A beat now spends at least one cycle in the buffer before the input stage
+takes it, so every pixel's latency in the table of section Pipeline and
+latency grows by one cycle: 27 at one lane and 25 at two and three lanes,
+within the bound of 32. The buffer sits outside the credit loop. After a sink
+stall a beat can wait in the buffer for a credit and then behind every
+credit's beat, so the worst case after a stall grows from 28 to 28 plus the
+cycles that the beat spends in the buffer after the stall ends (at most 2).
+The testbench measures both figures.
+
+Resets
+------
+
+The buffer's level, indices and ``ready`` are cleared by the input stage's
+reset leaf, and its entries are datapath registers without reset.
+``s_axis_tready`` falls with the synchroniser output, at the second edge
+after ``rst_n`` falls, as in 1.0. A beat held in the buffer is lost at the
+first edge of the input stage's reset, like a beat in the output FIFO, and
+the next frame starts from an empty buffer. ``ready`` rises at the first edge
+after the input leaf is released, which is when 1.0's input stage could take
+a beat.
+
+``hresetn`` alone does not touch the buffer. A start-of-frame beat that is
+held in it waits, as it waited at the port in 1.0, for the snapshot that the
+core asks for again once the register port has left reset.
+
+Scan and layout
+---------------
+
+The new registers are scan flops like every other register on the front-end
+clock. They are placed beside the depth input pins on the west edge, join
+the scan chains that pass there, and take their clock from the front-end
+tree's leaves there. The 1.0 chains have 831 or 832 flops on ``clk``, and the
+new flops are shared among the chains nearest to them, so that no chain grows
+by more than about a tenth.
+
+ECO of release 1.1
+------------------
+
+The 1.0 layout is changed in place, one script a step, each saving a
+database:
+
+#. synthesis of the patched RTL with the 1.0 synthesis script and the
+   approved list;
+#. the logic ECO: the registers whose next state differs between the 1.0
+   netlist and the new one, and the new registers, get their fan-in cones
+   from the new netlist. Registers keep their names in both, gates and nets do
+   not, so a cone is copied from the new netlist up to the registers and
+   ports that bound it, and old cells that then drive nothing are removed;
+#. scan: the new flops become scan flops and are linked into the nearest
+   chains;
+#. clock: the new flops and clock gates join the nearest leaf nets of the
+   front-end tree;
+#. placement of the new cells beside their neighbours with every other cell
+   held, incremental global and detailed routing, fill, extraction and GDS;
+#. the timing ECO of 1.0 on the result, with its own margins.
+
+The ECO has its own sign-off configuration with the same limits and a
+``[frozen]`` table started from the 1.0 final layout, which keeps ports, pins,
+pin order, outline, placement and clock tree apart from the listed cells.
 
 Line buffer
 ===========
