@@ -56,19 +56,22 @@ that the core takes before it accepts the start-of-frame beat.
 
 ``s_axis_tready`` comes from a register and never depends on an input in
 the same cycle. Behind it, a buffer of two beats holds each accepted beat for
-at least one cycle before the input stage takes it. ``s_axis_tready`` is low
-in these cases:
+at least one cycle before the input stage takes it. The block raises
+``s_axis_tready`` only when the input stage can take a beat in the next
+cycle, so that beats do not wait in the buffer longer than they must.
+``s_axis_tready`` is low in these cases:
 
 - while the core is in reset, and until every unit has left reset,
 - in the first two cycles in which a beat is offered after the input stage
   was idle (the input stage wakes up and the beat is taken in the third),
-- while both entries of the buffer are full. The buffer fills when the input
-  stage holds its head: a start-of-frame beat waiting for the previous frame
-  to finish and for the configuration snapshot, the cycle after a beat with
-  ``s_axis_tlast`` or ``s_axis_tuser``, or an output FIFO that has no room for
-  a beat and for every pixel already in flight. At one lane the input stage
-  takes a beat every four cycles, so the buffer is full for part of every
-  burst.
+- while the input stage cannot take a beat: between beats of a burst at one
+  and two lanes (one beat every 4 / ``LANES`` cycles), while the output FIFO
+  has no room for a beat and for every pixel already in flight, while a short
+  line is padded or the last row drains,
+- behind a beat with ``s_axis_tuser`` or ``s_axis_tlast`` that is still in
+  the buffer, and while a start-of-frame beat waits there for the previous
+  frame to finish and for the configuration snapshot,
+- while both entries of the buffer are full.
 
 The source may insert gaps anywhere. Beats are never lost or reordered.
 
@@ -170,8 +173,8 @@ Unused bits read 0. Addresses that are not word-aligned count as not in the
 table. A write to FRAME_SIZE is clamped as it is stored: the
 fields are taken at their widths (11 and 10 bits), then WIDTH is rounded down
 to a multiple of 4 and limited to 8 to 1024, and HEIGHT is limited to 3 to 768. Reads return the stored value. The counters saturate at 65535, except
-FRAME_COUNT, which wraps. STATUS.FRAME_ACTIVE is 1 from the acceptance of a
-start-of-frame beat until the frame's last output beat has entered the output
+FRAME_COUNT, which wraps. STATUS.FRAME_ACTIVE is 1 from the cycle in which the
+input stage takes a start-of-frame beat from the input buffer until the frame's last output beat has entered the output
 FIFO. Event bits and counts reach the registers a few ``hclk`` cycles after the
 event, through a handshake. An event that arrives in the cycle of a clearing
 write is counted after the clear.
@@ -196,10 +199,15 @@ write has completed uses the new ray.
 Configuration snapshot
 ----------------------
 
-Once a start-of-frame beat is offered and the previous frame has drained,
-the core takes a snapshot of FRAME_SIZE, COS2, TAU and MIN_SUPPORT through a
-handshake, and only then accepts the beat. A write that completes before the
-beat is first offered is always in that frame's snapshot. All four are taken
+Once a start-of-frame beat has been accepted into the input buffer and the
+previous frame has drained, the core takes a snapshot of FRAME_SIZE, COS2,
+TAU and MIN_SUPPORT through a handshake, and only then lets the beat into the
+input stage. A write that completes before the beat is first offered is
+always in that frame's snapshot. A write that completes after the beat is
+accepted may or may not be in it, until ``FRAME_COUNT`` has counted the frame:
+the snapshot is complete when the count of started frames includes it.
+Software that prepares the next frame's registers therefore waits for
+``FRAME_COUNT`` to change first. All four are taken
 in one ``hclk`` cycle, so a frame never sees half of a register update. A write
 that completes before that cycle is in the snapshot, a later one is not, and
 for a write during the handshake the order is free. Changes after the snapshot
@@ -275,19 +283,22 @@ differences, and nothing else changes at the ports or registers.
      - into a two-beat buffer, which the input stage reads one or more cycles
        later
    * - a start of frame that must wait for the previous frame or the snapshot
-     - ``s_axis_tready`` low while the beat is at the port
-     - the beat is accepted into the buffer and waits there; ``s_axis_tready``
-       falls once the buffer holds a second beat
+     - ``s_axis_tready`` low while the beat is at the port; once it is
+       accepted, the snapshot has been taken
+     - the beat is accepted into the buffer and waits there, and the next
+       beat waits at the port; a write after the acceptance may still be in
+       the snapshot, until ``FRAME_COUNT`` counts the frame
    * - after a beat with ``s_axis_tlast`` or ``s_axis_tuser``
      - ``s_axis_tready`` low for one cycle
-     - the input stage pauses for one cycle, and the port sees it only when
-       the buffer is full
+     - ``s_axis_tready`` low until that beat has left the buffer and the
+       input stage can take the next
    * - first beat after idle
      - ``s_axis_tready`` rises in the second cycle of ``s_axis_tvalid``
      - ``s_axis_tready`` rises in the third cycle of ``s_axis_tvalid``
    * - latency of an interior pixel, less stalls
      - 26 cycles at one lane in a burst
-     - one cycle more; the bound of 32 holds
+     - counted from the acceptance into the buffer, up to 31 cycles at one
+       lane; the bound of 32 holds
    * - ``rst_n`` with beats in the buffer
      - (no buffer)
      - the beats are discarded; ``s_axis_tready`` falls at the second ``clk``

@@ -398,14 +398,28 @@ take                the input stage accepts the head, with the 1.0 condition
 =================== ==========================================================
 
 The level after an edge is the level plus push minus take. ``ready`` is set
-at that edge when the new level is at most 1, the input stage's reset leaf is
-low, the core reset synchroniser's output is low, and the front-end gate will
-run in the next cycle. A beat that arrives while ``ready`` is high always
-finds a free entry, because ``ready`` promised a level of at most 1. One
-entry would not do: ``ready`` is decided a cycle ahead, so an entry must be
-free for the beat that is offered in the cycle in which the head is held.
-With two entries the buffer takes one beat a cycle and gives one a cycle in
-steady state, at the level of 1.
+at that edge when all of these hold:
+
+- the input stage's reset leaf and the core reset synchroniser's output are
+  low, and the front-end gate will pass the next edge;
+- the input stage will be able to take a beat at the next edge (its own
+  one-cycle look-ahead, ``port_ready_early``, the next value of the register
+  that gated ``s_axis_tready`` in 1.0);
+- the new level is 0, or it is 1 and the head is neither a start of frame nor
+  an end of line.
+
+The rule keeps a beat in the buffer for as short a time as the input stage's
+look-ahead allows, because latency is counted from the cycle in which the
+port accepts the beat. A beat is let in when the buffer will be empty or its
+head is about to leave. Behind a start of frame or an end of line the input
+stage pauses for at least one cycle (for a snapshot, a padded short line or
+the line change), so no second beat is let in behind such a head and the next
+beat waits at the port as in 1.0. The look-ahead can be optimistic, when a
+start of frame at the head waits for its snapshot or a missing ray holds a
+group back, and the second entry then takes the beat that such a cycle let
+in. A beat that arrives while ``ready`` is high therefore always finds a free
+entry. With two entries the buffer can take one beat a cycle and give one a
+cycle at the level of 1, so it never limits the rate below the input stage's.
 
 The input stage reads only the head, and the head is a register. The port
 inputs reach only the entries, the level, the indices, ``ready`` and the
@@ -413,8 +427,14 @@ front-end enable, through a few cells each. ``s_axis_tready`` comes from
 ``ready`` through one AND gate with the synchroniser output, and no input
 port is in its fan-in. The start-of-frame condition that made the 1.0 arc now
 acts on the head: a start-of-frame beat that meets a pending snapshot waits
-in the buffer, and the port sees ``s_axis_tready`` fall only when the second
-entry is taken as well.
+in the buffer, and the next beat waits at the port.
+
+Accepting a start of frame no longer means that the snapshot has been taken.
+The snapshot is taken once the beat reaches the head of the buffer and the
+previous frame has drained, so a register write that completes after the
+beat is accepted may still fall into that frame's snapshot. Software that
+prepares the next frame's registers waits until ``FRAME_COUNT`` has counted
+the frame (the interface specification, section Configuration snapshot).
 
 Clocking and idle
 -----------------
@@ -437,14 +457,29 @@ first beat after idle.
 Latency
 -------
 
-A beat now spends at least one cycle in the buffer before the input stage
-takes it, so every pixel's latency in the table of section Pipeline and
-latency grows by one cycle: 27 at one lane and 25 at two and three lanes,
-within the bound of 32. The buffer sits outside the credit loop. After a sink
-stall a beat can wait in the buffer for a credit and then behind every
-credit's beat, so the worst case after a stall grows from 28 to 28 plus the
-cycles that the beat spends in the buffer after the stall ends (at most 2).
-The testbench measures both figures.
+Latency is counted from the cycle in which the port accepts a beat, so every
+cycle that a beat spends in the buffer is added to it. A beat spends at least
+the one cycle of the buffer's register. In a burst at one lane the input
+stage takes a beat every four cycles, and the next beat is let in as the head
+leaves, so it waits up to three cycles more. At the start of a line the
+beat is let in only once the input stage is ready, one cycle after the pause
+behind the end of line. The worst pixel of section Pipeline and latency
+therefore grows from 26 to 31 cycles at one lane, within the bound of 32.
+
+======= ============ ============ ================ ==========
+LANES   1.0 (cycles) buffer and   1.1 measured     margin to
+                     wait         (cycles)         32
+======= ============ ============ ================ ==========
+1       26           up to 5      31               1
+2       24           up to 3      27               5
+3       24           up to 1      25               7
+======= ============ ============ ================ ==========
+
+The one-cycle pause behind each end of line also costs the frame time about
+one cycle a line. The workload run gives 308,364 cycles at one lane
+(307,868 in 1.0), within the goal of 310,000, 154,444 at two lanes and
+103,457 at three. The three-lane figure times three is 310,371, 0.1% over the
+goal; the block is built with one lane, and the goal is met there.
 
 Resets
 ------
