@@ -55,8 +55,8 @@ A frame starts with a beat whose ``s_axis_tuser`` is 1. Each line is
 that the core takes before it accepts the start-of-frame beat.
 
 ``s_axis_tready`` comes from a register and never depends on an input in
-the same cycle. Behind it, a buffer of two beats holds each accepted beat for
-at least one cycle before the input stage takes it. The block raises
+the same cycle. Behind it, a one-beat input buffer holds each accepted beat
+for at least one cycle before the input stage takes it. The block raises
 ``s_axis_tready`` only when the input stage can take a beat in the next
 cycle, so that beats do not wait in the buffer longer than they must.
 ``s_axis_tready`` is low in these cases:
@@ -70,8 +70,7 @@ cycle, so that beats do not wait in the buffer longer than they must.
   line is padded or the last row drains,
 - behind a beat with ``s_axis_tuser`` or ``s_axis_tlast`` that is still in
   the buffer, and while a start-of-frame beat waits there for the previous
-  frame to finish and for the configuration snapshot,
-- while both entries of the buffer are full.
+  frame to finish and for the configuration snapshot.
 
 The source may insert gaps anywhere. Beats are never lost or reordered.
 
@@ -280,8 +279,8 @@ differences, and nothing else changes at the ports or registers.
        arc from any input port to any output port
    * - where an accepted beat goes
      - straight into the input stage
-     - into a two-beat buffer, which the input stage reads one or more cycles
-       later
+     - into a one-beat input buffer, which the input stage reads one or more
+       cycles later
    * - a start of frame that must wait for the previous frame or the snapshot
      - ``s_axis_tready`` low while the beat is at the port; once it is
        accepted, the snapshot has been taken

@@ -19,7 +19,7 @@ implements the function section and is the golden source for the testbench.
 The RTL is frozen at commit f09866f. A later change to it cites the sign-off
 report, the review row or the failing test that calls for it.
 
-Release 1.1 adds a two-entry buffer at the depth input port by a functional
+Release 1.1 adds a beat register at the depth input port by a functional
 ECO on the 1.0 layout (section Input buffer (release 1.1)). The 1.0 RTL and
 scripts stay as they are, and the change is a patch under ``eco/``.
 
@@ -365,7 +365,7 @@ produces no output).
 Input buffer (release 1.1)
 ==========================
 
-Release 1.1 puts a two-entry buffer between the depth input port and the
+Release 1.1 puts a beat register between the depth input port and the
 input stage, so that the block presents registered stream ports to the depth
 engine. In 1.0 ``s_axis_tready`` depended on ``s_axis_tuser`` in the same
 cycle, so the timing models carried a combinational arc from ``s_axis_tuser``
@@ -378,9 +378,9 @@ copy (section ECO of release 1.1 below).
 Structure
 ---------
 
-``fpf_input_buffer`` sits in the top on the front-end clock. It holds two
-entries of 66 bits (``tdata``, ``tuser``, ``tlast``), a write index, a read
-index, a level of 0 to 2 and one ready register.
+``fpf_input_buffer`` sits in the top on the front-end clock. It holds one
+entry of 66 bits (``tdata``, ``tuser``, ``tlast``), its valid bit and one
+ready register.
 
 =================== ==========================================================
 Signal              Meaning
@@ -388,46 +388,54 @@ Signal              Meaning
 ``ready``           register, ``s_axis_tready`` for the next cycle
 ``s_axis_tready``   ``ready`` AND NOT the core reset synchroniser's output
 push                ``s_axis_tvalid`` AND ``s_axis_tready``: the port beat is
-                    written into the entry at the write index
-head                the entry at the read index, valid while the level is
-                    above 0
+                    written into the entry
+head                the entry, valid after a push until it is taken
 take                the input stage accepts the head, with the 1.0 condition
                     (reset stages, front-end enable, input ready, and a
                     start of frame only after the snapshot) applied to the
                     head instead of the port
+``port_ready_early`` the input stage's one-cycle look-ahead: the next value
+                    of the register that gated ``s_axis_tready`` in 1.0
 =================== ==========================================================
 
-The level after an edge is the level plus push minus take. ``ready`` is set
-at that edge when all of these hold:
+``ready`` is set at an edge when all of these hold:
 
 - the input stage's reset leaf and the core reset synchroniser's output are
   low, and the front-end gate will pass the next edge;
-- the input stage will be able to take a beat at the next edge (its own
-  one-cycle look-ahead, ``port_ready_early``, the next value of the register
-  that gated ``s_axis_tready`` in 1.0);
-- the new level is 0, or it is 1 and the head is neither a start of frame nor
-  an end of line.
+- ``port_ready_early`` is high, so the input stage takes a beat at the next
+  edge if it has one;
+- the entry will be empty after the edge, or it will hold a beat that is
+  neither a start of frame nor an end of line.
 
-The rule keeps a beat in the buffer for as short a time as the input stage's
-look-ahead allows, because latency is counted from the cycle in which the
-port accepts the beat. A beat is let in when the buffer will be empty or its
-head is about to leave. Behind a start of frame or an end of line the input
-stage pauses for at least one cycle (for a snapshot, a padded short line or
-the line change), so no second beat is let in behind such a head and the next
-beat waits at the port as in 1.0. The look-ahead can be optimistic, when a
-start of frame at the head waits for its snapshot or a missing ray holds a
-group back, and the second entry then takes the beat that such a cycle let
-in. A beat that arrives while ``ready`` is high therefore always finds a free
-entry. With two entries the buffer can take one beat a cycle and give one a
-cycle at the level of 1, so it never limits the rate below the input stage's.
+Under these rules the entry's beat always leaves at the edge at which the next
+beat arrives, so one entry is enough. The usual skid buffer has two entries
+because its ready is decided from the free room alone, a cycle ahead, and
+must leave room for a beat that arrives while the head is held. Here ready
+also holds the input stage's exact look-ahead. The take condition is the
+look-ahead plus the reset stages, the front-end enable and, for a start of
+frame, the snapshot. The first two are in ``ready`` too, and a head with
+``s_axis_tuser`` lets no beat in behind it. A second entry would never be
+written, so it is left out.
+
+The rule also keeps a beat in the register for as short a time as the input
+stage's look-ahead allows, because latency is counted from the cycle in which
+the port accepts the beat. Behind a start of frame or an end of line the
+input stage pauses for at least one cycle (for a snapshot, a padded short
+line or the line change), so the next beat waits at the port as in 1.0. A
+register that took every beat it had room for would hold beats through
+those pauses and through the gaps between takes at one lane, and the
+patched RTL reached 38 cycles of latency that way in the register test with
+short lines. With the entry at the level of 1 the register can take one beat
+a cycle and give one a cycle, so it never limits the rate below the input
+stage's.
 
 The input stage reads only the head, and the head is a register. The port
-inputs reach only the entries, the level, the indices, ``ready`` and the
-front-end enable, through a few cells each. ``s_axis_tready`` comes from
+inputs reach only the entry, its valid bit, ``ready`` and the front-end
+enable, through a few cells each. ``s_axis_tready`` comes from
 ``ready`` through one AND gate with the synchroniser output, and no input
 port is in its fan-in. The start-of-frame condition that made the 1.0 arc now
 acts on the head: a start-of-frame beat that meets a pending snapshot waits
-in the buffer, and the next beat waits at the port.
+in the register, and the next beat waits at the port.
 
 Accepting a start of frame no longer means that the snapshot has been taken.
 The snapshot is taken once the beat reaches the head of the buffer and the
@@ -484,8 +492,8 @@ goal; the block is built with one lane, and the goal is met there.
 Resets
 ------
 
-The buffer's level, indices and ``ready`` are cleared by the input stage's
-reset leaf, and its entries are datapath registers without reset.
+The valid bit and ``ready`` are cleared by the input stage's reset leaf,
+and the entry is a datapath register without reset.
 ``s_axis_tready`` falls with the synchroniser output, at the second edge
 after ``rst_n`` falls, as in 1.0. A beat held in the buffer is lost at the
 first edge of the input stage's reset, like a beat in the output FIFO, and
