@@ -6,7 +6,10 @@ The plan was reviewed twice by readers who had only the requirements and the
 plan, and who worked concrete cases through it. Each row below is a fault they
 showed, with its fix and the test or run that covers it. Rows 1 to 10 come from
 the first round and rows 11 to 16 from the second. Rows 17 to 23 come from a
-reading of the signed-off layout's scripts, records and hand-off views. Run names refer to the
+reading of the signed-off layout's scripts, records and hand-off views. Row 24
+comes from repeating the 1.0 sign-off from a clean checkout. Rows 25 to 32
+come from the review of the release 1.1 input buffer's plan by a reader who
+had only the requirements, the plan and the change, before its RTL. Run names refer to the
 testbench runs in ``tb/README.rst`` and to the flow runs in ``runs/``.
 
 .. list-table::
@@ -205,3 +208,89 @@ testbench runs in ``tb/README.rst`` and to the flow runs in ``runs/``.
        chip.
      - Integration notes, section Supply pins and the chip's grid; sign-off's
        drop figure in the release run.
+   * - 24
+     - The mutant figure of the 1.0 bench moved between two whole runs of
+       the same checkout: 28 of 30 caught (93%) in the release run and 29 of
+       30 with 3 proved equivalent (96.7%) in a repeat, because the sign-off
+       command proved mutant 25 equivalent in one run and not in the other.
+     - minor
+     - The records give the figure as a range over the runs made and name
+       mutant 25 as the one whose proof decides it. The bench notes keep its
+       explanation.
+     - Release record of 1.0 and README, section on results.
+   * - 25
+     - A long line breaks the 32-cycle bound at one lane. With five extra
+       beats on a line, even if the input stage drops one a cycle, a pixel
+       of the line above reaches 33 cycles. No design can bound this, since
+       the source decides how many beats are dropped.
+     - moderate
+     - The interface counts the cycles in which the port accepts a beat that
+       the block drops as stalls of the source, like a cycle without
+       ``s_axis_tvalid``.
+     - Latency assertion of the 1.1 bench in the framing run, which sends
+       long lines.
+   * - 26
+     - What ``rst_n`` does to the input buffer was not stated to the edge,
+       and a start of frame waiting in the buffer is lost with it, unlike
+       1.0, where it waited at the port and survived.
+     - moderate
+     - The interface gives the edges at which ``s_axis_tready`` falls and
+       rises after ``rst_n``, and that a lost start of frame takes its frame
+       with it.
+     - Reset runs of the 1.1 bench: each reset alone and both, with the
+       buffer empty and holding a start of frame, at the minimum length,
+       from a random start state, with an access in the first cycle after.
+   * - 27
+     - "The first beat after idle waits two cycles" had no definition of idle
+       at the ports, and fails in the enable's four-cycle tail, during a
+       grid load in idle, and after a reset.
+     - moderate
+     - The interface defines idle at the ports and lists the cases in which
+       a beat is taken in its first cycle.
+     - Wake-up check of the 1.1 bench after each idle period.
+   * - 28
+     - Three lanes miss the throughput goal (103,457 x 3 = 310,371), and the
+       plan gave the wrong cause: the first beat of a line is taken a cycle
+       later because the buffer lets a beat in only when the input stage is
+       ready at the next edge.
+     - minor
+     - Not fixed. A two-cycle look-ahead would need the input stage's
+       readiness two cycles ahead. The block is built with one lane, which
+       meets the goal, and the plan states the three-lane figure and cause.
+     - ``make eco-regress`` prints the frame time at each lane count.
+   * - 29
+     - The three-lane latency of 25 cycles holds only for the workload's
+       width. At a width that is a multiple of 12, up to 27 cycles are
+       possible.
+     - minor
+     - The plan names the figure as the workload's and gives the case.
+     - ``make eco-regress`` at LANES 3; not run at such a width.
+   * - 30
+     - The snapshot rule said "before the beat is first offered" where every
+       write before acceptance is in the snapshot, and rested on a
+       frame-start event whose timing was not stated.
+     - minor
+     - The interface states the rule at acceptance, says that the frame is
+       counted when the input stage takes the beat, after the snapshot, and
+       keeps one window in which the order is free.
+     - Register and back-to-back runs of the 1.1 bench, which write the next
+       frame's registers only after ``FRAME_COUNT`` has counted the frame.
+   * - 31
+     - The plan still stated 1.0 behaviour in its sections on the input
+       stage, clock gating and reset sequencing, and the interface's list of
+       cases with ``s_axis_tready`` low left out the gap at three lanes.
+     - minor
+     - Those sections now say what 1.0 did and what 1.1 does, and the list
+       is complete.
+     - None; a document item.
+   * - 32
+     - Synthesis gates the entry's data flops with clock gates on the push
+       enable, so ``s_axis_tvalid`` reaches clock-gate enables as well, a
+       path the plan did not list.
+     - minor
+     - The plan lists the path, and the ECO clocks the new gates one level
+       above the nearest leaf so that their flops keep their neighbours'
+       timing.
+     - Input-to-register class of the ECO's closure report, which covers
+       the gates' enables.
+

@@ -62,17 +62,24 @@ cycle, so that beats do not wait in the buffer longer than they must.
 ``s_axis_tready`` is low in these cases:
 
 - while the core is in reset, and until every unit has left reset,
-- in the first two cycles in which a beat is offered after the input stage
-  was idle (the input stage wakes up and the beat is taken in the third),
-- while the input stage cannot take a beat: between beats of a burst at one
-  and two lanes (one beat every 4 / ``LANES`` cycles), while the output FIFO
+- in the first two cycles in which a beat is offered after the front end
+  was idle (the input stage wakes up and the beat is taken in the third). The
+  front end is idle once, for four cycles in a row, ``s_axis_tvalid`` has been
+  low, the input buffer empty, no grid word waiting and the input stage idle
+  (no frame, drain, snapshot or credit outstanding). Before that, and while a
+  grid word is being stored, ``s_axis_tready`` may be high with no beat
+  offered, and a beat offered then is taken in its first cycle,
+- while the input stage cannot take a beat: between beats of a burst (one
+  beat every 4 / ``LANES`` cycles, which at three lanes leaves one cycle in
+  four), while the output FIFO
   has no room for a beat and for every pixel already in flight, while a short
   line is padded or the last row drains,
 - behind a beat with ``s_axis_tuser`` or ``s_axis_tlast`` that is still in
   the buffer, and while a start-of-frame beat waits there for the previous
   frame to finish and for the configuration snapshot.
 
-The source may insert gaps anywhere. Beats are never lost or reordered.
+The source may insert gaps anywhere. Beats are never reordered, and never
+lost but by a core reset (section Resets).
 
 Framing errors
 --------------
@@ -131,9 +138,10 @@ The latency of an interior pixel (x, y) runs from the cycle in which the input
 beat holding pixel (x+1, y+1) is accepted to the cycle in which the output beat
 holding (x, y) moves. Cycles strictly between these two in which
 ``s_axis_tvalid`` or ``m_axis_tready`` is low are stalls of the outside and are
-subtracted. What
-remains is at most 32 cycles for every interior pixel. Border pixels have no
-complete window and no bound.
+subtracted, and so are the cycles in which the port accepts a beat that the
+block drops (a long line's extra beats, or a long frame), because the source
+sends them instead of the next useful beat. What remains is at most 32 cycles
+for every interior pixel. Border pixels have no complete window and no bound.
 
 Register port
 =============
@@ -201,16 +209,19 @@ Configuration snapshot
 Once a start-of-frame beat has been accepted into the input buffer and the
 previous frame has drained, the core takes a snapshot of FRAME_SIZE, COS2,
 TAU and MIN_SUPPORT through a handshake, and only then lets the beat into the
-input stage. A write that completes before the beat is first offered is
-always in that frame's snapshot. A write that completes after the beat is
-accepted may or may not be in it, until ``FRAME_COUNT`` has counted the frame:
-the snapshot is complete when the count of started frames includes it.
-Software that prepares the next frame's registers therefore waits for
-``FRAME_COUNT`` to change first. All four are taken
-in one ``hclk`` cycle, so a frame never sees half of a register update. A write
-that completes before that cycle is in the snapshot, a later one is not, and
-for a write during the handshake the order is free. Changes after the snapshot
-take effect at the next frame.
+input stage. All four are taken in one ``hclk`` cycle, so a frame never sees
+half of a register update.
+
+A write that completes before the start-of-frame beat is accepted is always
+in that frame's snapshot. For a write that completes later, until the frame
+has been counted, the order is free. The frame is counted (``FRAME_COUNT``
+and the frame-start event) when the input stage takes the beat, which is
+after the snapshot has been taken. A write that completes after a read has
+returned the new ``FRAME_COUNT`` is never in that frame's snapshot and takes
+effect at the next frame. Software that prepares the next frame's registers
+therefore waits for ``FRAME_COUNT`` to change first. Note that the wait can
+be long: a start of frame that cuts a frame short waits in the buffer while
+the missing lines are padded.
 
 Resets
 ======
@@ -234,10 +245,18 @@ hresetn  16 ``clk`` cycles and 4 ``hclk``       every register and counter of th
 ======== ====================================== =====================================
 
 While the core is in reset, ``s_axis_tready`` and ``m_axis_tvalid`` are low.
-``s_axis_tready`` stays low until the last stage of the core's reset fan-out
-has been released. Beats in the input buffer and in the output FIFO are
-discarded. ``hresetn`` alone leaves beats in the input buffer where they are,
-and a start-of-frame beat held there waits for the snapshot that the core
+``s_axis_tready`` falls at the second ``clk`` edge after ``rst_n`` falls and
+stays low until the last stage of the core's reset fan-out has been
+released, at the fourth edge after ``rst_n`` rises. From the fifth edge on
+the port behaves as after idle: ``s_axis_tready`` rises at the later of the
+fifth edge and the second edge after ``s_axis_tvalid`` is first seen high, so
+a beat offered throughout the reset is taken at the sixth edge. Beats in the
+input buffer and in the output FIFO are discarded. A start-of-frame beat that
+was accepted but still waited in the buffer is lost with them, so the rest of
+its frame is dropped as a long frame until the source sends a new start of
+frame. This is the same as for a start of frame accepted just before the
+reset in 1.0. ``hresetn`` alone leaves a beat in the input buffer where it
+is, and a start-of-frame beat held there waits for the snapshot that the core
 asks for again.
 
 While the register port is in reset, ``ahb_hreadyout`` is 1 and ``ahb_hresp``

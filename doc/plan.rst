@@ -343,12 +343,14 @@ built ``LANES`` larger. ``s_axis_tready`` for the next cycle is decided one
 cycle ahead on the assumption that the next group leaves, and the spare
 entries take the beat when a missing ray holds the group back.
 
-``s_axis_tready`` is the AND of registered terms (the credits and buffer room,
-the front-end gate enable, both reset stages) and of one port term. A
-start-of-frame beat is only accepted after the snapshot, and the core cannot
-know that the beat at the port is one before it has seen it, so
-``s_axis_tuser`` gates ``s_axis_tready`` directly. This is the one path from
+In 1.0 ``s_axis_tready`` was the AND of registered terms (the credits and
+buffer room, the front-end gate enable, both reset stages) and of one port
+term. A start-of-frame beat is only taken after the snapshot, and the core
+cannot know that the beat at the port is one before it has seen it, so
+``s_axis_tuser`` gated ``s_axis_tready`` directly. That was the one path from
 an input port to an output port, with 148 ps between the two port budgets.
+From 1.1 the same condition applies to the beat held in the input buffer
+(section Input buffer (release 1.1)), and ``s_axis_tready`` is a register.
 
 The snapshot is requested once a start-of-frame beat waits at the port, the
 input stage is idle and the previous frame's last beat is in the FIFO. A
@@ -483,11 +485,20 @@ LANES   1.0 (cycles) buffer and   1.1 measured     margin to
 3       24           up to 1      25               7
 ======= ============ ============ ================ ==========
 
-The one-cycle pause behind each end of line also costs the frame time about
-one cycle a line. The workload run gives 308,364 cycles at one lane
-(307,868 in 1.0), within the goal of 310,000, 154,444 at two lanes and
-103,457 at three. The three-lane figure times three is 310,371, 0.1% over the
-goal; the block is built with one lane, and the goal is met there.
+The frame time grows by about one cycle a line. Behind an end of line the
+register lets the next beat in only when the input stage is ready, so the
+first beat of a line is taken one cycle later than in 1.0, where the port
+took it straight into the input stage. A two-cycle look-ahead for an empty
+register would save that cycle, and one cycle of the one-lane latency, but
+needs the input stage's readiness two cycles ahead, which 1.0's input stage
+does not compute. The workload run gives 308,364 cycles at one lane (307,868
+in 1.0), within the goal of 310,000, 154,444 at two lanes and 103,457 at
+three. The three-lane figure times three is 310,371, 0.1% over the goal. The
+block is built with one lane and meets the goal there, and three lanes would
+need that look-ahead. The latency figures are those of the 640-wide workload
+run. At three lanes a width that is a multiple of 12 (1020, say) makes a
+row's last beat wait for the next row's first group, and up to 27 cycles
+are possible there.
 
 Resets
 ------
@@ -497,9 +508,12 @@ and the entry is a datapath register without reset.
 ``s_axis_tready`` falls with the synchroniser output, at the second edge
 after ``rst_n`` falls, as in 1.0. A beat held in the buffer is lost at the
 first edge of the input stage's reset, like a beat in the output FIFO, and
-the next frame starts from an empty buffer. ``ready`` rises at the first edge
-after the input leaf is released, which is when 1.0's input stage could take
-a beat.
+the next frame starts from an empty buffer. A start-of-frame beat lost this
+way takes its frame with it, and the rest of the frame is dropped as a long
+frame until the source sends a new start of frame. ``ready`` rises at the
+first edge after the input leaf is released (the fifth after ``rst_n``
+rises), which is when 1.0's input stage could take a beat, if the front end
+is open then, and otherwise as after idle.
 
 ``hresetn`` alone does not touch the buffer. A start-of-frame beat that is
 held in it waits, as it waited at the port in 1.0, for the snapshot that the
@@ -530,8 +544,12 @@ database:
    ports that bound it, and old cells that then drive nothing are removed;
 #. scan: the new flops become scan flops and are linked into the nearest
    chains;
-#. clock: the new flops and clock gates join the nearest leaf nets of the
-   front-end tree;
+#. clock: the new flops join the nearest leaf net of the front-end tree.
+   Synthesis gates the entry's data flops with clock gates on the push
+   enable, so ``s_axis_tvalid`` also reaches those gates' enables. The new
+   gates join the net one level above the nearest leaf and are sized up, so
+   that they stand in for a leaf buffer and their flops are clocked with
+   their neighbours;
 #. placement of the new cells beside their neighbours with every other cell
    held, incremental global and detailed routing, fill, extraction and GDS;
 #. the timing ECO of 1.0 on the result, with its own margins.
@@ -647,9 +665,11 @@ latency, so its output valid is back at 0 before the gate closes. The output
 gate stays open while ``m_axis_tvalid`` is high, so a beat held under a long
 stall is never sent twice.
 
-The first beat after idle waits one cycle. The enable register samples
-``s_axis_tvalid`` at the port, and ``s_axis_tready`` includes that enable, so
-``s_axis_tready`` rises in the cycle in which the front-end clock runs again.
+In 1.0 the first beat after idle waited one cycle. The enable register
+samples ``s_axis_tvalid`` at the port, and ``s_axis_tready`` included that
+enable, so ``s_axis_tready`` rose in the cycle in which the front-end clock
+ran again. From 1.1 the ready register is set in that cycle, so the first
+beat waits two cycles (section Input buffer (release 1.1)).
 A grid word in idle opens the front end in the same way. The crossing
 receivers in the register port sit on the free-running clock.
 
@@ -674,9 +694,10 @@ therefore sees a clock edge in every cycle in which its reset is high. This
 matters for the output FIFO under a sink stall and for a unit that powers up
 with its enable low.
 
-``s_axis_tready`` is ANDed with the synchroniser output and with the input
-stage's leaf, so it falls at the first reset stage and rises only when the
-last one has released. ``m_axis_tvalid`` is gated the same way with the output
+``s_axis_tready`` is ANDed with the synchroniser output, so it falls at the
+first reset stage. In 1.0 it was also ANDed with the input stage's leaf, so
+that it rose only when the last stage had released. From 1.1 the ready
+register is cleared by that leaf and set at the first edge after it releases. ``m_axis_tvalid`` is gated the same way with the output
 stage's leaf.
 
 ================================================ ====
