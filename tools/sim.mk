@@ -3,16 +3,19 @@
 # Keep the including Makefile's default goal
 SIM_GOAL := $(.DEFAULT_GOAL)
 
-SIM_DIR := build/sim
+# SIM_DESIGN names the design file: the released design, or a change to it
+SIM_DESIGN ?= design.json
+SIM_DIR ?= build/sim
 SIM_JOBS ?= 4
 SIM_LANES ?= 1
-SIM_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SIM_BENCH := tb/models/fakeram_256x64.v tb/teesta_fpf_tb.sv
+SIM_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(SIM_DESIGN)"))["files"]))')
+SIM_BENCH := tb/models/fakeram_256x64.v \
+             $(shell python3 -c 'import json; print(" ".join(json.load(open("$(SIM_DESIGN)"))["bench"]["files"]))')
 SIM_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 SIM_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
 # The runs are the bench's plusargs entries in design.json, one a line
-SIM_LIST = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+SIM_LIST = python3 -c 'import json; print("\n".join(json.load(open("$(SIM_DESIGN)"))["bench"]["plusargs"]))'
 
 # Each run is named as sign-off names it, logged, and passes on exit 0 with
 # BENCH PASS as its last line, not counting the simulators' own summary lines
@@ -38,7 +41,7 @@ endef
 .PHONY: sim sim-four-state regress
 
 # Verilator, one build per lane count
-$(SIM_DIR)/lanes%/Vteesta_fpf_tb: $(SIM_RTL) $(SIM_BENCH) design.json
+$(SIM_DIR)/lanes%/Vteesta_fpf_tb: $(SIM_RTL) $(SIM_BENCH) $(SIM_DESIGN)
 	mkdir -p $(SIM_DIR)/lanes$*
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module teesta_fpf_tb \
 	    +define+FPF_LANES=$* --build-jobs $(SIM_JOBS) -Mdir $(SIM_DIR)/lanes$* \

@@ -70,9 +70,10 @@ def main():
     parser.add_argument("--lanes", required=True)
     parser.add_argument("--threads", default="4")
     parser.add_argument("--budget", default="3600", help="wall-clock budget of each job in seconds")
+    parser.add_argument("--design", default="design.json", help="design file that names the RTL")
     args = parser.parse_args()
 
-    design = json.loads(Path("design.json").read_text())
+    design = json.loads(Path(args.design).read_text())
     top = design["top"]
     platform = Path(os.environ["FLOW_HOME"]) / "platforms" / "asap7"
     libraries = liberty_files(platform)
