@@ -126,6 +126,7 @@ clean:
 include flow/backend.mk
 include scripts/checks.mk
 include scripts/closure.mk
+include eco/eco.mk
 
 # Continuous integration: the function checks, the model, and the flow at full
 # size through detailed routing with its checks and the equivalence proof.

@@ -1,0 +1,95 @@
+# Release 1.1: the input-buffer ECO on the 1.0 layout
+# The released RTL, bench and scripts stay as they are. The change is applied
+# to copies under build/eco/src, and the ECO's layout stages run in
+# build/eco/flow from the 1.0 final database.
+
+ECO := build/eco
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
+ECO_NEW_RTL := $(wildcard eco/rtl/*.v)
+
+$(foreach file,$(ECO_PATCHES) $(ECO_NEW_RTL),$(shell scripts/stamp $(file) $(call stamp,$(file))))
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SRC)/sources.done
+
+$(ECO_SRC)/sources.done: $(call stamp,$(RTL) $(ECO_PATCHES) $(ECO_NEW_RTL)) tb/teesta_fpf_tb.sv tb/models/fakeram_256x64.v
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	cp $(ECO_NEW_RTL) $(ECO_SRC)/rtl/
+	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 < $$patch || exit 1; done
+	touch $@
+
+# Testbench of the patched RTL, in its own folder
+ECO_SIM_ARGS = SIM_DESIGN=eco/design.json SIM_DIR=$(ECO)/sim
+
+.PHONY: eco-sim eco-regress eco-sim-four-state
+eco-sim eco-regress eco-sim-four-state: eco-sources
+	$(MAKE) --no-print-directory $(patsubst eco-%,%,$@) $(ECO_SIM_ARGS)
+
+# Synthesis of the patched RTL, with the released script and cell list
+ECO_FLOW := $(ECO)/flow
+ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
+ECO_SCRIPTS := $(wildcard eco/flow/*.tcl eco/flow/*.py)
+$(foreach file,$(ECO_SCRIPTS) eco/design.json,$(shell scripts/stamp $(file) $(call stamp,$(file))))
+eco_run = FLOW_BUILD=$(ECO_FLOW) $(LAYOUT_RUN) $(1) > $(ECO_FLOW)/logs/$(notdir $(basename $(1))).log 2>&1 \
+          || { tail -30 $(ECO_FLOW)/logs/$(notdir $(basename $(1))).log; exit 1; }
+eco_stage = $(call stamp,eco/flow/$(1).tcl eco/flow/settings.tcl flow/settings/common.tcl)
+
+.PHONY: eco-synth eco-layout eco-views
+eco-synth: $(ECO)/synth/teesta_fpf.v
+
+$(ECO)/synth/teesta_fpf.v: $(ECO_SRC)/sources.done $(call stamp,$(LAYOUT_SDC) tools/synth.tcl eco/design.json) \
+                           $(FLOW)/parameters.sha $(KIT)/approved_cells.txt
+	mkdir -p $(ECO)/synth $(ECO)/logs
+	SYNTH_DIR=$(ECO)/synth LANES=$(LANES) SDC=constraints/flow.sdc RTL_FILES="$(ECO_RTL)" \
+	    $(SYNTH_RUN) > $(ECO)/logs/synth.log 2>&1 || { tail -30 $(ECO)/logs/synth.log; exit 1; }
+	python3 scripts/check_cell_list.py $@ --macro $(MACRO) --units > $(ECO)/synth/cells.rpt \
+	    || { cat $(ECO)/synth/cells.rpt; exit 1; }
+	cat $(ECO)/synth/cells.rpt
+
+# The released final layout is the ECO's start
+$(ECO_FLOW)/0_start.odb: $(FLOW)/8_eco.odb
+	mkdir -p $(ECO_FLOW)/logs
+	cp $(FLOW)/8_eco.odb $@
+	cp $(FLOW)/8_eco.def $(ECO_FLOW)/0_start.def
+
+# Logic: the plan from the two netlists, then its edit of the database
+$(ECO_FLOW)/logic_plan.tcl: $(FLOW)/8_eco.odb $(ECO)/synth/teesta_fpf.v $(call stamp,eco/flow/logic_plan.py scripts/netlist.py)
+	mkdir -p $(ECO_FLOW)/logs
+	python3 eco/flow/logic_plan.py --layout $(FLOW)/8_eco.v --synthesis $(ECO)/synth/teesta_fpf.v \
+	    --inputs s_axis_tdata,s_axis_tvalid,s_axis_tuser,s_axis_tlast --unit u_input_buffer \
+	    --out $(ECO_FLOW)/logic_plan.json --tcl $@ | tee $(ECO_FLOW)/logs/logic_plan.log
+
+$(ECO_FLOW)/9_1_logic.odb: $(ECO_FLOW)/0_start.odb $(ECO_FLOW)/logic_plan.tcl $(call eco_stage,logic)
+	$(call eco_run,eco/flow/logic.tcl)
+
+# Scan, clock, placement and routing of the new cells
+$(ECO_FLOW)/9_2_scan.odb: $(ECO_FLOW)/9_1_logic.odb $(FLOW)/scan_chains.txt $(call eco_stage,scan) \
+                          $(call stamp,flow/settings/scan.tcl)
+	$(call eco_run,eco/flow/scan.tcl)
+
+$(ECO_FLOW)/9_3_clock.odb: $(ECO_FLOW)/9_2_scan.odb $(call eco_stage,clock)
+	$(call eco_run,eco/flow/clock.tcl)
+
+$(ECO_FLOW)/9_4_place.odb: $(ECO_FLOW)/9_3_clock.odb $(call eco_stage,place) $(call backend_settings)
+	$(call eco_run,eco/flow/place.tcl)
+
+# The routed ECO is this build's finished layout, and the timing ECO follows.
+$(ECO_FLOW)/7_final.odb: $(ECO_FLOW)/9_4_place.odb $(call eco_stage,route) $(call backend_settings,route finish) \
+                         $(call stamp,flow/layout_checks.tcl)
+	$(call eco_run,eco/flow/route.tcl)
+	@! grep -w FAIL $(ECO_FLOW)/reports/7_final/checks.txt
+
+$(ECO_FLOW)/7_final.spef: $(ECO_FLOW)/7_final.odb ;
+
+$(ECO_FLOW)/8_eco.odb: $(ECO_FLOW)/7_final.odb $(ECO_FLOW)/7_final.spef $(call eco_stage,timing) \
+                       $(call stamp,flow/layout_checks.tcl) $(call backend_settings,route finish)
+	$(call eco_run,eco/flow/timing.tcl)
+	@! grep -w FAIL $(ECO_FLOW)/reports/8_eco/checks.txt
+
+$(ECO_FLOW)/8_eco.gds: $(ECO_FLOW)/8_eco.odb $(call stamp,flow/stream_gds.py)
+	$(call stream_gds,$(ECO_FLOW)/8_eco.def,$@)
+
+eco-layout: $(ECO_FLOW)/8_eco.gds
+	@cat $(ECO_FLOW)/reports/8_eco/checks.txt

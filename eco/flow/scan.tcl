@@ -1,0 +1,190 @@
+# Scan for the new registers: SDFH flops, test enables, and links in the nearest chains
+source [file join [file dirname [info script]] .. .. flow settings common.tcl]
+source [file join [file dirname [info script]] .. .. flow settings scan.tcl]
+source [file join [file dirname [info script]] settings.tcl]
+read_design_libraries
+read_db $build/9_1_logic.odb
+source $build/logic_pending.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+set touched [open $build/touched_nets.txt a]
+proc touch {net} {
+    if {$net ne "NULL"} { puts $::touched [$net getName] }
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc distance {a b} {
+    lassign $a ax ay
+    lassign $b bx by
+    expr {abs($ax - $bx) + abs($ay - $by)}
+}
+
+# Scan-enable leaves: the nets that feed test-enable pins, each with the
+# places of its loads
+set enable_leaves {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match SDFH* $master] && ![string match ICG* $master]} continue
+    set net [[$inst findITerm SE] getNet]
+    if {$net eq "NULL"} continue
+    dict lappend enable_leaves [$net getName] [centre $inst]
+}
+
+proc nearest_enable {inst} {
+    set here [centre $inst]
+    set best ""
+    set best_distance inf
+    dict for {name places} $::enable_leaves {
+        foreach place $places {
+            set d [distance $here $place]
+            if {$d < $best_distance} { set best_distance $d; set best $name }
+        }
+    }
+    [ord::get_db_block] findNet $best
+}
+
+# New flops become SDFH in place, like the released scan swap
+set new_flops {}
+set swapped 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match $eco_new_registers $name]} continue
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} continue
+    if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(L|R)$} $master -> drive vt]} {
+        error "new flop $name is a $master, which has no scan twin here"
+    }
+    set connections {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} { lappend connections [[$iterm getMTerm] getName] $net }
+    }
+    set location [$inst getLocation]
+    set status [$inst getPlacementStatus]
+    odb::dbInst_destroy $inst
+    set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_${vt}] $name]
+    $inst setLocation {*}$location
+    $inst setPlacementStatus $status
+    foreach {pin net} $connections { [$inst findITerm $pin] connect $net }
+    set enable [nearest_enable $inst]
+    [$inst findITerm SE] connect $enable
+    touch $enable
+    lappend new_flops $inst
+    incr swapped
+}
+
+# Test enables of the new clock gates
+foreach item $pending_scan_pins {
+    lassign $item name pin
+    set inst [$block findInst $name]
+    set enable [nearest_enable $inst]
+    [$inst findITerm $pin] connect $enable
+    touch $enable
+}
+puts "ECO scan: $swapped flops swapped for SDFH, [llength $pending_scan_pins] clock gates on scan_en"
+
+# Released chains, as the scan stage wrote them
+set chains {}
+set chain_of {}
+set file [open $eco_released_chains]
+foreach line [split [read $file] \n] {
+    if {[regexp {^chain (\d+) (\S+) \d+ (\S+) (\S+)} $line -> index clock scan_in scan_out]} {
+        dict set chains $index [list $clock $scan_in $scan_out {}]
+        set current $index
+    } elseif {[regexp {^\s+(\S+)} $line -> flop]} {
+        set entry [dict get $chains $current]
+        lset entry 3 [concat [lindex $entry 3] [list $flop]]
+        dict set chains $current $entry
+    }
+}
+close $file
+
+# The new flops, in a serpentine of 10 um bands, are cut into groups of at
+# most eco_group_size. Each group goes into the chain of the released flop
+# nearest its middle, behind that flop, so that no chain grows by more than
+# its groups and the link stays short.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set keyed {}
+foreach inst $new_flops {
+    lassign [centre $inst] x y
+    set band [expr {int(($y - [$core yMin]) / (10.0 * $dbu))}]
+    lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $inst]
+}
+set ordered [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $entry 2 }]
+set groups {}
+set count [expr {int(ceil(double([llength $ordered]) / $eco_group_size))}]
+set size [expr {int(ceil(double([llength $ordered]) / $count))}]
+for {set start 0} {$start < [llength $ordered]} {incr start $size} {
+    lappend groups [lrange $ordered $start [expr {$start + $size - 1}]]
+}
+
+set used_chains {}
+foreach group $groups {
+    set middle [centre [lindex $group [expr {[llength $group] / 2}]]]
+    set best ""
+    set best_distance inf
+    dict for {index entry} $chains {
+        lassign $entry clock - - flops
+        if {$clock ne "clk" || $index in $used_chains} continue
+        foreach flop $flops {
+            set inst [$block findInst $flop]
+            set d [distance $middle [centre $inst]]
+            if {$d < $best_distance} { set best_distance $d; set best [list $index $flop] }
+        }
+    }
+    lassign $best index after
+    lappend used_chains $index
+    set entry [dict get $chains $index]
+    lassign $entry clock scan_in scan_out flops
+    set position [lsearch -exact $flops $after]
+
+    # The pin that the chosen flop's output reaches: the next flop's scan
+    # input, or the chain's scan-out port.
+    if {$position == [llength $flops] - 1} {
+        set port [$block findBTerm $scan_out]
+        set net [$port getNet]
+        $port disconnect
+        set tail_connect [list port $port]
+    } else {
+        set next [$block findInst [lindex $flops [expr {$position + 1}]]]
+        set next_pin [$next findITerm SI]
+        set net [$next_pin getNet]
+        $next_pin disconnect
+        set tail_connect [list pin $next_pin]
+    }
+    touch $net
+    foreach inst $group {
+        set scan_input [$inst findITerm SI]
+        if {[$scan_input getNet] ne "NULL"} { $scan_input disconnect }
+        $scan_input connect $net
+        set net [[$inst findITerm QN] getNet]
+        touch $net
+    }
+    lassign $tail_connect kind target
+    $target connect $net
+
+    set names [lmap inst $group { $inst getName }]
+    lset entry 3 [concat [lrange $flops 0 $position] $names [lrange $flops [expr {$position + 1}] end]]
+    dict set chains $index $entry
+    puts "ECO scan: [llength $group] flops into chain $index behind $after"
+}
+
+# Chains as they stand now, for the shift check
+set chain_file [open $build/scan_chains.txt w]
+dict for {index entry} $chains {
+    lassign $entry clock scan_in scan_out flops
+    puts $chain_file "chain $index $clock [llength $flops] $scan_in $scan_out"
+    foreach flop $flops { puts $chain_file "  $flop" }
+}
+close $chain_file
+
+close $touched
+global_connect
+save_checkpoint 9_2_scan
