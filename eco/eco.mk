@@ -93,3 +93,56 @@ $(ECO_FLOW)/8_eco.gds: $(ECO_FLOW)/8_eco.odb $(call stamp,flow/stream_gds.py)
 
 eco-layout: $(ECO_FLOW)/8_eco.gds
 	@cat $(ECO_FLOW)/reports/8_eco/checks.txt
+
+# Hand-off views of 1.1, with the released view stage. The committed ones
+# carry the release in their file names, beside those of 1.0.
+ECO_VIEWS := $(ECO_FLOW)/views
+ECO_VIEW_FILES := $(addprefix $(ECO_VIEWS)/teesta_fpf,.lef .v .spef .gds _func.sdc _shift.sdc _slow.lib _fast.lib)
+eco_view = VIEW=$(1) FLOW_BUILD=$(ECO_FLOW) $(LAYOUT_RUN) flow/views.tcl > $(ECO_FLOW)/logs/views_$(1).log 2>&1 \
+           || { tail -30 $(ECO_FLOW)/logs/views_$(1).log; exit 1; }; \
+           for file in $(ECO_VIEWS)/*; do sed -i "1s/'make views'/'make eco-views'/" $$file; done
+eco_view_inputs = $(ECO_FLOW)/8_eco.odb $(call stamp,flow/views.tcl) $(call backend_settings)
+
+eco-views: $(ECO_VIEW_FILES)
+
+$(ECO_VIEWS)/teesta_fpf_%.sdc: $(eco_view_inputs) $(call stamp,$(SDC))
+	mkdir -p $(ECO_VIEWS)
+	$(call eco_view,sdc_$*)
+
+$(ECO_VIEWS)/teesta_fpf_%.lib: $(ECO_VIEWS)/teesta_fpf_func.sdc $(eco_view_inputs)
+	$(call eco_view,lib_$*)
+
+$(ECO_VIEWS)/teesta_fpf.lef $(ECO_VIEWS)/teesta_fpf.v $(ECO_VIEWS)/teesta_fpf.spef &: $(eco_view_inputs)
+	mkdir -p $(ECO_VIEWS)
+	$(call eco_view,layout)
+
+$(ECO_VIEWS)/teesta_fpf.gds: $(ECO_FLOW)/8_eco.gds
+	mkdir -p $(ECO_VIEWS)
+	cp $< $@
+
+ECO_RELEASED_VIEWS := views/teesta_fpf_1_1.lef views/teesta_fpf_1_1_slow.lib views/teesta_fpf_1_1_fast.lib
+.PHONY: eco-release-views eco-check-views eco-check-views-fails
+eco-release-views: $(addprefix $(ECO_VIEWS)/,teesta_fpf.lef teesta_fpf_slow.lib teesta_fpf_fast.lib)
+	cp $(ECO_VIEWS)/teesta_fpf.lef views/teesta_fpf_1_1.lef
+	cp $(ECO_VIEWS)/teesta_fpf_slow.lib views/teesta_fpf_1_1_slow.lib
+	cp $(ECO_VIEWS)/teesta_fpf_fast.lib views/teesta_fpf_1_1_fast.lib
+
+# Each view loads cleanly, and the timing models have no arc from an input
+# port to an output port.
+ECO_CHECK_VIEWS := $(ECO)/checks/views
+eco-check-views: $(ECO_VIEW_FILES) $(call stamp,scripts/check_views.tcl)
+	mkdir -p $(ECO_CHECK_VIEWS)
+	$(call check_view,lef,$(ECO_VIEWS)/teesta_fpf.lef,,$(ECO_CHECK_VIEWS))
+	export VIEW_NO_PORT_ARCS=1; $(call check_view,lib,$(ECO_VIEWS)/teesta_fpf_slow.lib,,$(ECO_CHECK_VIEWS))
+	export VIEW_NO_PORT_ARCS=1; $(call check_view,lib,$(ECO_VIEWS)/teesta_fpf_fast.lib,,$(ECO_CHECK_VIEWS))
+	$(call check_view,sdc,$(ECO_VIEWS)/teesta_fpf_func.sdc,$(ECO_VIEWS)/teesta_fpf.v,$(ECO_CHECK_VIEWS))
+	$(call check_view,sdc,$(ECO_VIEWS)/teesta_fpf_shift.sdc,$(ECO_VIEWS)/teesta_fpf.v,$(ECO_CHECK_VIEWS))
+	@echo "views of 1.1: all load cleanly, with no arc from an input port to an output port"
+
+# The 1.0 timing model, which carries the arc from s_axis_tuser to
+# s_axis_tready, must fail the arc check.
+eco-check-views-fails: $(call stamp,scripts/check_views.tcl)
+	mkdir -p $(ECO_CHECK_VIEWS)/bad
+	! { export VIEW_NO_PORT_ARCS=1; $(call check_view,lib,views/teesta_fpf_slow.lib,,$(ECO_CHECK_VIEWS)/bad); }
+	grep -q 'ERROR: arc from an input port to an output port: s_axis_tuser -> s_axis_tready' \
+	    $(ECO_CHECK_VIEWS)/bad/teesta_fpf_slow.lib.view

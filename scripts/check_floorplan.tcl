@@ -132,15 +132,20 @@ foreach net [$block getNets] {
 set supply_layers [lsort -unique $supply_layers]
 verdict [expr {$supply_layers eq "M9"}] "supply pins on $supply_layers (M9 wanted)"
 verdict [expr {$signal_layers eq "M2-M7"}] "signal layers $signal_layers (M2-M7 wanted)"
+# Signal routing is read from the DEF's NETS section, where a routed layout
+# has it, layer by layer.
 set high {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 7} { lappend high [$net getName]; break }
-    }
+set file [open $::env(DEF)]
+set in_nets 0
+set net ""
+while {[gets $file line] >= 0} {
+    if {[string match "NETS *" $line]} { set in_nets 1; continue }
+    if {[string match "END NETS*" $line]} break
+    if {!$in_nets} continue
+    if {[regexp {^\s*- (\S+)} $line -> name]} { set net $name }
+    if {[regexp {\m(M8|M9|Pad)\M} $line] && [lindex $high end] ne $net} { lappend high $net }
 }
+close $file
 verdict [expr {[llength $high] == 0}] "[llength $high] signal nets routed above M7"
 
 # Scan chains, traced through the layout from each scan input

@@ -25,8 +25,25 @@ switch $kind {
         set cell [lindex [get_lib_cells */teesta_fpf] 0]
         if {$cell eq ""} { error "no cell teesta_fpf in $file" }
         set arcs 0
-        foreach arc_set [$cell timing_arc_sets] { incr arcs }
+        set port_arcs {}
+        foreach arc_set [$cell timing_arc_sets] {
+            incr arcs
+            if {[$arc_set role] eq "combinational"} {
+                dict set port_arcs "[get_name [$arc_set from]] -> [get_name [$arc_set to]]" 1
+            }
+        }
         puts "VIEW lib: [get_full_name $cell], [llength [get_lib_pins -of_objects $cell]] pins, $arcs timing arc sets"
+
+        # Combinational arcs run from an input port to an output port. With
+        # VIEW_NO_PORT_ARCS set, each one is an error.
+        foreach arc [dict keys $port_arcs] {
+            if {[info exists ::env(VIEW_NO_PORT_ARCS)]} {
+                puts "ERROR: arc from an input port to an output port: $arc"
+            } else {
+                puts "VIEW lib: arc from an input port to an output port: $arc"
+            }
+        }
+        puts "VIEW lib: [dict size $port_arcs] arcs from an input port to an output port"
     }
     sdc {
         read_lef $tech_lef

@@ -105,10 +105,11 @@ foreach line [split [read $file] \n] {
 }
 close $file
 
-# The new flops, in a serpentine of 10 um bands, are cut into groups of at
-# most eco_group_size. Each group goes into the chain of the released flop
-# nearest its middle, behind that flop, so that no chain grows by more than
-# its groups and the link stays short.
+# The new flops are shared among the clk chains so that the chains stay
+# within one flop of each other, as the scan stage left them. In a serpentine
+# of 10 um bands, each run of new flops goes into the chain of the released
+# flop nearest the run's middle, behind that flop, so that the links stay
+# short.
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set keyed {}
@@ -118,42 +119,52 @@ foreach inst $new_flops {
     lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $inst]
 }
 set ordered [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $entry 2 }]
-set groups {}
-set count [expr {int(ceil(double([llength $ordered]) / $eco_group_size))}]
-set size [expr {int(ceil(double([llength $ordered]) / $count))}]
-for {set start 0} {$start < [llength $ordered]} {incr start $size} {
-    lappend groups [lrange $ordered $start [expr {$start + $size - 1}]]
+
+set lengths {}
+dict for {index entry} $chains {
+    if {[lindex $entry 0] eq "clk"} { lappend lengths [list $index [llength [lindex $entry 3]]] }
+}
+set total [expr {[llength $ordered] + [tcl::mathop::+ {*}[lmap item $lengths { lindex $item 1 }]]}]
+set base [expr {$total / [llength $lengths]}]
+set longer [expr {$total % [llength $lengths]}]
+set share {}
+set rank 0
+foreach item [lsort -integer -decreasing -index 1 $lengths] {
+    lassign $item index length
+    set target [expr {$rank < $longer ? $base + 1 : $base}]
+    if {$target < $length} { error "chain $index is already longer than its share" }
+    if {$target > $length} { dict set share $index [expr {$target - $length}] }
+    incr rank
 }
 
-set used_chains {}
-foreach group $groups {
-    set middle [centre [lindex $group [expr {[llength $group] / 2}]]]
+set position 0
+while {$position < [llength $ordered]} {
+    set middle [centre [lindex $ordered [expr {min($position + 2, [llength $ordered] - 1)}]]]
     set best ""
     set best_distance inf
-    dict for {index entry} $chains {
-        lassign $entry clock - - flops
-        if {$clock ne "clk" || $index in $used_chains} continue
-        foreach flop $flops {
-            set inst [$block findInst $flop]
-            set d [distance $middle [centre $inst]]
+    dict for {index count} $share {
+        foreach flop [lindex [dict get $chains $index] 3] {
+            set d [distance $middle [centre [$block findInst $flop]]]
             if {$d < $best_distance} { set best_distance $d; set best [list $index $flop] }
         }
     }
     lassign $best index after
-    lappend used_chains $index
+    set group [lrange $ordered $position [expr {$position + [dict get $share $index] - 1}]]
+    incr position [llength $group]
+    dict unset share $index
     set entry [dict get $chains $index]
     lassign $entry clock scan_in scan_out flops
-    set position [lsearch -exact $flops $after]
+    set place [lsearch -exact $flops $after]
 
     # The pin that the chosen flop's output reaches: the next flop's scan
     # input, or the chain's scan-out port.
-    if {$position == [llength $flops] - 1} {
+    if {$place == [llength $flops] - 1} {
         set port [$block findBTerm $scan_out]
         set net [$port getNet]
         $port disconnect
         set tail_connect [list port $port]
     } else {
-        set next [$block findInst [lindex $flops [expr {$position + 1}]]]
+        set next [$block findInst [lindex $flops [expr {$place + 1}]]]
         set next_pin [$next findITerm SI]
         set net [$next_pin getNet]
         $next_pin disconnect
@@ -171,9 +182,10 @@ foreach group $groups {
     $target connect $net
 
     set names [lmap inst $group { $inst getName }]
-    lset entry 3 [concat [lrange $flops 0 $position] $names [lrange $flops [expr {$position + 1}] end]]
+    lset entry 3 [concat [lrange $flops 0 $place] $names [lrange $flops [expr {$place + 1}] end]]
     dict set chains $index $entry
-    puts "ECO scan: [llength $group] flops into chain $index behind $after"
+    puts [format "ECO scan: %d flops into chain %d behind %s, %.1f um away" [llength $group] $index $after \
+        [expr {$best_distance / double($dbu)}]]
 }
 
 # Chains as they stand now, for the shift check

@@ -3,17 +3,15 @@
 # Registers that only the new netlist has
 set eco_new_registers {u_input_buffer.*}
 
-# The released layout's chains, and the largest run of new flops that one
-# chain takes
+# The released layout's chains
 set eco_released_chains build/flow/scan_chains.txt
-set eco_group_size 20
 
 # The new registers sit behind this root gate
 set eco_clock_gate u_front_gate.u_icg
 
 # Setup margin of the repair on placement estimates, in ps, which the routes
 # and the extraction then take back in part
-set eco_place_setup_margin 20
+set eco_place_setup_margin 40
 
 # Size of the new clock gates
 set eco_clock_gate_cell ICGx4_ASAP7_75t_L
@@ -22,7 +20,7 @@ set eco_clock_gate_cell ICGx4_ASAP7_75t_L
 # buffer keep, in ps; the repair aims above the goal of 150 to leave room for
 # routing
 set eco_stream_inputs {s_axis_tdata* s_axis_tvalid s_axis_tuser s_axis_tlast}
-set eco_stream_input_margin 180
+set eco_stream_input_margin 220
 set eco_clock_gate_levels 1
 
 # Capture pins that get a branch of their own from their port
