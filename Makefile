@@ -129,11 +129,14 @@ include scripts/closure.mk
 include eco/eco.mk
 
 # Continuous integration: the function checks, the model, and the flow at full
-# size through detailed routing with its checks and the equivalence proof.
-# The function checks and the flow use 8 threads each and run side by side.
-.PHONY: ci ci-function ci-flow ci-slack
+# size through detailed routing with its checks and the equivalence proof, for
+# the released design and for the 1.1 ECO on its layout. The function checks
+# and the flow use 8 threads each and run side by side; the patched sources
+# are made first, since both parts read them.
+.PHONY: ci ci-function ci-flow ci-slack ci-eco-slack
 
 ci:
+	$(MAKE) eco-sources
 	$(MAKE) -j 2 ci-function ci-flow
 
 ci-flow: model
@@ -142,10 +145,19 @@ ci-flow: model
 	$(MAKE) -j 1 eco
 	$(MAKE) -j 1 ci-slack
 	$(MAKE) -j 1 equiv EQUIV_BUDGET=900 || scripts/listed_miss equivalence_layout_rtl
+	$(MAKE) -j 1 eco-layout
+	$(MAKE) -j 1 ci-eco-slack
+	$(MAKE) -j 1 eco-check-equiv EQUIV_BUDGET=900
+	$(MAKE) -j 1 eco-check-views eco-check-views-fails
 
 ci-function:
 	signoff run signoff/teesta_fpf.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
+	signoff run signoff/teesta_fpf_eco.toml --only lock,design,bench,coverage,mutants -j 8 \
+	    --out build/signoff/ci_eco_function
 
 # Negative slack on the routed design fails unless signoff/pending lists it
 ci-slack: $(FLOW)/8_eco.odb
 	signoff run signoff/teesta_fpf.toml --only slack -j 8 --out build/signoff/ci_slack
+
+ci-eco-slack: $(ECO_FLOW)/8_eco.odb
+	signoff run signoff/teesta_fpf_eco.toml --only slack -j 8 --out build/signoff/ci_eco_slack

@@ -37,16 +37,17 @@ eco_run = FLOW_BUILD=$(ECO_FLOW) $(LAYOUT_RUN) $(1) > $(ECO_FLOW)/logs/$(notdir 
 eco_stage = $(call stamp,eco/flow/$(1).tcl eco/flow/settings.tcl flow/settings/common.tcl)
 
 .PHONY: eco-synth eco-layout eco-views
-eco-synth: $(ECO)/synth/teesta_fpf.v
+ECO_SYNTH := $(ECO_FLOW)/synth
+eco-synth: $(ECO_SYNTH)/teesta_fpf.v
 
-$(ECO)/synth/teesta_fpf.v: $(ECO_SRC)/sources.done $(call stamp,$(LAYOUT_SDC) tools/synth.tcl eco/design.json) \
+$(ECO_SYNTH)/teesta_fpf.v: $(ECO_SRC)/sources.done $(call stamp,$(LAYOUT_SDC) tools/synth.tcl eco/design.json) \
                            $(FLOW)/parameters.sha $(KIT)/approved_cells.txt
-	mkdir -p $(ECO)/synth $(ECO)/logs
-	SYNTH_DIR=$(ECO)/synth LANES=$(LANES) SDC=constraints/flow.sdc RTL_FILES="$(ECO_RTL)" \
-	    $(SYNTH_RUN) > $(ECO)/logs/synth.log 2>&1 || { tail -30 $(ECO)/logs/synth.log; exit 1; }
-	python3 scripts/check_cell_list.py $@ --macro $(MACRO) --units > $(ECO)/synth/cells.rpt \
-	    || { cat $(ECO)/synth/cells.rpt; exit 1; }
-	cat $(ECO)/synth/cells.rpt
+	mkdir -p $(ECO_SYNTH) $(ECO_FLOW)/logs
+	SYNTH_DIR=$(ECO_SYNTH) LANES=$(LANES) SDC=constraints/flow.sdc RTL_FILES="$(ECO_RTL)" \
+	    $(SYNTH_RUN) > $(ECO_FLOW)/logs/synth.log 2>&1 || { tail -30 $(ECO_FLOW)/logs/synth.log; exit 1; }
+	python3 scripts/check_cell_list.py $@ --macro $(MACRO) --units > $(ECO_SYNTH)/cells.rpt \
+	    || { cat $(ECO_SYNTH)/cells.rpt; exit 1; }
+	cat $(ECO_SYNTH)/cells.rpt
 
 # The released final layout is the ECO's start
 $(ECO_FLOW)/0_start.odb: $(FLOW)/8_eco.odb
@@ -54,10 +55,29 @@ $(ECO_FLOW)/0_start.odb: $(FLOW)/8_eco.odb
 	cp $(FLOW)/8_eco.odb $@
 	cp $(FLOW)/8_eco.def $(ECO_FLOW)/0_start.def
 
+# The synthesis netlist of 1.1 as the ECO builds it: the 1.0 synthesis
+# netlist with the same plan's cones. Sign-off compares the layout with it,
+# since its unchanged logic is the layout's, and the new synthesis alone
+# restructures the lane's arithmetic beyond what its proof decides.
+ECO_SYNTH_NETLIST := $(ECO_FLOW)/synth_eco/teesta_fpf.v
+$(ECO_SYNTH_NETLIST): $(FLOW)/synth/teesta_fpf.v $(ECO_SYNTH)/teesta_fpf.v \
+                      $(call stamp,eco/flow/logic_plan.py eco/flow/synth_netlist.py scripts/netlist.py)
+	mkdir -p $(@D)
+	python3 eco/flow/logic_plan.py --layout $(FLOW)/synth/teesta_fpf.v --synthesis $(ECO_SYNTH)/teesta_fpf.v \
+	    --inputs s_axis_tdata,s_axis_tvalid,s_axis_tuser,s_axis_tlast --unit u_input_buffer \
+	    --out $(@D)/plan.json --tcl $(@D)/plan.tcl > $(@D)/plan.log
+	python3 eco/flow/synth_netlist.py --released $(FLOW)/synth/teesta_fpf.v --plan $(@D)/plan.json --out $@
+
+# The frozen table of the 1.1 configuration, from the layout's plan
+.PHONY: eco-frozen
+eco-frozen: $(ECO_FLOW)/logic_plan.tcl
+	python3 eco/flow/frozen.py --plan $(ECO_FLOW)/logic_plan.json --start build/eco/flow/0_start.def \
+	    --out signoff/teesta_fpf_eco.frozen.toml
+
 # Logic: the plan from the two netlists, then its edit of the database
-$(ECO_FLOW)/logic_plan.tcl: $(FLOW)/8_eco.odb $(ECO)/synth/teesta_fpf.v $(call stamp,eco/flow/logic_plan.py scripts/netlist.py)
+$(ECO_FLOW)/logic_plan.tcl: $(FLOW)/8_eco.odb $(ECO_SYNTH)/teesta_fpf.v $(call stamp,eco/flow/logic_plan.py scripts/netlist.py)
 	mkdir -p $(ECO_FLOW)/logs
-	python3 eco/flow/logic_plan.py --layout $(FLOW)/8_eco.v --synthesis $(ECO)/synth/teesta_fpf.v \
+	python3 eco/flow/logic_plan.py --layout $(FLOW)/8_eco.v --synthesis $(ECO_SYNTH)/teesta_fpf.v \
 	    --inputs s_axis_tdata,s_axis_tvalid,s_axis_tuser,s_axis_tlast --unit u_input_buffer \
 	    --out $(ECO_FLOW)/logic_plan.json --tcl $@ | tee $(ECO_FLOW)/logs/logic_plan.log
 
@@ -91,7 +111,7 @@ $(ECO_FLOW)/8_eco.odb: $(ECO_FLOW)/7_final.odb $(ECO_FLOW)/7_final.spef $(call e
 $(ECO_FLOW)/8_eco.gds: $(ECO_FLOW)/8_eco.odb $(call stamp,flow/stream_gds.py)
 	$(call stream_gds,$(ECO_FLOW)/8_eco.def,$@)
 
-eco-layout: $(ECO_FLOW)/8_eco.gds
+eco-layout: $(ECO_FLOW)/8_eco.gds $(ECO_SYNTH_NETLIST)
 	@cat $(ECO_FLOW)/reports/8_eco/checks.txt
 
 # Hand-off views of 1.1, with the released view stage. The committed ones
@@ -146,3 +166,46 @@ eco-check-views-fails: $(call stamp,scripts/check_views.tcl)
 	! { export VIEW_NO_PORT_ARCS=1; $(call check_view,lib,views/teesta_fpf_slow.lib,,$(ECO_CHECK_VIEWS)/bad); }
 	grep -q 'ERROR: arc from an input port to an output port: s_axis_tuser -> s_axis_tready' \
 	    $(ECO_CHECK_VIEWS)/bad/teesta_fpf_slow.lib.view
+
+# Project checks of 1.1 on its own layout: the released checks with the
+# patched design and the ECO's folders, then the floorplan and view checks
+ECO_CHECKS := $(ECO)/checks
+ECO_CHECK_ARGS = CHECK_DESIGN=eco/design.json CHECK_FLOW=$(ECO_FLOW) CHECKS=$(ECO_CHECKS) FINAL_STAGE=8_eco
+
+.PHONY: eco-check eco-check-floorplan eco-signoff
+eco-check-%: eco-sources
+	$(MAKE) --no-print-directory $* $(ECO_CHECK_ARGS)
+
+eco-check-floorplan: $(ECO_FLOW)/8_eco.odb
+	DEF=$(ECO_FLOW)/8_eco.def NETLIST=$(ECO_SYNTH)/teesta_fpf.v \
+	    openroad -no_splash -exit scripts/check_floorplan.tcl
+
+ECO_SIGNOFF_CHECKS := eco-check-check-vt eco-check-floorplan eco-check-views eco-check-scan-check eco-check-equiv \
+                      eco-check-idle-power eco-check-xcheck
+
+eco-signoff: $(ECO_FLOW)/8_eco.gds $(ECO_VIEW_FILES) eco-sources
+	mkdir -p $(ECO_CHECKS)
+	rm -f $(ECO_CHECKS)/signoff.failed
+	signoff run signoff/teesta_fpf_eco.toml $(SIGNOFF_FLAGS) > $(ECO_CHECKS)/signoff.log 2>&1; \
+	    status=$$?; verdict=$$(tail -1 $(ECO_CHECKS)/signoff.log); \
+	    echo "signoff 1.1: $$verdict"; \
+	    case "$$status $$verdict" in "0 SIGNOFF PASS "*) ;; *) echo signoff >> $(ECO_CHECKS)/signoff.failed ;; esac
+	@for check in $(ECO_SIGNOFF_CHECKS); do \
+	    start=$$(date +%s); \
+	    $(MAKE) --no-print-directory $$check > $(ECO_CHECKS)/$$check.log 2>&1 || echo $$check >> $(ECO_CHECKS)/signoff.failed; \
+	    echo "$$check: $$(tail -1 $(ECO_CHECKS)/$$check.log) ($$(( $$(date +%s) - start )) s)"; \
+	done
+	@if [ -s $(ECO_CHECKS)/signoff.failed ]; then echo "FAILED 1.1: $$(tr '\n' ' ' < $(ECO_CHECKS)/signoff.failed)"; exit 1; fi
+
+# Sign-off of both releases, one whole run at a time; both must pass.
+.PHONY: signoff
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-released || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	exit $$status
+
+# Closure report of the 1.1 layout, as for 1.0
+.PHONY: eco-closure-report
+eco-closure-report: $(ECO_FLOW)/8_eco.odb
+	$(MAKE) --no-print-directory closure-report FLOW=$(ECO_FLOW) CHECKS=$(ECO_CHECKS) CLOSURE_NAME=teesta_fpf_eco

@@ -1,23 +1,30 @@
 # Project checks that the sign-off command does not make, and the sign-off run itself
 
-CHECKS := build/checks
-CHECK_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
-CHECK_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-CHECK_BENCH := tb/models/fakeram_256x64.v tb/teesta_fpf_tb.sv
+# CHECK_DESIGN and CHECK_FLOW name the design file and the layout folder
+# under check: the released design by default, or a change to it, whose
+# folder then also holds its synthesis.
+CHECKS ?= build/checks
+CHECK_DESIGN ?= design.json
+CHECK_FLOW ?= $(FLOW)
+CHECK_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(CHECK_DESIGN)"))["clocks"][0]["period_ns"])')
+CHECK_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(CHECK_DESIGN)"))["files"]))')
+CHECK_BENCH := tb/models/fakeram_256x64.v \
+               $(shell python3 -c 'import json; print(" ".join(json.load(open("$(CHECK_DESIGN)"))["bench"]["files"]))')
 
 # The layout under check: the back end's last stage once its rules are read,
 # so this file must be included after the back end's.
 FINAL_STAGE ?= $(if $(value backend_settings),8_eco,4_place)
-FINAL_DEF = $(FLOW)/$(FINAL_STAGE).def
-FINAL_SPEF = $(if $(filter 4_place,$(FINAL_STAGE)),,$(FLOW)/$(FINAL_STAGE).spef)
+FINAL_DEF = $(CHECK_FLOW)/$(FINAL_STAGE).def
+FINAL_SPEF = $(if $(filter 4_place,$(FINAL_STAGE)),,$(CHECK_FLOW)/$(FINAL_STAGE).spef)
 FINAL_NETLIST = $(CHECKS)/netlist/$(FINAL_STAGE).v
 
-.PHONY: scan-check scan-check-fails equiv equiv-fails idle-power idle-power-fails check-vt check-vt-fails xcheck signoff
+.PHONY: scan-check scan-check-fails equiv equiv-fails idle-power idle-power-fails check-vt check-vt-fails xcheck \
+        signoff-released
 
 # Netlist of the layout
-$(CHECKS)/netlist/%.v: $(FLOW)/%.odb $(call stamp,scripts/layout_netlist.tcl)
+$(CHECKS)/netlist/%.v: $(CHECK_FLOW)/%.odb $(call stamp,scripts/layout_netlist.tcl)
 	mkdir -p $(@D)
-	DEF=$(FLOW)/$*.def NETLIST=$@ $(LAYOUT_RUN) scripts/layout_netlist.tcl > $(@D)/$*.log 2>&1 \
+	DEF=$(CHECK_FLOW)/$*.def NETLIST=$@ $(LAYOUT_RUN) scripts/layout_netlist.tcl > $(@D)/$*.log 2>&1 \
 	    || { tail -20 $(@D)/$*.log; exit 1; }
 
 # Cell models
@@ -36,7 +43,7 @@ $(CHECKS)/models/cells_%.v:
 SCAN := $(CHECKS)/scan
 
 scan-check: $(FINAL_NETLIST) $(GATE_MODELS)
-	python3 scripts/scan_shift.py prepare --netlist $< --out $(SCAN) --chains $(FLOW)/scan_chains.txt
+	python3 scripts/scan_shift.py prepare --netlist $< --out $(SCAN) --chains $(CHECK_FLOW)/scan_chains.txt
 	$(CHECK_GATES) -f $(SCAN)/sources.f $(addprefix -v ,$(GATE_MODELS)) --top scan_shift_harness \
 	    > $(SCAN)/sim.log 2>&1 || { tail -20 $(SCAN)/sim.log; exit 1; }
 	python3 scripts/scan_shift.py judge --out $(SCAN) --log $(SCAN)/sim.log > $(SCAN)/result.txt; \
@@ -45,19 +52,20 @@ scan-check: $(FINAL_NETLIST) $(GATE_MODELS)
 # Chain 5 is opened in the middle of a netlist copy. The check must fail on
 # that chain alone.
 scan-check-fails: $(FINAL_NETLIST) $(GATE_MODELS)
-	python3 scripts/scan_shift.py prepare --netlist $< --out $(SCAN)_cut --chains $(FLOW)/scan_chains.txt --cut 5
+	python3 scripts/scan_shift.py prepare --netlist $< --out $(SCAN)_cut --chains $(CHECK_FLOW)/scan_chains.txt --cut 5
 	$(CHECK_GATES) -f $(SCAN)_cut/sources.f $(addprefix -v ,$(GATE_MODELS)) --top scan_shift_harness \
 	    > $(SCAN)_cut/sim.log 2>&1 || { tail -20 $(SCAN)_cut/sim.log; exit 1; }
 	! python3 scripts/scan_shift.py judge --out $(SCAN)_cut --log $(SCAN)_cut/sim.log > $(SCAN)_cut/result.txt
 	cat $(SCAN)_cut/result.txt
 	test $$(grep -cE '^ +5 .* FAIL ' $(SCAN)_cut/result.txt) = 1
-	test $$(grep -cE ' pass$$' $(SCAN)_cut/result.txt) = $$(( $$(grep -c '^chain' $(FLOW)/scan_chains.txt) - 1 ))
+	test $$(grep -cE ' pass$$' $(SCAN)_cut/result.txt) = $$(( $$(grep -c '^chain' $(CHECK_FLOW)/scan_chains.txt) - 1 ))
 
 # Equivalence of the layout with the RTL
 EQUIV_BUDGET ?= 3600
 
 equiv: $(FINAL_NETLIST)
-	$(CHECK_EQUIV) --netlist $< --synthesis $(FLOW)/synth --work $(CHECKS)/equiv --lanes $(LANES) \
+	$(CHECK_EQUIV) --netlist $< --synthesis $(CHECK_FLOW)/synth --work $(CHECKS)/equiv --lanes $(LANES) \
+	    --design $(CHECK_DESIGN) \
 	    --threads $(CHECK_THREADS) --budget $(EQUIV_BUDGET)
 
 # One AND gate of the output stage becomes an OR in a copy of the synthesis
@@ -67,9 +75,9 @@ EQUIV_BAD := $(CHECKS)/equiv_bad
 
 equiv-fails: $(FINAL_NETLIST)
 	rm -rf $(EQUIV_BAD) && mkdir -p $(EQUIV_BAD)/synth
-	cp -r $(FLOW)/synth/stages $(EQUIV_BAD)/synth/
-	if [ -d $(FLOW)/synth/hints ]; then cp -r $(FLOW)/synth/hints $(EQUIV_BAD)/synth/; fi
-	python3 scripts/mutate_cell.py $(FLOW)/synth/teesta_fpf.v $(EQUIV_BAD)/synth/teesta_fpf.v \
+	cp -r $(CHECK_FLOW)/synth/stages $(EQUIV_BAD)/synth/
+	if [ -d $(CHECK_FLOW)/synth/hints ]; then cp -r $(CHECK_FLOW)/synth/hints $(EQUIV_BAD)/synth/; fi
+	python3 scripts/mutate_cell.py $(CHECK_FLOW)/synth/teesta_fpf.v $(EQUIV_BAD)/synth/teesta_fpf.v \
 	    --cell AND2x2 --into OR2x2 --under u_output.
 	! $(CHECK_EQUIV) --netlist $< --synthesis $(EQUIV_BAD)/synth --work $(EQUIV_BAD)/run --lanes $(LANES) \
 	    --threads $(CHECK_THREADS) --budget 300 > $(EQUIV_BAD)/result.txt
@@ -84,7 +92,7 @@ equiv-fails: $(FINAL_NETLIST)
 POWER := $(CHECKS)/power
 POWER_BAD := $(CHECKS)/power_bad
 
-$(POWER)/rtl.log: $(CHECK_RTL_FILES) $(CHECK_BENCH) design.json
+$(POWER)/rtl.log: $(CHECK_RTL_FILES) $(CHECK_BENCH) $(CHECK_DESIGN)
 	mkdir -p $(@D)
 	$(CHECK_RTL_RANDOM) $(CHECK_RTL_FILES) $(CHECK_BENCH) -v $(KIT_SEQ_MODEL) --top teesta_fpf_tb \
 	    +define+FPF_LANES=$(LANES) +test=workload +period_ns=$(CHECK_PERIOD) > $@.run 2>&1 \
@@ -139,7 +147,7 @@ idle-power-fails: $(POWER)/workload.power $(POWER_BAD)/idle.power
 	test $$(grep -c '^FAIL' $(POWER_BAD)/result.txt) = 1
 
 # SLVT share of the layout
-check-vt: $(FLOW)/$(FINAL_STAGE).odb $(KIT)/approved_cells.txt
+check-vt: $(CHECK_FLOW)/$(FINAL_STAGE).odb $(KIT)/approved_cells.txt
 	python3 scripts/check_cell_list.py $(FINAL_DEF) --macro $(MACRO)
 
 check-vt-fails: $(KIT)/approved_cells.txt
@@ -161,15 +169,16 @@ xcheck: $(CHECK_RTL_FILES) $(CHECK_BENCH)
 	done
 	python3 scripts/xcheck.py $(addprefix $(XCHECK)/,$(addsuffix .log,$(XCHECK_RUNS)))
 
-# Sign-off: the command, then every project check, each to its own log
+# Sign-off of the released layout: the command, then every project check,
+# each to its own log
 # The command stays off the line that calls make, because make -n runs such
 # lines and would start a whole sign-off run.
 # SIGNOFF_FLAGS passes options to the command, such as --record.
 SIGNOFF_CHECKS := check-cells check-vt check-floorplan check-views scan-check equiv idle-power xcheck
 SIGNOFF_FLAGS ?=
 
-signoff: export CELLS_STAGE = $(FINAL_STAGE)
-signoff: $(FLOW)/$(FINAL_STAGE).odb $(if $(value backend_settings),$(FLOW)/$(FINAL_STAGE).gds views)
+signoff-released: export CELLS_STAGE = $(FINAL_STAGE)
+signoff-released: $(FLOW)/$(FINAL_STAGE).odb $(if $(value backend_settings),$(FLOW)/$(FINAL_STAGE).gds views)
 	mkdir -p $(CHECKS)
 	rm -f $(CHECKS)/signoff.failed
 	signoff run signoff/teesta_fpf.toml $(SIGNOFF_FLAGS) > $(CHECKS)/signoff.log 2>&1; \

@@ -2,7 +2,8 @@
 # CLOSURE_PARASITICS=signoff reads sign-off's own extraction, which must be
 # newer than the database; the default is the final stage's.
 CLOSURE_PARASITICS ?= flow
-CLOSURE_SIGNOFF_SPEF := build/signoff/teesta_fpf/parasitics
+CLOSURE_NAME ?= teesta_fpf
+CLOSURE_SIGNOFF_SPEF := build/signoff/$(CLOSURE_NAME)/parasitics
 ifeq ($(CLOSURE_PARASITICS),signoff)
 CLOSURE_SPEF_SLOW ?= $(CLOSURE_SIGNOFF_SPEF)/SS.spef
 CLOSURE_SPEF_FAST ?= $(CLOSURE_SIGNOFF_SPEF)/FF.spef

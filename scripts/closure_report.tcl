@@ -73,6 +73,7 @@ set register_clock_pins [off_macros [all_registers -clock_pins]]
 set register_data_pins [off_macros [all_registers -data_pins]]
 set inputs [lmap port [all_inputs -no_clocks] { if {[get_property $port direction] ne "input"} continue; set port }]
 set outputs [all_outputs]
+set stream_inputs [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tuser s_axis_tlast}]
 set sram_inputs [get_pins -of_objects $macros -filter "direction == input && is_clock == 0"]
 set sram_clocks [get_pins -of_objects $macros -filter "is_register_clock == 1"]
 
@@ -145,6 +146,7 @@ proc worst_records {path_side same_clock selection} {
 proc class_records {class path_side} {
     switch $class {
         in_reg   { worst_records $path_side 0 [list -from $::inputs -to $::register_data_pins] }
+        in_depth { worst_records $path_side 0 [list -from $::stream_inputs -to $::register_data_pins] }
         reg_out  { worst_records $path_side 0 [list -from $::register_clock_pins -to $::outputs] }
         in_out   { worst_records $path_side 0 [list -from $::inputs -to $::outputs] }
         reg_reg  { worst_records $path_side 1 [list -from $::register_clock_pins -to $::register_data_pins] }
@@ -164,6 +166,8 @@ proc class_records {class path_side} {
 # without a reason must have paths in every mode at both checks.
 set classes {
     in_reg   "input port to register"       {}
+    in_depth "depth input to register"      {shift,setup "in shift the stream ports reach only unselected data pins (functional_idle.sdc)"
+                                             shift,hold "the stream ports have no hold check in shift (functional_idle.sdc)"}
     reg_out  "register to output port"      {}
     in_out   "input port to output port"    {shift,hold "the stream and AHB ports have no hold check in shift (functional_idle.sdc)"}
     reg_reg  "register to register"         {}

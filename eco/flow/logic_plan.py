@@ -196,9 +196,12 @@ def main():
         for pin, net in new.netlist.pins[name].items():
             driver = new.netlist.drivers.get(net)
             if name in new_register_set and pin == "CLK" and (driver is None or driver[0] not in new_register_set):
-                pins[pin] = ["clock", "front"]
+                # The layout's clock step finds a leaf; a netlist takes the
+                # driving gate's net as it stands.
+                old_gate = old.registers.get(register_key(driver[0])) if driver else None
+                pins[pin] = ["clock", old.netlist.pins[old_gate][driver[1]] if old_gate else ""]
             elif name in new_register_set and pin == "SE":
-                pins[pin] = ["scan", "scan_en"]
+                pins[pin] = ["scan", net]
             else:
                 pins[pin] = net_ref(net)
         plain = name.lstrip("\\").strip()

@@ -60,6 +60,22 @@ foreach pin [get_pins $eco_branch_pins] {
     }
 }
 
+# Every stream port keeps a buffer at its pin, as the released layout had.
+# The new cones replaced the output's, and repair can take an input's away.
+foreach port [get_ports $eco_stream_ports] {
+    set net [get_nets -of_objects $port]
+    set pins [get_pins -of_objects $net]
+    set buffered 0
+    if {[llength $pins] == 1} {
+        set cell [get_cells -of_objects $pins]
+        set buffered [string match BUF* [get_property $cell ref_name]]
+    }
+    if {!$buffered} {
+        insert_buffer -buffer_cell $eco_port_buffer -net [get_name $net] -buffer_name eco_port -net_name eco_port
+        puts "ECO place: [get_name $port] gets a port buffer"
+    }
+}
+
 detailed_placement
 estimate_parasitics -placement
 report_corners "after repair"

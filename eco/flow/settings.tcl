@@ -32,3 +32,7 @@ set eco_branch_stages 3
 # paths have had one repair on placement estimates only
 set eco_timing_setup_margin 10
 set eco_timing_hold_margin 5
+
+# Ports that keep a buffer at their pin, and its cell
+set eco_stream_ports {s_axis_tdata* s_axis_tvalid s_axis_tuser s_axis_tlast s_axis_tready}
+set eco_port_buffer BUFx4_ASAP7_75t_R
