@@ -169,7 +169,8 @@ set classes {
     in_depth "depth input to register"      {shift,setup "in shift the stream ports reach only unselected data pins (functional_idle.sdc)"
                                              shift,hold "the stream ports have no hold check in shift (functional_idle.sdc)"}
     reg_out  "register to output port"      {}
-    in_out   "input port to output port"    {shift,hold "the stream and AHB ports have no hold check in shift (functional_idle.sdc)"}
+    in_out   "input port to output port"    {shift,hold "the stream and AHB ports have no hold check in shift (functional_idle.sdc)"
+                                             absent "no input port reaches an output port (from release 1.1 on)"}
     reg_reg  "register to register"         {}
     reg_sram "register to SRAM"             {}
     sram_reg "SRAM to register"             {}
@@ -189,6 +190,11 @@ set missing {}
 foreach {class heading reasons} $classes {
     lappend text {*}[underline "$heading ($class)" -]
     set records [class_records $class $side]
+    if {![llength $records] && [dict exists $reasons absent] &&
+        ![llength [class_records $class [expr {$side eq "max" ? "min" : "max"}]]]} {
+        lappend text "No paths at either check: [dict get $reasons absent]." ""
+        continue
+    }
     if {![llength $records]} {
         if {![dict exists $reasons $mode,$check]} {
             lappend text "FAIL: no $check paths, although the constraints time this class" ""
