@@ -69,3 +69,16 @@ scheme = "reset"
 from = ["hresetn"]
 modes = ["func"]
 reason = "the fabric reset pin enters only its two reset synchronisers, one in each clock domain"
+
+# Released hand-off views of 1.1: every build must give them again
+[[rebuilt]]
+committed = "views/teesta_fpf_1_1.lef"
+built = "build/eco/flow/views/teesta_fpf.lef"
+
+[[rebuilt]]
+committed = "views/teesta_fpf_1_1_slow.lib"
+built = "build/eco/flow/views/teesta_fpf_slow.lib"
+
+[[rebuilt]]
+committed = "views/teesta_fpf_1_1_fast.lib"
+built = "build/eco/flow/views/teesta_fpf_fast.lib"
