@@ -72,8 +72,11 @@ cycle, so that beats do not wait in the buffer longer than they must.
 - while the input stage cannot take a beat: between beats of a burst (one
   beat every 4 / ``LANES`` cycles, which at three lanes leaves one cycle in
   four), while the output FIFO
-  has no room for a beat and for every pixel already in flight, while a short
-  line is padded or the last row drains,
+  has no room for a beat and for every pixel already in flight, and while a
+  short line is padded. During the drain of the last row the port takes
+  beats: a start of frame waits in the buffer for the drain to end, and
+  other beats are dropped as a long frame. Beats that the block drops are
+  taken at up to one a cycle,
 - behind a beat with ``s_axis_tuser`` or ``s_axis_tlast`` that is still in
   the buffer, and while a start-of-frame beat waits there for the previous
   frame to finish and for the configuration snapshot.
@@ -249,8 +252,8 @@ While the core is in reset, ``s_axis_tready`` and ``m_axis_tvalid`` are low.
 stays low until the last stage of the core's reset fan-out has been
 released, at the fourth edge after ``rst_n`` rises. From the fifth edge on
 the port behaves as after idle: ``s_axis_tready`` rises at the later of the
-fifth edge and the second edge after ``s_axis_tvalid`` is first seen high, so
-a beat offered throughout the reset is taken at the sixth edge. Beats in the
+fifth edge and the second edge after ``s_axis_tvalid`` rises, so a beat
+offered throughout the reset is taken at the sixth edge. Beats in the
 input buffer and in the output FIFO are discarded. A start-of-frame beat that
 was accepted but still waited in the buffer is lost with them, so the rest of
 its frame is dropped as a long frame until the source sends a new start of
