@@ -51,7 +51,9 @@ The stream inputs no longer change at the clock edge. The source and the sink
 decide their values at the edge, and the ports take them 0.3 ``clk`` periods
 later. On three cycles in ten the ports first take the opposite values at 0.15
 periods, and on another three they go to the opposite values at 0.6 periods
-and back at 0.8, while ``clk`` is low.
+and back at 0.8, while ``clk`` is low. The workload run drives the inputs
+once a cycle at 0.3 periods, because its switching activity gives the power
+figures.
 
 New checks
 ==========

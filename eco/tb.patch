@@ -497,7 +497,7 @@
      sink_step();
  
      // watchdog
-@@ -1354,6 +1607,47 @@
+@@ -1354,6 +1607,50 @@
      end
    end
  
@@ -518,11 +518,14 @@
 +  endtask
 +
 +  // Stream inputs settle inside the cycle, on some cycles by way of their opposite values, in the
-+  // high or the low phase of clk. Both points stay clear of the clk edges.
++  // high or the low phase of clk. Both points stay clear of the clk edges. The workload run gives
++  // the power figures, so its inputs settle once a cycle, as from a real source.
 +  always @(posedge clk) begin : drive_edge
 +    int shape;
 +    shape = probe_random(100);
-+    if (shape < PROBE_PERCENT) begin
++    if (test_name == "workload") begin
++      #(0.3 * clk_period) apply_drive();
++    end else if (shape < PROBE_PERCENT) begin
 +      #(0.15 * clk_period) apply_opposite();
 +      #(0.15 * clk_period) apply_drive();
 +    end else if (shape < 2 * PROBE_PERCENT) begin
@@ -545,7 +548,7 @@
    always @(posedge hclk) begin : hclk_edge
      if (hresetn) begin
        fabric_high_edges++;
-@@ -1393,8 +1687,25 @@
+@@ -1393,8 +1690,25 @@
      fm_open = 1'b0;
      fm_dropping = 1'b0;
      fm_long_seen = 1'b0;
@@ -572,7 +575,7 @@
        presenting = 1'b0;
        return;
      end
-@@ -1407,17 +1718,28 @@
+@@ -1407,17 +1721,28 @@
      source_done = 1'b0;
      beat = in_mem[source_ptr];
      if (source_on && !sof_hold && config_ready(next_sof_frame)) begin
@@ -606,7 +609,7 @@
    endtask
  
    // events that may not have reached the counters when a reset starts
-@@ -1446,12 +1768,17 @@
+@@ -1446,12 +1771,17 @@
  
    task automatic fabric_asserted(input bit with_core);
      logic [79:0] values;
@@ -628,7 +631,7 @@
      if (values == RESET_CONFIG) return;
      if (clamp_frame_size(frame_size_word(values)) == clamp_frame_size(frame_size_word(RESET_CONFIG))) begin
        fail("a frame of the reset size met a fabric reset in its snapshot, so its configuration can't be told");
-@@ -1459,8 +1786,9 @@
+@@ -1459,8 +1789,9 @@
      end
      classify_active = 1'b1;
      classify_reset = 1'b0;
@@ -640,7 +643,7 @@
    endtask
  
    task automatic first_access(input bit fabric, input int first);
-@@ -1510,6 +1838,7 @@
+@@ -1510,6 +1841,7 @@
      fork
        begin
          #(start - $realtime);
@@ -648,7 +651,7 @@
          events_settled();
          uncertain = 1'b1;
          if (fabric) begin
-@@ -1529,6 +1858,14 @@
+@@ -1529,6 +1861,14 @@
          if (fabric) begin
            hresetn = 1'b1;
            fabric_release_time = $realtime;
@@ -663,7 +666,7 @@
          end
        end
        if (traffic) mid_reset_traffic(fabric);
-@@ -1549,6 +1886,17 @@
+@@ -1549,6 +1889,17 @@
      $display("FIGURE lanes %0d", LANES);
    endtask
  
@@ -681,7 +684,7 @@
    task automatic run_backpressure();
      run_case("b2b", 1'b0);
      run_case("framing", 1'b0);
-@@ -1810,14 +2158,17 @@
+@@ -1810,14 +2161,17 @@
      bit core, fabric;
      realtime target;
  
@@ -702,7 +705,7 @@
      serve_until_done();
      $display("[%0t] snapshot sweep over %0d clk cycles", $realtime, span);
  
-@@ -1889,12 +2240,67 @@
+@@ -1889,12 +2243,67 @@
      source_on = 1'b0;
    endtask
  
@@ -770,7 +773,7 @@
      serve_until_done();
      for (int trial = 0; trial < RESET_TRIALS; trial++) begin
        kind = trial % 3;
-@@ -1916,12 +2322,21 @@
+@@ -1916,12 +2325,21 @@
        reset_pulse(core, fabric, FIRST_REGISTER, 1'b1);
        serve_until_done();
      end
@@ -792,7 +795,7 @@
    endtask
  
    // Start state, assigned at time 0 before any clock runs. The gate-level runs fill the bench's
-@@ -1980,7 +2395,7 @@
+@@ -1980,7 +2398,7 @@
      presenting = 1'b0;
      presenting_stray = 1'b0;
      source_gap = 0;
@@ -801,7 +804,7 @@
      sink_stall = 0;
      long_stall_request = 0;
      passes = 1;
-@@ -1992,6 +2407,50 @@
+@@ -1992,6 +2410,50 @@
      sense_mode = 1'b0;
      classify_active = 1'b0;
  
@@ -852,7 +855,7 @@
      // register port master and servers
      master_state = MASTER_IDLE;
      request_mode = QUEUED;
-@@ -2019,6 +2478,7 @@
+@@ -2019,6 +2481,7 @@
      main_state = scramble(32'h9E37_79B9 ^ seed);
      source_state = scramble(main_state ^ 32'h5bd1_e995);
      sink_state = scramble(source_state ^ 32'h1b87_3593);
@@ -860,7 +863,7 @@
      hclk_phase = 0.1 + main_random(2300) / 1000.0;
      for (int k = 0; k < KINDS; k++) begin
        events[k] = 0;
-@@ -2059,7 +2519,7 @@
+@@ -2059,7 +2522,7 @@
      case (test_name)
        "workload":     run_workload();
        "geometry":     run_case("geometry", 1'b0);
@@ -869,7 +872,7 @@
        "b2b":          run_case("b2b", 1'b1);
        "backpressure": run_backpressure();
        "limits":       run_case("limits", 1'b0);
-@@ -2071,6 +2531,9 @@
+@@ -2071,6 +2534,9 @@
        default:        fail({"unknown test ", test_name});
      endcase
      if (latency_checks == 0) fail("no interior pixel was checked for latency");
