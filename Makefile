@@ -31,10 +31,11 @@ layout_settings = $(call stamp,flow/settings/common.tcl flow/settings/$(1).tcl)
 run_layout = $(LAYOUT_RUN) flow/$(1).tcl > $(FLOW)/logs/$(1).log 2>&1 \
              || { tail -30 $(FLOW)/logs/$(1).log; exit 1; }
 
-# Everything from the committed files: layout to GDS and the hand-off views
+# Everything from the committed files: the 1.0 layout to GDS, the 1.1 ECO on
+# it, and the hand-off views of both
 .DEFAULT_GOAL := all
 .PHONY: all
-all: finish eco views
+all: finish eco views eco-layout eco-views
 
 .PHONY: cells synth floorplan place reports early check-floorplan check-cells \
         check-cells-fails check-floorplan-fails picture clean
