@@ -40,8 +40,9 @@ eco_stage = $(call stamp,eco/flow/$(1).tcl eco/flow/settings.tcl flow/settings/c
 ECO_SYNTH := $(ECO_FLOW)/synth
 eco-synth: $(ECO_SYNTH)/teesta_fpf.v
 
-$(ECO_SYNTH)/teesta_fpf.v: $(ECO_SRC)/sources.done $(call stamp,$(LAYOUT_SDC) tools/synth.tcl eco/design.json) \
-                           $(FLOW)/parameters.sha $(KIT)/approved_cells.txt
+# The bench's patch does not touch synthesis, so only the RTL's stamps count.
+$(ECO_SYNTH)/teesta_fpf.v: $(call stamp,$(RTL) eco/rtl.patch $(ECO_NEW_RTL) $(LAYOUT_SDC) tools/synth.tcl eco/design.json) \
+                           $(FLOW)/parameters.sha $(KIT)/approved_cells.txt | $(ECO_SRC)/sources.done
 	mkdir -p $(ECO_SYNTH) $(ECO_FLOW)/logs
 	SYNTH_DIR=$(ECO_SYNTH) LANES=$(LANES) SDC=constraints/flow.sdc RTL_FILES="$(ECO_RTL)" \
 	    $(SYNTH_RUN) > $(ECO_FLOW)/logs/synth.log 2>&1 || { tail -30 $(ECO_FLOW)/logs/synth.log; exit 1; }
