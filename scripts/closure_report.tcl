@@ -166,8 +166,7 @@ proc class_records {class path_side} {
 # without a reason must have paths in every mode at both checks.
 set classes {
     in_reg   "input port to register"       {}
-    in_depth "depth input to register"      {shift,setup "in shift the stream ports reach only unselected data pins (functional_idle.sdc)"
-                                             shift,hold "the stream ports have no hold check in shift (functional_idle.sdc)"}
+    in_depth "depth input to register"      {shift,hold "the stream ports have no hold check in shift (functional_idle.sdc)"}
     reg_out  "register to output port"      {}
     in_out   "input port to output port"    {shift,hold "the stream and AHB ports have no hold check in shift (functional_idle.sdc)"
                                              absent "no input port reaches an output port (from release 1.1 on)"}
