@@ -532,31 +532,53 @@ by more than about a tenth.
 ECO of release 1.1
 ------------------
 
-The 1.0 layout is changed in place, one script a step, each saving a
-database:
+The 1.0 layout is changed in place, one script a step under ``eco/flow``,
+each saving a database. Make applies the RTL and bench patches to copies
+under ``build/eco/src``, and ``make eco-layout`` runs the steps.
 
-#. synthesis of the patched RTL with the 1.0 synthesis script and the
-   approved list;
-#. the logic ECO: the registers whose next state differs between the 1.0
-   netlist and the new one, and the new registers, get their fan-in cones
-   from the new netlist. Registers keep their names in both, gates and nets do
-   not, so a cone is copied from the new netlist up to the registers and
-   ports that bound it, and old cells that then drive nothing are removed;
-#. scan: the new flops become scan flops and are linked into the nearest
-   chains;
-#. clock: the new flops join the nearest leaf net of the front-end tree.
-   Synthesis gates the entry's data flops with clock gates on the push
-   enable, so ``s_axis_tvalid`` also reaches those gates' enables. The new
-   gates join the net one level above the nearest leaf and are sized up, so
-   that they stand in for a leaf buffer and their flops are clocked with
-   their neighbours;
-#. placement of the new cells beside their neighbours with every other cell
-   held, incremental global and detailed routing, fill, extraction and GDS;
-#. the timing ECO of 1.0 on the result, with its own margins.
+#. Synthesis of the patched RTL with the 1.0 synthesis script and the
+   approved list. Registers keep their names.
+#. The logic plan (``logic_plan.py``). An endpoint (a register's data pin, a
+   clock gate's enable, an SRAM input or an output port) changes when its
+   fan-in in the 1.0 layout reads a stream input, or when its fan-in in the
+   new netlist reads a stream input or the input buffer. 230 endpoints
+   change, of them 78 new registers and clock gates. Their fan-in cones are
+   copied from the new netlist up to the registers, ports and SRAM outputs
+   that bound them, whose nets are looked up in the layout by the
+   registers' names. Start cells that only changed cones used are removed,
+   but for the port buffers and any cell on a scan path: 874 cells.
+#. Logic (``logic.tcl``): 874 cells out, 1,134 in, 151 capture pins moved to
+   the new cones. Each new cell starts at the mean of the cells it connects
+   to.
+#. Scan (``scan.tcl``): the 68 new flops become ``SDFH`` flops and join the
+   16 ``clk`` chains, four or five each behind the nearest released flop, so
+   that the chains stay within one flop of each other (835 or 836).
+#. Clock (``clock.tcl``): the two new flops outside the entry join the
+   nearest leaf of the front-end tree. Synthesis gates the entry's 66 data
+   flops in ten groups on the push enable, so ``s_axis_tvalid`` also reaches
+   those gates' enables. The ten gates are sized up to ``ICGx4`` and join
+   the net one level above the nearest leaf, so that each stands in for a
+   leaf buffer.
+#. Placement (``place.tcl``): every start cell is locked and untouchable, the
+   new cells are legalised, repaired for slew and setup on placement
+   estimates with 40 ps of margin, and the stream inputs again with their
+   input delay raised by 220 ps. The entry flops of ``tuser`` and ``tlast``
+   get a branch with three buffers of their own from the port, so that hold
+   padding does not land on the path into the ready register. Every stream
+   port keeps a buffer at its pin.
+#. Routing (``route.tcl``): incremental global and detailed routing of the
+   nets that the steps touched, fill, checks and extraction.
+#. Timing (``timing.tcl``): setup and hold repair with 10 and 5 ps of margin
+   and every start cell held firm, incremental routing, fill, checks and
+   extraction.
 
-The ECO has its own sign-off configuration with the same limits and a
-``[frozen]`` table started from the 1.0 final layout, which keeps ports, pins,
-pin order, outline, placement and clock tree apart from the listed cells.
+The sign-off configuration of 1.1 includes the same locked limits and a
+``[frozen]`` table that keeps ports, pins, pin order, outline, placement and
+clock tree of the 1.0 layout, apart from the 874 removed cells and the 78 new
+registers and gates. Its synthesis netlist is the 1.0 synthesis netlist with
+the same plan's cones, proved equal to the new synthesis register by register.
+The new synthesis alone maps the lane's arithmetic differently from the 1.0
+layout, and sign-off's proof left 219 lane registers undecided against it.
 
 Line buffer
 ===========
