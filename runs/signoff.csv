@@ -17,3 +17,21 @@ teesta_fpf,setup_slack_ns,0.022725
 teesta_fpf,synth_cells,76863
 teesta_fpf,timed_endpoints,58966
 teesta_fpf,wire_length_um,532504
+teesta_fpf_eco,bench_frame_cycles,308364
+teesta_fpf_eco,bench_lanes,1
+teesta_fpf_eco,bench_latency_max,31
+teesta_fpf_eco,cell_area_um2,13169.8
+teesta_fpf_eco,core_area_um2,35495.5
+teesta_fpf_eco,die_area_um2,37156
+teesta_fpf_eco,die_aspect,1.29236
+teesta_fpf_eco,excepted_endpoints,2122
+teesta_fpf_eco,exceptions,16
+teesta_fpf_eco,frame_lane_cycles,308364
+teesta_fpf_eco,hold_slack_ns,0.006287
+teesta_fpf_eco,max_delays_ns,7.5
+teesta_fpf_eco,period_ns,0.7407
+teesta_fpf_eco,power_mw,83.6098
+teesta_fpf_eco,setup_slack_ns,0.019067
+teesta_fpf_eco,synth_cells,77249
+teesta_fpf_eco,timed_endpoints,59258
+teesta_fpf_eco,wire_length_um,550380
