@@ -12,6 +12,45 @@ needs beyond it. Unless a table says otherwise, the figures come from the
 release run at commit 0eb55f4, recorded in the run record Release 1.0,
 whose layout is the one that passed sign-off at 8ba4fbc.
 
+Release 1.1
+===========
+
+Release 1.1 keeps the die, the pins, the supply pins, the clock ports and
+every port budget of 1.0, and changes what the chip sees at the depth input
+(the interface specification, section Changes at release 1.1). The figures
+in this section come from the release run of 1.1 (run record Release 1.1).
+
+- ``s_axis_tready`` comes from a register on the front-end clock, through one
+  AND gate with the core reset synchroniser and the port buffer. The block
+  has no path from an input port to an output port, and the timing models of
+  1.1 carry no combinational arc; ``make eco-check-views`` fails on any. The
+  chip therefore times ``s_axis_tready`` like any registered output, within
+  its 300 ps budget. Its worst path in the block keeps 154 ps of setup at SS
+  (from the reset synchroniser, through that AND gate).
+- The depth inputs reach only the input buffer's registers and the front-end
+  gate's enable, and keep at least 167 ps of setup at SS inside their 270 ps
+  budget. ``m_axis_tready`` is unchanged from 1.0 and keeps 34 ps.
+- The mean clock arrival at the port registers is 237, 175 and 141 ps on
+  ``clk`` at SS, TT and FF, and 110, 81 and 65 ps on ``hclk``, within 1 ps of
+  1.0, with 13 ps of skew among the ``clk`` port registers.
+- The first beat after idle is taken in its third cycle (second in 1.0), and
+  the latency of a corrected pixel is up to 31 cycles, within the 32 that the
+  occlusion path budgets.
+- A register write after a start of frame has been accepted may fall into
+  that frame's snapshot until ``FRAME_COUNT`` has counted it. Software that
+  prepares the next frame waits for ``FRAME_COUNT`` to change.
+- ``rst_n`` discards a start of frame that waits in the buffer, and the
+  source must send the frame again from its start.
+- The block draws 83.6 mW at the workload and 2.74 mW in idle, against 83.4
+  and 2.73 mW in 1.0, and the static drop stays at 0.86%.
+
+``make eco-views`` writes the 1.1 views to ``build/eco/flow/views/`` in the
+same way as below, and the LEF and both timing models are committed as
+``views/teesta_fpf_1_1.lef``, ``views/teesta_fpf_1_1_slow.lib`` and
+``views/teesta_fpf_1_1_fast.lib``. Their cell and library names are those of
+1.0, so a chip loads one release or the other. The rest of this page gives
+1.0's figures, and they hold for 1.1 unless this section says otherwise.
+
 Views
 =====
 
