@@ -21,10 +21,13 @@ one lane, full pass sign-off      +5.9      0         +8.1     0          0     
 RTL freeze          sign-off      +22.7     0         +6.3     0          0      13,083    ``rtl_freeze.rst``
 ECO trial, 30/10 ps ECO           +29.6 (2) 0         +3.4 (2) n/a        0      n/a       ``eco_trial.rst``
 release 1.0         sign-off      +22.7     0         +6.3     0          0      13,083    ``release_1_0.rst``
+1.1 ECO, as routed  ECO routing   -791 (2)  -64,521   -78 (2)  0          0      n/a       ``eco_1_1.rst``
+1.1 ECO, checks     ECO sign-off  +18.9     0         +6.3     0          n/a    n/a       ``eco_1_1.rst``
+release 1.1         sign-off      +19.1     0         +6.3     0          0      13,170    ``release_1_1.rst``
 =================== ============= ========= ========= ======== ========== ====== ========= =========================
 
 (1) synthesis's own estimate of the layout, by how much it missed the clock.
-(2) the layout tool's timing on the trial's own extraction, not sign-off's.
+(2) the layout tool's timing on the run's own extraction, not sign-off's.
 
 ``review_draws.rst`` records other draws of the sign-off command's mutants and
 DRC windows on the layout of the RTL freeze, and the cases that they led to.
@@ -33,6 +36,11 @@ DRC windows on the layout of the RTL freeze, and the cases that they led to.
 along the north edge, the ray grid and row set 2 along the south edge, the
 lanes and the other units between, and the root clock gates in the small box
 at the centre.
+
+``eco_1_1.rst`` records the input-buffer ECO of release 1.1 on the routed
+1.0 database, and ``routed_1_1.png`` shows the routed layout of 1.1. The
+second 1.1 row is the run of sign-off's layout and timing checks that failed
+``equiv``, ``frozen`` and ``electrical``, as that record describes.
 
 ``closure.rst`` gives the worst paths by class, the clock tree's figures and
 the cell growth from synthesis of the released layout. ``cell_list.rst`` and

@@ -128,7 +128,12 @@ What is not checked
   power and the drop that includes it are estimates.
 - The default mutant draw leaves four survivors (25, 30, 90 and 97) and a
   second draw three. The testbench notes explain each, and list the bench's
-  weaknesses.
+  weaknesses. A later whole run of the same checkout caught 29 of 30 and
+  proved 3 equivalent (96.7%), with survivors 30, 90 and 97: the sign-off
+  command proved mutant 25 equivalent there and not here. The figure of the
+  default draw is therefore 93% to 96.7% over the runs made, and mutant 25's
+  proof decides it. The testbench notes give its reason (the snapshot
+  request's share of the input stage's busy term shows at no port).
 - Equivalence holds with ``scan_en`` at 0. The chains were checked by a
   gate-level shift through each of them, not by a proof.
 - Dynamic drop and electromigration were not analysed.
