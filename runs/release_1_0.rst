@@ -132,8 +132,10 @@ What is not checked
   proved 3 equivalent (96.7%), with survivors 30, 90 and 97: the sign-off
   command proved mutant 25 equivalent there and not here. The figure of the
   default draw is therefore 93% to 96.7% over the runs made, and mutant 25's
-  proof decides it. The testbench notes give its reason (the snapshot
-  request's share of the input stage's busy term shows at no port).
+  proof decides it. Mutant 25 forces a bit of the last-beat number to 1 in
+  the input stage's comparison for a frame's first beat with ``tlast``, which
+  a stored ``WIDTH`` of at least 8 never makes true. The testbench notes give
+  that reason.
 - Equivalence holds with ``scan_en`` at 0. The chains were checked by a
   gate-level shift through each of them, not by a proof.
 - Dynamic drop and electromigration were not analysed.

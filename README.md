@@ -57,7 +57,9 @@ typical-only view and are estimates.
 The 1.0 column is the 1.0 release run (`runs/release_1_0.rst`). Its mutant
 figure is 93% to 96.7% (28 or 29 of 30) over the whole runs made so far, and
 90% of the control draw: the sign-off command proved mutant 25 equivalent in
-one run and not in the other, and the testbench notes explain it.
+one run and not in the other (a bit of the last-beat number forced to 1
+where a line of at least two beats never reaches it), and the testbench notes
+explain it.
 
 ## What is closed and what is open
 
