@@ -34,7 +34,7 @@ ECO_SCRIPTS := $(wildcard eco/flow/*.tcl eco/flow/*.py)
 $(foreach file,$(ECO_SCRIPTS) eco/design.json,$(shell scripts/stamp $(file) $(call stamp,$(file))))
 eco_run = FLOW_BUILD=$(ECO_FLOW) $(LAYOUT_RUN) $(1) > $(ECO_FLOW)/logs/$(notdir $(basename $(1))).log 2>&1 \
           || { tail -30 $(ECO_FLOW)/logs/$(notdir $(basename $(1))).log; exit 1; }
-eco_stage = $(call stamp,eco/flow/$(1).tcl eco/flow/settings.tcl flow/settings/common.tcl)
+eco_stage = $(call stamp,eco/flow/$(1).tcl eco/flow/settings.tcl eco/flow/reroute.tcl flow/settings/common.tcl)
 
 .PHONY: eco-synth eco-layout eco-views
 ECO_SYNTH := $(ECO_FLOW)/synth

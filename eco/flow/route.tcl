@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] .. .. flow settings route.tcl]
 source [file join [file dirname [info script]] .. .. flow settings finish.tcl]
 source [file join [file dirname [info script]] .. .. flow layout_checks.tcl]
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] reroute.tcl]
 load_checkpoint_corners 9_4_place
 set_thread_count $route_threads
 set reports $build/reports/7_final
@@ -33,29 +34,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Reroute the touched nets
-set rerouted 0
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    incr rerouted
-}
+set rerouted [reroute_and_finish [dict keys $touched] 7_final $reports]
 puts "ECO route: $rerouted nets rerouted"
-global_route -end_incremental -congestion_report_file $reports/congestion.rpt
-detailed_route -output_drc $reports/route_drc.rpt -verbose 1
-
-# Fill, checks, and the finished database with its extraction
-filler_placement $filler_cells
-global_connect
-check_layout $reports
-save_checkpoint 7_final
-write_verilog -remove_cells $physical_cells $build/7_final.v
-write_sdc $build/7_final.sdc
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/7_final.spef
-read_spef $build/7_final.spef
 report_corners "extracted"
 report_cell_mix
 foreach corner {slow fast} {

@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] .. .. flow settings route.tcl]
 source [file join [file dirname [info script]] .. .. flow settings finish.tcl]
 source [file join [file dirname [info script]] .. .. flow layout_checks.tcl]
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] reroute.tcl]
 load_checkpoint_corners 7_final
 set_thread_count $route_threads
 set reports $build/reports/8_eco
@@ -59,24 +60,8 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] 1 }
     }
 }
-foreach name [dict keys $touched] {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
 puts "ECO timing: $changed cells new or resized, [llength $fixed] fixed, [dict size $touched] nets rerouted"
-global_route -end_incremental -congestion_report_file $reports/congestion.rpt
-detailed_route -output_drc $reports/route_drc.rpt -verbose 1
-
-# Fill, checks, database, netlist, constraints and extraction
-filler_placement $filler_cells
-global_connect
-check_layout $reports
-save_checkpoint 8_eco
-write_verilog -remove_cells $physical_cells $build/8_eco.v
-write_sdc $build/8_eco.sdc
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/8_eco.spef
-foreach corner {slow fast} { read_spef -corner $corner $build/8_eco.spef }
+reroute_and_finish [dict keys $touched] 8_eco $reports
 report_corners "after the timing ECO"
 report_cell_mix
 
