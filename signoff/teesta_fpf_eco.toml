@@ -4,6 +4,11 @@ include = ["signoff/teesta_fpf.limits.toml", "signoff/teesta_fpf_eco.frozen.toml
 name = "teesta_fpf_eco"
 design = "eco/design.json"
 
+# The longest gate-level run (limits, 197,388 beats on the final netlist)
+# once ran past the 20-minute time-out on a loaded machine, so every
+# time-out is doubled.
+patience = 2
+
 [files]
 synth = "build/eco/flow/synth_eco/teesta_fpf.v"
 def = "build/eco/flow/8_eco.def"
