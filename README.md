@@ -63,7 +63,16 @@ explain it.
 
 ## What is closed and what is open
 
-Release 1.1 is built from commit STATUS_COMMIT. STATUS_TEXT
+Release 1.1 **passes sign-off**. Its release run, the sign-off command whole
+on `signoff/teesta_fpf_eco.toml` with `--release` at commit 8840a93, ended
+SIGNOFF PASS with 31 checks passed and none pending, the lock, rebuilt,
+frozen, goals and record checks among them. The scan shift, approved-list and
+Vt share, floorplan, view and arc, equivalence, idle-power and four-state
+reset checks passed on the same layout in the recording run at 5a78bc5.
+`signoff/pending` does not exist. That recording run's own sign-off of 1.1
+had one gate-level run time out while a test of the continuous integration
+shared the machine, so the configuration now doubles its time-outs; the
+release run record (`runs/release_1_1.rst`) gives the details.
 
 What is not checked, for both releases: the sign-off command's DRC deck
 samples 75 of the die's 374 windows a run. The kit has no LVS deck and no
