@@ -523,11 +523,13 @@ Scan and layout
 ---------------
 
 The new registers are scan flops like every other register on the front-end
-clock. They are placed beside the depth input pins on the west edge, join
-the scan chains that pass there, and take their clock from the front-end
-tree's leaves there. The 1.0 chains have 831 or 832 flops on ``clk``, and the
-new flops are shared among the chains nearest to them, so that no chain grows
-by more than about a tenth.
+clock, and are placed beside the depth input pins on the west edge. The 1.0
+chains have 831 or 832 flops on ``clk``, and the 68 new flops are shared
+among all 16, four or five each, so that the chains stay within one flop of
+each other. Each run of new flops goes behind the released flop of its chain
+nearest to it, so the links reach up to about 150 um across the die, well
+inside the 10 ns of scan shift. The new registers take their clock from the
+front-end tree next to them (section ECO of release 1.1).
 
 ECO of release 1.1
 ------------------
