@@ -384,21 +384,21 @@ Structure
 entry of 66 bits (``tdata``, ``tuser``, ``tlast``), its valid bit and one
 ready register.
 
-=================== ==========================================================
-Signal              Meaning
-=================== ==========================================================
-``ready``           register, ``s_axis_tready`` for the next cycle
-``s_axis_tready``   ``ready`` AND NOT the core reset synchroniser's output
-push                ``s_axis_tvalid`` AND ``s_axis_tready``: the port beat is
-                    written into the entry
-head                the entry, valid after a push until it is taken
-take                the input stage accepts the head, with the 1.0 condition
-                    (reset stages, front-end enable, input ready, and a
-                    start of frame only after the snapshot) applied to the
-                    head instead of the port
+==================== =========================================================
+Signal               Meaning
+==================== =========================================================
+``ready``            register, ``s_axis_tready`` for the next cycle
+``s_axis_tready``    ``ready`` AND NOT the core reset synchroniser's output
+push                 ``s_axis_tvalid`` AND ``s_axis_tready``: the port beat is
+                     written into the entry
+head                 the entry, valid after a push until it is taken
+take                 the input stage accepts the head, with the 1.0 condition
+                     (reset stages, front-end enable, input ready, and a
+                     start of frame only after the snapshot) applied to the
+                     head instead of the port
 ``port_ready_early`` the input stage's one-cycle look-ahead: the next value
-                    of the register that gated ``s_axis_tready`` in 1.0
-=================== ==========================================================
+                     of the register that gated ``s_axis_tready`` in 1.0
+==================== =========================================================
 
 ``ready`` is set at an edge when all of these hold:
 

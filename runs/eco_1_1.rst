@@ -1,6 +1,6 @@
-===================================
+====================================
 ECO of release 1.1: the input buffer
-===================================
+====================================
 
 Release 1.0 left the depth input port unregistered. Its worst class of path
 at func SS was input to register (``s_axis_tvalid`` into the input stage's
