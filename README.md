@@ -74,6 +74,14 @@ had one gate-level run time out while a test of the continuous integration
 shared the machine, so the configuration now doubles its time-outs; the
 release run record (`runs/release_1_1.rst`) gives the details.
 
+The goal of 150 ps into registers was taken for the depth input stream
+(`s_axis_*`), which the change registers. `m_axis_tready`, the output
+stream's ready, keeps 34 ps into the output FIFO's level, as in 1.0, and is
+not changed by 1.1. The ECO's placement repair also buffered a released net
+that a lane path reads, and that path's slack fell from 50 to 14 ps on the
+flow's extraction; the worst setup slack of the block is +19.1 ps at
+sign-off (`runs/eco_1_1.rst`).
+
 What is not checked, for both releases: the sign-off command's DRC deck
 samples 75 of the die's 374 windows a run. The kit has no LVS deck and no
 antenna rules, and the SRAMs are black boxes with a typical view only, so
