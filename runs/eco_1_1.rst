@@ -85,6 +85,29 @@ of 150, with or without a second repair of those paths after routing. The
 released 1.1 keeps the first form, whose slacks all meet their limits, and
 the trial is not committed.
 
+From the reports
+================
+
+Sign-off's ``frozen`` check in the release run::
+
+    PASS  frozen       7 of 7 items passed, 407 s
+            note: placement: frozen.except allows 874 changes
+            note: clock_tree: frozen.except allows 78 changes
+
+with the figures ``cells_added`` 1658, ``cells_removed`` 874,
+``cells_resized`` 0, ``cells_moved`` 0 and ``nets_rerouted`` 3451. The closure
+report of the 1.1 layout, slow corner, func mode, on sign-off's extraction::
+
+    depth input to register (in_depth)
+    ----------------------------------
+    rank    slack depth  buf  group       startpoint        endpoint
+       1    167.4     8    3  clk         s_axis_tvalid     u_input_buffer.ready$_DFF_P_/D
+       2    219.1     4    4  clk         s_axis_tdata[59]  u_input_buffer.entry_data[59]$_DFFE_PP_/D
+
+    input port to output port (in_out)
+    ----------------------------------
+    No paths at either check: no input port reaches an output port (from release 1.1 on).
+
 What decided the steps
 ======================
 
