@@ -73,6 +73,11 @@ reason = "the fabric reset pin enters only its two reset synchronisers, one in e
 committed = "views/teesta_fpf.lef"
 built = "build/flow/views/teesta_fpf.lef"
 
+# The timing models are named one by one, since views/ also holds those of 1.1.
 [[rebuilt]]
-committed = "views/teesta_fpf_*.lib"
-built = "build/flow/views/teesta_fpf_*.lib"
+committed = "views/teesta_fpf_slow.lib"
+built = "build/flow/views/teesta_fpf_slow.lib"
+
+[[rebuilt]]
+committed = "views/teesta_fpf_fast.lib"
+built = "build/flow/views/teesta_fpf_fast.lib"
