@@ -16,6 +16,11 @@ Step                                        Commit   Time     Result
                                                               timed out on one run; every own
                                                               check passed
 the sign-off command on 1.1, ``--release``  8840a93  2,242 s  SIGNOFF PASS
+``make signoff-released``, the 1.0 part     8840a93  1,464 s  29 checks passed, ``rebuilt``
+                                                              failed on a pattern that also
+                                                              matched 1.1's models, and
+                                                              passed once they were named;
+                                                              every own check passed
 =========================================== ======== ======== ===============================
 
 The 1.0 layout that ``make`` built is byte for byte the one that release 1.0
@@ -132,5 +137,35 @@ What is not checked
 Release 1.0
 ===========
 
-RELEASE_10_TEXT
+``make signoff-released``, the 1.0 part of ``make signoff``, then ran in the
+same clone on the 1.0 layout, byte for byte the one of release 1.0 (commit
+8840a93, 1,464 s for the sign-off command)::
+
+    FAIL  rebuilt      1 of 2 items passed, 0 s
+            fail views/teesta_fpf_*.lib: 4 files are committed and 2 built: teesta_fpf_1_1_fast.lib, teesta_fpf_1_1_slow.lib
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF FAIL teesta_fpf (not signed off): 29 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults
+
+The 1.0 configuration held its timing models to ``views/teesta_fpf_*.lib``,
+which now also matches the committed models of 1.1. The configuration names
+its two models instead (762743b), and ``--only rebuilt,lock`` on the same
+build then passed::
+
+    PASS  rebuilt      3 of 3 items passed, 1 s
+    PASS  lock         3 of 3 items passed, 1 s
+
+Every other check of 1.0 passed, and the record check found its figures
+within 2% of those recorded for its release.
+The own checks of 1.0 ended::
+
+    check-cells: PASS (4 s)
+    check-vt: PASS (2 s)
+    check-floorplan: FLOORPLAN CHECK PASSED (25 s)
+    check-views: views: all load cleanly (4 s)
+    scan-check: SCAN CHECK PASSED (7 s)
+    equiv: EQUIVALENCE PROVED (39 s)
+    idle-power: IDLE POWER CHECK PASSED (765 s)
+    xcheck: X CHECK PASSED (6 s)
 

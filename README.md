@@ -101,7 +101,10 @@ flow, design file, views and synthesis script are unchanged, so `make` still
 builds its database and GDS byte for byte, and the 1.1 ECO starts from that
 database. `make signoff` runs the sign-off command on both configurations,
 `signoff/teesta_fpf.toml` for 1.0 and `signoff/teesta_fpf_eco.toml` for 1.1,
-and the project's own checks on both layouts.
+and the project's own checks on both layouts. The 1.0 part ran again in the clean
+checkout of the 1.1 release: every check passed but `rebuilt`, whose pattern
+for the 1.0 timing models also matched those of 1.1 until the configuration
+named them, after which it passed (`runs/release_1_1.rst`).
 
 ## Documents
 
