@@ -9,8 +9,14 @@ the first round and rows 11 to 16 from the second. Rows 17 to 23 come from a
 reading of the signed-off layout's scripts, records and hand-off views. Row 24
 comes from repeating the 1.0 sign-off from a clean checkout. Rows 25 to 32
 come from the review of the release 1.1 input buffer's plan by a reader who
-had only the requirements, the plan and the change, before its RTL. Run names refer to the
-testbench runs in ``tb/README.rst`` and to the flow runs in ``runs/``.
+had only the requirements, the plan and the change, before its RTL. Rows 33
+to 35 come from a reading of the release 1.1 records, and rows 36 to 40 from
+a review of the release 1.2 targets that hunted for ways in which a power
+saving could be reported without being made. Rows 41 to 44 come from the
+review of the release 1.2 power plan by a reader who had only the
+requirements, the plan and the records, before any flow change was kept. Run
+names refer to the testbench runs in ``tb/README.rst`` and to the flow runs
+in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -293,4 +299,115 @@ testbench runs in ``tb/README.rst`` and to the flow runs in ``runs/``.
        timing.
      - Input-to-register class of the ECO's closure report, which covers
        the gates' enables.
-
+   * - 33
+     - The 1.1 ECO's placement repair buffered a released net of 33 loads
+       that a plane-fit-to-classifier path reads. The path fell from 50.4 to
+       13.9 ps on the flow's extraction, and ``frozen`` passed, since its
+       list (ports, pins, pin order, outline, placement, clock tree) judges
+       cells and places but not connections.
+     - minor
+     - Recorded. A later ECO holds released nets out of its repair, as it
+       holds released cells. Release 1.2 is a new layout and does not carry
+       it.
+     - ECO record of 1.1, section Before and after.
+   * - 34
+     - The worst input class of 1.1 is ``m_axis_tready`` into the output
+       FIFO's level, +34.3 ps at func SS. The output side reads the
+       downstream ready deep in the same cycle, as the input side did before
+       1.1.
+     - minor
+     - Open. The fix for a later release is a registered ready on the output
+       side. It is kept out of 1.2, which changes no RTL.
+     - Closure report of each release, class of the stream inputs.
+   * - 35
+     - The 1.1 part of ``make signoff`` took 3,600 s and lost a gate-level
+       run to a time-out while CI shared the machine, and the 1.0 part ran
+       later as its own target, which is how its ``rebuilt`` failure on 1.1's
+       models came to light. A whole sign-off of every release in one
+       command no longer fits a session beside other runs.
+     - minor
+     - ``make signoff`` runs 1.2 whole and the lock and rebuilt views of 1.0
+       and 1.1; ``make signoff-older`` runs the older whole sign-offs.
+     - Release run of 1.2.
+   * - 36
+     - The saving could be made with no power saved: at SS the unchanged
+       layout reads about 19% less, work moved into the SRAMs or a larger
+       SLVT share (leakage that the typical corner hides) also reads as a
+       gain.
+     - serious
+     - 1.2 keeps 1.1's power mode, corner, SRAM power and workload; total
+       and SRAM power no higher than 1.1's; SLVT share at most 1.1's 10.4%.
+     - Goals of the 1.2 configuration; the SLVT check at 10.4%; release run.
+   * - 37
+     - A baseline mixing measures: the idle check's frame window on 1.0 gives
+       49.7 mW and sign-off's whole run 46.55 mW, so a 4.5% cut would have
+       passed as 10%.
+     - serious
+     - The baseline is sign-off's power check on the 1.1 layout, recorded
+       first. The idle check's figures are compared only with themselves.
+     - Run record Power recovery of release 1.2, section Baseline.
+   * - 38
+     - Sign-off's power check needs the final layout, so a placement figure
+       against the routed baseline counts the missing tree, hold buffers
+       and wires as savings.
+     - serious
+     - Each change is judged by a pair at the same stage with the same
+       estimate, and only routed layouts are compared with the baseline.
+     - Run record Power recovery of release 1.2, section Changes.
+   * - 39
+     - Drop-in was geometry only: a cheaper tree can move the mean clock
+       arrival that the chip balances to, the released floorplan derives the
+       die from the netlist's area, and a home-made LEF comparison would
+       repeat sign-off's ``frozen``.
+     - serious
+     - ``[frozen]`` from the 1.1 final layout keeps ports, pins, pin order
+       and outline; the die and core are read from that layout; the mean
+       arrival stays within 5 ps of 1.1's at each corner.
+     - ``frozen`` in the release run; clock tree section of the closure
+       report.
+   * - 40
+     - The plan of the release never ran the ``rebuilt`` and ``lock`` checks
+       of 1.0 and 1.1, where 1.1 had just met a pattern clash.
+     - moderate
+     - ``make signoff`` runs them for both older configurations.
+     - Release run of 1.2.
+   * - 41
+     - The 150 ps of slack from the depth inputs into the input buffer that
+       1.1 gave the chip is lost in a layout made by the 1.0 flow: the 1.1
+       ECO kept it with a repair of its own, and a trial of 1.2 put the
+       ``ready`` register 113 um from its pin, about 57 ps at SS, while
+       setup repair that gives slack back would spend any margin left.
+     - serious
+     - The 1.2 layout constraints raise the depth inputs' delay by 160 ps
+       for every repair (150 ps and 10 ps for the difference between the
+       layout's extraction and sign-off's), so the register is placed and
+       sized to keep it.
+     - Closure report of 1.2 on sign-off's extraction, class of the depth
+       inputs, at least 150 ps.
+   * - 42
+     - The 5 ps allowed on the mean clock arrival comes out of the chip: the
+       port budgets count from 1.2's own mean, so a mean 3.8 ps later at FF
+       takes 3.8 ps from every depth-input hold slack at the chip, where
+       1.1's worst was 8.1 ps. The plan also compared figures of two timers.
+     - moderate
+     - The arrival is compared with 1.1's on the same timer and extraction,
+       corner by corner, the integration notes give each shift, and the
+       depth inputs' hold slack at FF is checked to exceed the shift at FF.
+       The constraints are released files and keep their reference.
+     - Closure reports of 1.1 and 1.2 on sign-off's extraction.
+   * - 43
+     - Scan chain lengths, and with them each chain's ``scan_out`` polarity,
+       change with every new stitching: six chains of a 1.2 trial flipped
+       against 1.1, and the integration notes still gave 1.0's table, which
+       was wrong for 1.1 on four chains.
+     - minor
+     - The integration notes give each release's chain table, taken from
+       the layout's chain list. A test program is made for each release.
+     - Scan shift simulation through every chain of 1.2.
+   * - 44
+     - The plan gave 1,012 gates from synthesis and 153 enables, where the
+       netlist has 1,016 inferred gates in 131 groups of one clock and
+       enable, and 22 more in the RTL's wrappers.
+     - minor
+     - Corrected in the plan.
+     - Merge stage's log.

@@ -22,6 +22,8 @@ report, the review row or the failing test that calls for it.
 Release 1.1 adds a beat register at the depth input port by a functional
 ECO on the 1.0 layout (section Input buffer (release 1.1)). The 1.0 RTL and
 scripts stay as they are, and the change is a patch under ``eco/``.
+Release 1.2 lays the 1.1 netlist out anew for lower power (section Power
+recovery (release 1.2)), with its script changes in ``recovery/``.
 
 Function
 ========
@@ -1142,6 +1144,154 @@ propagated clock, setup is repaired, and hold is repaired at the fast corner
 with whole-drive buffers (``BUFx2`` and ``BUFx4``), because the kit's delay
 cells have fractional drives and are barred. The macro inputs need 50 ps of
 hold, which takes about half of the hold buffers.
+
+Power recovery (release 1.2)
+============================
+
+Release 1.2 is a new placement and routing of the 1.1 netlist, with the
+standard-cell power at the workload cut by at least 10%. It is a drop-in
+replacement for 1.1: the same RTL, ports, pins, pin order, outline, SRAM
+places and supply pins, and the same timing limits. Nothing in the RTL
+changes.
+
+Baseline
+--------
+
+Every figure here is the sign-off command's power check on the 1.1 layout,
+with 1.1's configuration (mode ``func``, typical corner, each SRAM at its
+Liberty power plus 1.5 mW, the bench's workload run on the final netlist).
+The run record Power recovery of release 1.2 gives the run.
+
+=============================== ==========
+Figure                          1.1 (mW)
+=============================== ==========
+total                           83.61
+SRAMs                           36.79
+standard cells                  46.82
+clock network                   9.87
+registers                       19.11
+combinational logic             17.84
+leakage (mostly the SRAMs)      2.20
+=============================== ==========
+
+The workload takes 240,283 ns and 20,090 nJ. Release 1.2 must bring the
+standard cells to 42.14 mW or less (0.90 x 46.82), with neither the total nor
+the SRAMs above 1.1's, the same power settings and workload, and an SLVT share
+of 10.4% or less, so that no saving comes from another corner, a lighter run,
+the SRAMs or leakage that the typical corner hides.
+
+Where the power goes
+--------------------
+
+Sign-off's report by instance splits the 46.82 mW by what put each cell
+there. Cells are matched by name against the synthesis netlist.
+
+============================== ======== ========= ============================
+Group                          Cells    Power     Note
+============================== ======== ========= ============================
+registers                      13,706   19.11 mW  about 1.5 uW a register for
+                                                  each cycle that it is clocked
+synthesis logic as mapped      37,832   8.90 mW
+synthesis logic, resized       21,338   5.82 mW   sized or re-thresholded by
+                                                  repair
+clock tree buffers             491      7.91 mW   187 upper, 304 at registers
+clock gates                    1,038    1.95 mW   1,016 from synthesis
+setup repair buffers           5,454    2.43 mW
+hold buffers                   3,961    0.35 mW
+logic rebuilt by repair        1,565    0.30 mW
+============================== ======== ========= ============================
+
+Hold buffers are not where the power is. Of the 3,961, 1,693 pad scan paths
+(a flop's output into the next flop's scan input), 456 the SRAM inputs, and
+the rest functional paths, but together they draw 0.35 mW, because a hold
+buffer is a small cell on a short path. The registers are most of the power,
+and a register's cost is its clock pin: one that is clocked every cycle with
+unchanged data still draws 1.5 uW, against about 2.0 uW when its data moves.
+
+The clock network is the lever. Synthesis gives each clock gate a bounded
+number of registers (about seven on average), so its 1,016 gates form only
+131 groups of one clock and one enable: 55 gates of the line buffer share one
+enable, 20 of the ray interpolator another. The RTL's wrappers add 22 gates
+(the root gates and one for each SRAM). Each gate's clock pin is 2.27 fF, as much as five
+register clock pins, and it switches every cycle whatever its enable. Those
+pins alone take about 1.6 mW of the tree's switching, the gates draw 1.1 mW
+of their own, and the 187 upper tree buffers exist mostly to drive them.
+
+Changes
+-------
+
+#. Clock gates of one enable are merged. After the scan swap, the gates on
+   ``clk`` that share a clock net, an enable net and a test-enable net
+   become the first of them by name, which takes over all their registers,
+   and the tree builder then buffers the gated net behind it. Of the 977
+   gates that synthesis put on ``clk`` 859 go and 118 stay. A merged gate's
+   output is the same function of the clock and the enable as each output
+   it replaces, so every register keeps its clock. The 39 gates on ``hclk``
+   stay as they are, because that tree is small and draws little, and with
+   them merged it took a level more and 23 ps more insertion delay. The root
+   gates and the SRAM gates of the RTL's wrappers are not touched.
+#. Placement prices power as well as area and time, with random inputs
+   (the clock pins, which every input pattern clocks alike, are most of the
+   power), so that registers of one leaf are drawn together and the leaf nets
+   shorten. It also runs denser, at 0.80 instead of 0.68, which shortens the
+   signal nets.
+#. Setup repair after the clock tree gives slack beyond its target back to
+   smaller cells.
+#. No register is sized above ``SDFHx2`` by repair. An ``SDFHx4`` draws
+   about 1.2 uW more than an ``SDFHx1`` on every cycle, where a buffer
+   behind a small register costs power only when its data moves.
+#. The depth inputs keep the 150 ps of slack into the input buffer at SS
+   that 1.1 gave the chip. The 1.1 ECO held it with a repair of its own,
+   and a first layout of 1.2 without it put the ``ready`` register far from
+   its pin at about 57 ps, while setup repair that gives slack back would
+   spend any margin left. The layout's constraints (``recovery/flow.sdc``)
+   raise those inputs' delay by 160 ps for every repair, 150 ps and 10 ps
+   for the difference between the layout's extraction and sign-off's.
+#. The clock's mean arrival at the registers stays within 5 ps of 1.1's at
+   SS, TT and FF, for ``clk`` and ``hclk``, because the chip balances its
+   tree to it and the stream budgets count from it. Sign-off's extraction of
+   1.1 gives 236.5, 175 and 140.5 ps for ``clk``, and 110.2, 81 and 65.4 ps
+   for ``hclk``. The closure report measures it on the final layout, for
+   both releases on the same timer and extraction. The port budgets count
+   from the block's own mean, so a later mean at FF is taken from the chip's
+   hold margin at the depth inputs: the depth inputs' hold slack at FF must
+   exceed the shift, and the integration notes give each shift.
+
+Everything else is as in 1.0: the floorplan script (with the outline and pins
+read from the 1.1 layout instead of derived from the netlist), the power
+grid, the scan swap and stitching by location, hold repair and its margins,
+routing, fill and the timing ECO.
+
+Hazards
+-------
+
+- A merged gate stands higher in the tree than the gates it replaces, so its
+  clock arrives earlier and its enable has less time. The gating checks are
+  part of sign-off's setup at every corner.
+- The registers behind a merged gate get a buffered branch, which the tree
+  builder balances against the rest. Skew at the port registers must stay
+  within sign-off's 30 ps.
+- Scan shift works as before: every clock gate is open in shift mode (its
+  test enable is ``scan_en``), and the chains are stitched by location as
+  before. The stitching is new, so each chain's length, order and output
+  polarity are new, and the integration notes give the chain table of each
+  release.
+- Idle power changes little, since the root gates close in idle as before,
+  so the idle ratio rises with the lower workload power, to about 6%
+  against 15%.
+- IR drop falls with the power, and the denser placement raises the local
+  current in the lane's band, which the static drop check covers.
+- The timing models keep their arcs and change in their figures, and the
+  clock arrival is held as above.
+
+Measurement
+-----------
+
+Each change is judged by a pair at the same stage with the same estimate:
+the layout tool's power report after the clock tree and hold repair, with
+the activity of the workload run on that stage's netlist in the simulator.
+Only routed layouts are compared with the baseline, on the sign-off command's
+own power check.
 
 Reference model
 ===============
