@@ -5,3 +5,6 @@ SYNTH_RUN = gatesyn tools/synth.tcl
 
 # Place and route: laypnr runs the layout scripts under flow/
 LAYOUT_RUN = laypnr -exit
+
+# Hooks: the steps of the layout scripts that take laypnr's own commands
+export LAYOUT_HOOKS = $(CURDIR)/tools/hooks
