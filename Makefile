@@ -32,10 +32,10 @@ run_layout = $(LAYOUT_RUN) flow/$(1).tcl > $(FLOW)/logs/$(1).log 2>&1 \
              || { tail -30 $(FLOW)/logs/$(1).log; exit 1; }
 
 # Everything from the committed files: the 1.0 layout to GDS, the 1.1 ECO on
-# it, and the hand-off views of both
+# it, the 1.2 layout, and the hand-off views of all three
 .DEFAULT_GOAL := all
 .PHONY: all
-all: finish eco views eco-layout eco-views
+all: finish eco views eco-layout eco-views recovery-layout recovery-views
 
 .PHONY: cells synth floorplan place reports early check-floorplan check-cells \
         check-cells-fails check-floorplan-fails picture clean
@@ -128,13 +128,14 @@ include flow/backend.mk
 include scripts/checks.mk
 include scripts/closure.mk
 include eco/eco.mk
+include recovery/recovery.mk
 
 # Continuous integration: the function checks, the model, and the flow at full
 # size through detailed routing with its checks and the equivalence proof, for
-# the released design and for the 1.1 ECO on its layout. The function checks
+# the released design, the 1.1 ECO on its layout and the 1.2 layout. The function checks
 # and the flow use 8 threads each and run side by side; the patched sources
 # are made first, since both parts read them.
-.PHONY: ci ci-function ci-flow ci-slack ci-eco-slack
+.PHONY: ci ci-function ci-flow ci-slack ci-eco-slack ci-recovery-slack
 
 ci:
 	$(MAKE) eco-sources
@@ -150,6 +151,9 @@ ci-flow: model
 	$(MAKE) -j 1 ci-eco-slack
 	$(MAKE) -j 1 eco-check-equiv EQUIV_BUDGET=900
 	$(MAKE) -j 1 eco-check-views eco-check-views-fails
+	$(MAKE) -j 1 recovery-layout
+	$(MAKE) -j 1 ci-recovery-slack
+	$(MAKE) -j 1 recovery-check-equiv EQUIV_BUDGET=900
 
 ci-function:
 	signoff run signoff/teesta_fpf.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
@@ -162,3 +166,7 @@ ci-slack: $(FLOW)/8_eco.odb
 
 ci-eco-slack: $(ECO_FLOW)/8_eco.odb
 	signoff run signoff/teesta_fpf_eco.toml --only slack -j 8 --out build/signoff/ci_eco_slack
+
+ci-recovery-slack: $(REC_FLOW)/8_eco.odb
+	signoff run signoff/teesta_fpf_1_2.toml --only slack -j 8 --out build/signoff/ci_recovery_slack
+

@@ -198,15 +198,6 @@ eco-signoff: $(ECO_FLOW)/8_eco.gds $(ECO_VIEW_FILES) eco-sources
 	done
 	@if [ -s $(ECO_CHECKS)/signoff.failed ]; then echo "FAILED 1.1: $$(tr '\n' ' ' < $(ECO_CHECKS)/signoff.failed)"; exit 1; fi
 
-# Sign-off of both releases, one whole run at a time, 1.1 first; both must
-# pass.
-.PHONY: signoff
-signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	$(MAKE) --no-print-directory signoff-released || status=1; \
-	exit $$status
-
 # Closure report of the 1.1 layout, as for 1.0
 .PHONY: eco-closure-report
 eco-closure-report: $(ECO_FLOW)/8_eco.odb

@@ -6,17 +6,20 @@ CLOSURE_NAME ?= teesta_fpf
 CLOSURE_SIGNOFF_SPEF := build/signoff/$(CLOSURE_NAME)/parasitics
 ifeq ($(CLOSURE_PARASITICS),signoff)
 CLOSURE_SPEF_SLOW ?= $(CLOSURE_SIGNOFF_SPEF)/SS.spef
+CLOSURE_SPEF_TYPICAL ?= $(CLOSURE_SIGNOFF_SPEF)/TT.spef
 CLOSURE_SPEF_FAST ?= $(CLOSURE_SIGNOFF_SPEF)/FF.spef
 else
 CLOSURE_SPEF_SLOW ?= $(FLOW)/8_eco.spef
+CLOSURE_SPEF_TYPICAL ?= $(FLOW)/8_eco.spef
 CLOSURE_SPEF_FAST ?= $(FLOW)/8_eco.spef
 endif
 CLOSURE_OUT = $(CHECKS)/closure/$(CLOSURE_PARASITICS)
-CLOSURE_SESSIONS := slow_func slow_shift fast_func fast_shift
+CLOSURE_SESSIONS := slow_func slow_shift typical_func fast_func fast_shift
 
 # One session, its name as the argument; its log and time go beside the reports.
 closure_session = corner=$${1%_*}; mode=$${1\#*_}; \
-    spef=$$( [ $$corner = slow ] && echo $(CLOSURE_SPEF_SLOW) || echo $(CLOSURE_SPEF_FAST) ); \
+    case $$corner in slow) spef=$(CLOSURE_SPEF_SLOW) ;; typical) spef=$(CLOSURE_SPEF_TYPICAL) ;; \
+        *) spef=$(CLOSURE_SPEF_FAST) ;; esac; \
     start=$$(date +%s); \
     CORNER=$$corner MODE=$$mode SPEF=$$spef OUT=$(CLOSURE_OUT) \
         $(LAYOUT_RUN) scripts/closure_report.tcl > $(CLOSURE_OUT)/$$1.log 2>&1; status=$$?; \
@@ -27,7 +30,7 @@ closure_session = corner=$${1%_*}; mode=$${1\#*_}; \
 
 closure-report:
 	@test -n "$(CLOSURE_PARASITICS)"
-	@for file in $(FLOW)/8_eco.odb $(CLOSURE_SPEF_SLOW) $(CLOSURE_SPEF_FAST); do \
+	@for file in $(FLOW)/8_eco.odb $(CLOSURE_SPEF_SLOW) $(CLOSURE_SPEF_TYPICAL) $(CLOSURE_SPEF_FAST); do \
 	    test -s $$file || { echo "closure-report: $$file is missing"; exit 1; }; \
 	done
 	@if [ "$(CLOSURE_PARASITICS)" = signoff ]; then \

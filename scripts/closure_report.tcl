@@ -5,6 +5,10 @@ source $flow/settings/cts.tcl
 source $flow/settings/scan.tcl
 set_thread_count 4
 
+# The typical corner serves the clock's arrival, which the chip balances to at
+# every corner.
+dict set corner_libs typical [lmap lib $slow_libs { string map {_SS_ _TT_} $lib }]
+
 foreach name {CORNER MODE SPEF OUT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} { error "$name is not set" }
 }
@@ -387,12 +391,13 @@ proc clock_tree_report {} {
             }
         }
         if {[llength $port_arrivals]} {
-            lassign [stats $port_arrivals] low_port - high_port
+            lassign [stats $port_arrivals] low_port mean_port high_port
             set off [expr {max(abs($low_port - $mean), abs($high_port - $mean))}]
-            lappend text [format "Port registers (%d): min %s, max %s, skew %s; farthest from the clock's mean %s" \
-                [llength $port_arrivals] [ps $low_port] [ps $high_port] [ps [expr {$high_port - $low_port}]] [ps $off]]
-            foreach {key value} [list registers [llength $port_arrivals] skew [ps [expr {$high_port - $low_port}]] \
-                                     from_mean [ps $off]] {
+            lappend text [format "Port registers (%d): min %s, mean %s, max %s, skew %s; farthest from the clock's mean %s" \
+                [llength $port_arrivals] [ps $low_port] [ps $mean_port] [ps $high_port] \
+                [ps [expr {$high_port - $low_port}]] [ps $off]]
+            foreach {key value} [list registers [llength $port_arrivals] mean [ps $mean_port] \
+                                     skew [ps [expr {$high_port - $low_port}]] from_mean [ps $off]] {
                 lappend table [join [list $clock port $key $value] \t]
             }
         } else {
