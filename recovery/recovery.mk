@@ -12,7 +12,7 @@ REC_START := $(ECO_FLOW)/8_eco.def
 REC_NETLIST := $(ECO_SYNTH_NETLIST)
 REC_NEW_SCRIPTS := $(wildcard recovery/flow/*.tcl)
 REC_HOOKS := $(wildcard tools/hooks/*.tcl)
-$(foreach file,recovery/flow.patch $(REC_NEW_SCRIPTS) $(REC_HOOKS),$(shell scripts/stamp $(file) $(call stamp,$(file))))
+$(foreach file,recovery/flow.patch $(REC_NEW_SCRIPTS) $(REC_HOOKS) scripts/arrival_check.py,$(shell scripts/stamp $(file) $(call stamp,$(file))))
 
 REC_SCRIPT_SOURCES := $(wildcard flow/*.tcl flow/settings/*.tcl) recovery/flow.patch $(REC_NEW_SCRIPTS) $(REC_HOOKS)
 $(REC_SCRIPTS)/scripts.done: $(call stamp,$(REC_SCRIPT_SOURCES))
@@ -129,9 +129,9 @@ recovery-check-floorplan: $(REC_FLOW)/8_eco.odb
 	DEF=$(REC_FLOW)/8_eco.def NETLIST=$(ECO_SYNTH)/teesta_fpf.v \
 	    openroad -no_splash -exit scripts/check_floorplan.tcl
 
-REC_SIGNOFF_CHECKS := recovery-check-check-vt recovery-check-floorplan \
+REC_SIGNOFF_CHECKS := recovery-check-vt recovery-check-floorplan \
                       recovery-check-views recovery-check-scan-check recovery-check-equiv \
-                      recovery-check-idle-power recovery-check-xcheck
+                      recovery-check-idle-power recovery-check-xcheck recovery-check-arrival
 
 recovery-signoff: $(REC_FLOW)/8_eco.gds $(REC_FLOW)/synth/teesta_fpf.v $(REC_VIEW_FILES) eco-sources
 	mkdir -p $(REC_CHECKS)
@@ -147,9 +147,48 @@ recovery-signoff: $(REC_FLOW)/8_eco.gds $(REC_FLOW)/synth/teesta_fpf.v $(REC_VIE
 	done
 	@if [ -s $(REC_CHECKS)/signoff.failed ]; then echo "FAILED 1.2: $$(tr '\n' ' ' < $(REC_CHECKS)/signoff.failed)"; exit 1; fi
 
-# Closure report of the 1.2 layout, with the clock's arrival at every corner
+# SLVT share no higher than 1.1's 10.4%, with the approved list
+REC_SLVT_MAX := 10.4
+.PHONY: recovery-check-vt recovery-check-vt-fails recovery-check-arrival recovery-check-arrival-fails
+recovery-check-vt: $(REC_FLOW)/8_eco.odb $(KIT)/approved_cells.txt
+	python3 scripts/check_cell_list.py $(REC_FLOW)/8_eco.def --macro $(MACRO) --slvt-max $(REC_SLVT_MAX)
+
+# The 1.0 layout has 10.1% SLVT and passes; a cap just under it must fail.
+recovery-check-vt-fails: $(KIT)/approved_cells.txt
+	mkdir -p $(REC_CHECKS)
+	! python3 scripts/check_cell_list.py $(FLOW)/8_eco.def --macro $(MACRO) --slvt-max 10.0 > $(REC_CHECKS)/vt_fails.out
+	cat $(REC_CHECKS)/vt_fails.out
+	grep -q "FAIL: SLVT share over its limit" $(REC_CHECKS)/vt_fails.out
+
+# Closure report of the 1.2 layout, and the clock's arrival held to 1.1's.
+# Both reports read sign-off's own extraction at SS, TT and FF, so the two
+# layouts are compared on one timer and one extraction. Sign-off's run of
+# 1.2 leaves its extraction behind; that of 1.1 is made here when missing.
+REC_CLOSURE := $(REC_CHECKS)/closure/signoff
+ECO_CLOSURE := $(ECO_CHECKS)/closure/signoff
 recovery-closure-report: $(REC_FLOW)/8_eco.odb
-	$(MAKE) --no-print-directory closure-report FLOW=$(REC_FLOW) CHECKS=$(REC_CHECKS) CLOSURE_NAME=teesta_fpf_1_2
+	$(MAKE) --no-print-directory closure-report FLOW=$(REC_FLOW) CHECKS=$(REC_CHECKS) CLOSURE_NAME=teesta_fpf_1_2 \
+	    CLOSURE_PARASITICS=signoff
+
+$(ECO_CLOSURE)/clock_tree_typical.tsv: $(ECO_FLOW)/8_eco.odb
+	test -s build/signoff/teesta_fpf_eco/parasitics/TT.spef \
+	    || signoff run signoff/teesta_fpf_eco.toml --only parasitics --out build/signoff/teesta_fpf_eco
+	$(MAKE) --no-print-directory eco-closure-report CLOSURE_PARASITICS=signoff
+
+recovery-check-arrival: $(ECO_CLOSURE)/clock_tree_typical.tsv $(call stamp,scripts/arrival_check.py)
+	$(MAKE) --no-print-directory recovery-closure-report
+	python3 scripts/arrival_check.py --reference $(ECO_CLOSURE) --candidate $(REC_CLOSURE)
+
+# A copy of the 1.2 report with clk's mean at SS 10 ps later must fail on it.
+recovery-check-arrival-fails:
+	rm -rf $(REC_CHECKS)/arrival_bad && cp -r $(REC_CLOSURE) $(REC_CHECKS)/arrival_bad
+	awk -F'\t' -v OFS='\t' '$$1 == "clk" && $$2 == "insertion" && $$3 == "mean" { $$4 += 10 } { print }' \
+	    $(REC_CLOSURE)/clock_tree_slow.tsv > $(REC_CHECKS)/arrival_bad/clock_tree_slow.tsv
+	! python3 scripts/arrival_check.py --reference $(ECO_CLOSURE) --candidate $(REC_CHECKS)/arrival_bad \
+	    > $(REC_CHECKS)/arrival_bad.out
+	cat $(REC_CHECKS)/arrival_bad.out
+	grep -q "FAIL: clk registers at slow moved" $(REC_CHECKS)/arrival_bad.out
+	test $$(grep -c '^FAIL' $(REC_CHECKS)/arrival_bad.out) = 1
 
 # Sign-off of 1.2 whole, with the lock and the rebuilt views of 1.0 and 1.1,
 # which take seconds. The older releases' whole sign-offs are a target of
@@ -173,3 +212,10 @@ signoff-older:
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory signoff-released || status=1; \
 	exit $$status
+
+# Picture of the 1.2 routed layout
+.PHONY: recovery-picture
+recovery-picture: $(REC_FLOW)/8_eco.odb
+	DEF=$(REC_FLOW)/8_eco.def PNG=$(REC_CHECKS)/routed_1_2.png SHOW_ROUTING=1 RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -exit scripts/picture.tcl
+	convert $(REC_CHECKS)/routed_1_2.png -resize 640x -colors 64 runs/routed_1_2.png
