@@ -12,6 +12,70 @@ needs beyond it. Unless a table says otherwise, the figures come from the
 release run at commit 0eb55f4, recorded in the run record Release 1.0,
 whose layout is the one that passed sign-off at 8ba4fbc.
 
+Release 1.2
+===========
+
+Release 1.2 lays the 1.1 netlist out anew for lower power (the plan, section
+Power recovery (release 1.2)). Function, ports, pins, pin order, outline,
+supply pins and every port budget are 1.1's, and sign-off's ``frozen`` check
+holds the ports, pins, pin order and outline to the 1.1 final layout. The
+figures in this section come from the release run of 1.2 (run record
+Release 1.2), and those marked closure report from the closure reports of
+both releases on sign-off's own extraction.
+
+- The block draws 79.07 mW at the workload, 42.29 mW of it in the standard
+  cells and 36.78 mW in the SRAMs, against 83.61, 46.82 and 36.79 mW in 1.1.
+  The workload takes 19.0 uJ against 20.1 uJ. The standard cells are 9.7%
+  lower, short of the 10% that was asked, and sign-off lists that goal as
+  open. In idle the block draws 2.68 mW (1.1: 2.74 mW), 5.9% of the
+  standard cells' power under the workload on the idle check's own window.
+- The mean clock arrival at the registers moves by less than 5 ps at every
+  corner (closure report):
+
+  ========= ======== ============ ============ =======
+  Clock     Corner   1.1 (ps)     1.2 (ps)     Shift
+  ========= ======== ============ ============ =======
+  ``clk``   SS       236.7        241.1        +4.4
+  ``clk``   TT       175.3        177.7        +2.4
+  ``clk``   FF       141.3        142.5        +1.2
+  ``hclk``  SS       109.6        113.9        +4.3
+  ``hclk``  TT       80.6         83.6         +3.0
+  ``hclk``  FF       65.2         67.4         +2.2
+  ========= ======== ============ ============ =======
+
+  The port budgets count from the block's own mean, so a chip that keeps
+  its tree balanced to 1.1 gives up that shift: at FF the depth inputs keep
+  16.9 ps of hold against the 1.2 ps later ``clk``, and at SS the outputs
+  keep 60.9 ps inside their 300 ps against 4.4 ps. The port registers' own
+  mean on ``clk`` moves from 147.4 to 142.3 ps at FF and from 237.3 to
+  239.2 ps at SS, and their skew falls from 13 to 8 ps.
+- The depth inputs keep 189.5 ps of setup at SS inside their 270 ps budget
+  (1.1: 167.4 ps), and ``m_axis_tready`` 51.2 ps (1.1: 34.3 ps).
+- The timing models have the same pins and arcs as 1.1's and no arc from an
+  input port to an output port; their delays change with the new layout.
+- The static drop is 0.95% (1.1: 0.86%): less power, drawn from a denser
+  placement.
+- The scan chains are stitched anew, so their order and lengths change, and
+  with their length the polarity at ``scan_out``. A test program is made
+  for the release that it tests. Chain 16 on ``hclk`` has 325 flops in every
+  release.
+
+  ======= =============================== ====================================
+  Release Chains with one flop fewer,     Chains delivered as shifted in
+          delivered inverted
+  ======= =============================== ====================================
+  1.0     1, 3, 5, 8, 10, 12, 14 (831)    the others on ``clk`` (832)
+  1.1     10, 12, 14 (835)                the others on ``clk`` (836)
+  1.2     2, 8, 13 (835)                  the others on ``clk`` (836)
+  ======= =============================== ====================================
+
+``make recovery-views`` writes the 1.2 views to ``build/recovery/flow/views/``
+in the same way as below, and the LEF and both timing models are committed as
+``views/teesta_fpf_1_2.lef``, ``views/teesta_fpf_1_2_slow.lib`` and
+``views/teesta_fpf_1_2_fast.lib``, under the same cell and library names, so
+a chip loads one release. Everything in the Release 1.1 section holds for
+1.2 unless this section says otherwise.
+
 Release 1.1
 ===========
 
@@ -251,7 +315,9 @@ Scan
 
 The block has 17 scan chains and 13,630 scan flops. No chain crosses clocks.
 The 8 flops of the four reset synchronisers are plain flops outside the
-chains. Some chains deliver the shifted data inverted at ``scan_out``.
+chains. Some chains deliver the shifted data inverted at ``scan_out``. The
+table gives 1.0's chains; the Release 1.2 section gives those of each
+release.
 
 ============================ ======== ===== ===============
 Chains                       Clock    Flops ``scan_out``

@@ -24,6 +24,11 @@ release 1.0         sign-off      +22.7     0         +6.3     0          0     
 1.1 ECO, as routed  ECO routing   -791 (2)  -64,521   -78 (2)  0          0      n/a       ``eco_1_1.rst``
 1.1 ECO, checks     ECO sign-off  +18.9     0         +6.3     0          n/a    n/a       ``eco_1_1.rst``
 release 1.1         sign-off      +19.1     0         +6.3     0          0      13,170    ``release_1_1.rst``
+1.2, merged gates   routing       +13.8 (2) 0         +8.1 (2) 0          0      n/a       ``recovery_1_2.rst``
+1.2, power placing  routing       +12.3 (2) 0         +4.2 (2) 0          0      n/a       ``recovery_1_2.rst``
+1.2, size cap       routing       +10.4 (2) 0         +8.3 (2) 0          0      n/a       ``recovery_1_2.rst``
+1.2, density 0.84   routing       +9.7 (2)  0         +9.6 (2) 0          0      n/a       ``recovery_1_2.rst``
+1.2 layout          sign-off      +14.1     0         +7.8     0          0      12,937    ``recovery_1_2.rst``
 =================== ============= ========= ========= ======== ========== ====== ========= =========================
 
 (1) synthesis's own estimate of the layout, by how much it missed the clock.
@@ -46,3 +51,9 @@ second 1.1 row is the run of sign-off's layout and timing checks that failed
 the cell growth from synthesis of the released layout. ``cell_list.rst`` and
 ``idle_power.rst`` hold the measured cell-list and idle-power results of the
 release run. ``routed.png`` shows the final layout that is handed off.
+
+``recovery_1_2.rst`` records the power recovery of release 1.2: the baseline
+on the 1.1 layout, each change judged in pairs, the routed attempts (rows
+above, each on sign-off's power check there), and what was dropped.
+``routed_1_2.png`` shows the 1.2 layout.
+

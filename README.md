@@ -15,9 +15,59 @@ built from the approved cell list only. Release 1.1 registers the depth input
 port: a one-beat input buffer holds each accepted beat, `s_axis_tready` comes
 from a register, and no input port reaches an output port. It is a
 functional ECO on the routed layout of release 1.0, which is still built as it
-was released.
+was released. Release 1.2 lays the 1.1 netlist out anew on the same outline
+and pins for lower power, and both older releases are still built as they
+were released.
 
-![Routed layout](runs/routed.png)
+![Routed layout of release 1.2](runs/routed_1_2.png)
+
+## Release 1.2
+
+Release 1.2 is the 1.1 netlist placed and routed anew, a drop-in for 1.1 at
+the chip: same RTL, ports, pins, pin order, outline, supply pins and timing
+limits. Clock gates of one enable are merged (859 of synthesis's 977 on
+`clk`), placement prices power and runs denser, setup repair gives spare
+slack back, registers stay at `SDFHx2` or smaller, and the depth inputs keep
+their 150 ps. The changes are a patch to a copy of the released layout
+scripts with one new stage (`recovery/`, and two hooks in `tools/`); the plan
+is `doc/plan.rst`, section Power recovery (release 1.2). The power recovery
+is recorded in `runs/recovery_1_2.rst` and the release run in
+`runs/release_1_2.rst`. Figures are from sign-off's whole run of 1.2 at
+commit 6b5e94f and its closure report; power and drop that touch the SRAMs
+rest on their typical-only view and are estimates.
+
+| Target | Limit | 1.2 measured | 1.1 | 1.0 |
+|---|---|---|---|---|
+| standard-cell power at the workload, typical corner | at most 0.90 x 46.82 = 42.14 mW | **42.29 mW (-9.7%), missed** | 46.82 mW | 46.55 mW |
+| total power, SRAM power (each SRAM at Liberty plus 1.5 mW) | no higher than 1.1's | 79.07 mW, 36.78 mW | 83.61, 36.79 mW | 83.4 mW |
+| workload run | within 0.5% of 1.1's 240,283 ns | 240,283 ns, 19.0 uJ | 240,283 ns, 20.1 uJ | |
+| core clock, setup at SS, 22 ps uncertainty, 5% OCV | 740.7 ps, slack >= 0 | +14.1 ps | +19.1 ps | +22.7 ps |
+| hold at FF and SS, 8 ps uncertainty | slack >= 0 | +7.8 ps (func, FF), +9.3 ps (shift, FF) | +6.3, +9.0 ps | +6.3, +8.5 ps |
+| port budgets | from the mean clock arrival | sdc and clocks checks pass, port skew 8 ps | pass, 13 ps | pass, 11 ps |
+| mean clock arrival at the registers, SS / TT / FF | within 5 ps of 1.1's | `clk` +4.4 / +2.4 / +1.2 ps, `hclk` +4.3 / +3.0 / +2.2 ps | 236.7 / 175.3 / 141.3 ps | |
+| depth input to register, func SS | at least 150 ps | +189.5 ps | +167.4 ps | +22.1 ps |
+| arc from an input port to an output port | none | none in the timing models | none | one |
+| throughput, latency | 310,000 cycles, 32 cycles | 308,364 cycles, 31 | same | 307,868, 26 |
+| pins, pin order, outline | 1.1's | held by `frozen` | (start) | |
+| static IR drop per rail | 3% | 0.95% | 0.86% | 0.86% |
+| SLVT share | at most 1.1's 10.4% | 7.6% | 10.4% | 10.1% |
+| cells outside the approved list | 0 | 0 | 0 | 0 |
+| idle power against workload standard-cell power | 15% | 5.9% | 5.5% | 5.5% |
+| cells placed | about 80,000 | 85,684 | 85,807 | 85,023 |
+| router and DRC markers | 0 | 0 and 0 | 0 and 0 | 0 and 0 |
+| coverage, mutants | 90%, 85% and 70% | 99.9% lines, 98.1% branches, 96.7% and 90% (1.1's bench and RTL) | same | |
+| equivalence of the final netlist with the RTL | proved | proved (layout to synthesis and synthesis to RTL) | proved | proved |
+
+Release 1.2 **is not signed off**: the standard-cell power goal is missed by
+0.15 mW, and it stands in `signoff/pending` with its figure. Every other
+check of the sign-off command passed, and every project check passed on the
+1.2 layout. Three layouts each took the power further (43.42, 42.32 and
+42.29 mW); a fourth at density 0.84 reached 42.13 mW but moved the clock's
+mean arrival 5.8 ps at SS, which the chip balances to, so 1.2 keeps the
+third. The record gives what was tried and dropped. The merged gates hold
+their function (sign-off's `equiv` and `rtl`, and the project's proof), and
+the scan chains, stitched anew, have new lengths and output polarities
+(`doc/integration.rst`).
 
 ## Release 1.1
 
@@ -99,9 +149,12 @@ Release 1.0 is commit 0eb55f4 (tag v1.0, RTL frozen at f09866f), signed off
 by its release run (`runs/release_1_0.rst`). Its RTL, bench, constraints,
 flow, design file, views and synthesis script are unchanged, so `make` still
 builds its database and GDS byte for byte, and the 1.1 ECO starts from that
-database. `make signoff` runs the sign-off command on both configurations,
-`signoff/teesta_fpf.toml` for 1.0 and `signoff/teesta_fpf_eco.toml` for 1.1,
-and the project's own checks on both layouts. The 1.0 part ran again in the clean
+database. `make signoff-older` runs the sign-off command whole on both older
+configurations, `signoff/teesta_fpf.toml` for 1.0 and
+`signoff/teesta_fpf_eco.toml` for 1.1, and the project's own checks on both
+layouts; `make signoff` runs their lock and rebuilt checks beside the whole
+run of 1.2. Both layouts are built byte for byte in the clean checkout of the
+1.2 release (`runs/release_1_2.rst`). The 1.0 part ran again in the clean
 checkout of the 1.1 release: every check passed but `rebuilt`, whose pattern
 for the 1.0 timing models also matched those of 1.1 until the configuration
 named them, after which it passed (`runs/release_1_1.rst`).
@@ -116,6 +169,7 @@ named them, after which it passed (`runs/release_1_1.rst`).
 | `doc/design_review.rst` | the review findings, their fixes and the runs that cover them |
 | `tb/README.rst` | the testbench runs and what each checks |
 | `eco/bench.rst` | what the 1.1 testbench patch changes and adds |
+| `runs/recovery_1_2.rst` | the power recovery of 1.2: baseline, each change and its gain, what was dropped, paths and clock arrival |
 | `runs/README.rst` | the table of flow runs and a record of each run that decided something |
 | `tools/README.rst` | the tools that run each step, with their versions |
 
@@ -129,12 +183,17 @@ check, synthesis, floorplan and placement with their checks, the early
 sign-off run, the clock tree, routing and final database, the slack check on
 the routed layout and the equivalence proof of the final netlist against the
 RTL, then the 1.1 ECO on that database with its own slack check, equivalence
-proof and view checks. In a fresh clone with an empty home folder, beside a
-copy of the lock, it took 19.5 minutes at commit 9f26432.
+proof and view checks, then the 1.2 layout with its slack check and
+equivalence proof. In a fresh clone with an empty home folder it passed in
+47 minutes at commit 6b5e94f, while a whole sign-off run and the project's
+checks shared the machine. Alone it took 19.5 minutes at 9f26432, before the
+1.2 parts were added; of these the 1.2 flow took 2.5 minutes alone, and the
+slack check (442 s) and the equivalence proof (about 2 minutes) ran under
+that load, so a run alone should stay near 30 minutes.
 
 | Target | What it does |
 |---|---|
-| `make` | every result: synthesis, the 1.0 layout through its ECO stage, the 1.1 ECO on it, the GDS and the hand-off views of both |
+| `make` | every result: synthesis, the 1.0 layout through its ECO stage, the 1.1 ECO on it, the 1.2 layout, the GDS and the hand-off views of all three |
 | `make model` | regenerates the test cases from the reference model and compares them with `tests/cases` |
 | `make sim`, `make sim-four-state`, `make regress` | the testbench in two states, in four states, and at LANES 1, 2 and 3 |
 | `make synth place` | approved cell list, synthesis, floorplan, grid, scan and placement |
@@ -149,7 +208,11 @@ copy of the lock, it took 19.5 minutes at commit 9f26432.
 | `make eco-layout` | the 1.1 ECO: synthesis of the patched RTL, logic, scan, clock, placement, routing and timing steps, GDS |
 | `make eco-views`, `make eco-check-views` | hand-off views of 1.1, and their load check with no arc from an input port to an output port |
 | `make eco-closure-report` | the closure report of the 1.1 layout |
-| `make signoff` | the whole sign-off run of 1.1 and of 1.0, each with the project's own checks on its layout |
+| `make recovery-layout`, `make recovery-views` | the 1.2 layout on 1.1's outline and pins, GDS, and its hand-off views |
+| `make recovery-check-views`, `make recovery-check-arrival` | the 1.2 views' load and arc check; the clock's arrival and the depth inputs held to 1.1's, from both closure reports |
+| `make recovery-signoff` | the whole sign-off run of 1.2 with the project's own checks on its layout |
+| `make signoff` | `make recovery-signoff`, then the lock and rebuilt views of 1.0 and 1.1 |
+| `make signoff-older` | the whole sign-off runs of 1.1 and 1.0 with their own checks, one at a time |
 
 The project needs the machine's `signoff` command, which is its sign-off:
 only SIGNOFF PASS is signed off. The synthesis, layout, simulation and
