@@ -1249,9 +1249,9 @@ Changes
    for the difference between the layout's extraction and sign-off's.
 #. The clock's mean arrival at the registers stays within 5 ps of 1.1's at
    SS, TT and FF, for ``clk`` and ``hclk``, because the chip balances its
-   tree to it and the stream budgets count from it. Sign-off's extraction of
-   1.1 gives 236.5, 175 and 140.5 ps for ``clk``, and 110.2, 81 and 65.4 ps
-   for ``hclk``. The closure report measures it on the final layout, for
+   tree to it and the stream budgets count from it. Sign-off gives 1.1
+   236.8, 175.3 and 141.3 ps for ``clk``, and 109.6, 80.7 and 65.2 ps for
+   ``hclk``. The closure report measures it on the final layout, for
    both releases on the same timer and extraction. The port budgets count
    from the block's own mean, so a later mean at FF is taken from the chip's
    hold margin at the depth inputs: the depth inputs' hold slack at FF must

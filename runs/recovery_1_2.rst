@@ -217,6 +217,10 @@ Clock     Corner   1.1    1.2    Shift
 ``hclk``  FF       65.2   67.4   +2.2
 ========= ======== ====== ====== =======
 
+Sign-off's own figures (``clock_arrival``) give the same shifts within
+0.1 ps: 236.8, 175.3 and 141.3 ps on ``clk`` for 1.1 (its ``clocks`` check
+alone, run for this) against 241.2, 177.8 and 142.5 ps for 1.2.
+
 The port registers' own mean on ``clk`` moved -5.1 ps at FF (147.4 to
 142.3 ps), which the check prints and does not judge, since the port
 budgets count from the mean over every register.
