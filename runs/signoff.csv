@@ -17,6 +17,25 @@ teesta_fpf,setup_slack_ns,0.022725
 teesta_fpf,synth_cells,76863
 teesta_fpf,timed_endpoints,58966
 teesta_fpf,wire_length_um,532504
+teesta_fpf_1_2,bench_frame_cycles,308364
+teesta_fpf_1_2,bench_lanes,1
+teesta_fpf_1_2,bench_latency_max,31
+teesta_fpf_1_2,cell_area_um2,12936.7
+teesta_fpf_1_2,core_area_um2,35495.5
+teesta_fpf_1_2,die_area_um2,37156
+teesta_fpf_1_2,die_aspect,1.29236
+teesta_fpf_1_2,excepted_endpoints,1544
+teesta_fpf_1_2,exceptions,16
+teesta_fpf_1_2,frame_lane_cycles,308364
+teesta_fpf_1_2,hold_slack_ns,0.007776
+teesta_fpf_1_2,max_delays_ns,7.5
+teesta_fpf_1_2,period_ns,0.7407
+teesta_fpf_1_2,power_mw,79.0704
+teesta_fpf_1_2,setup_slack_ns,0.014131
+teesta_fpf_1_2,standard_cell_power_mw,42.2862
+teesta_fpf_1_2,synth_cells,77249
+teesta_fpf_1_2,timed_endpoints,57540
+teesta_fpf_1_2,wire_length_um,494769
 teesta_fpf_eco,bench_frame_cycles,308364
 teesta_fpf_eco,bench_lanes,1
 teesta_fpf_eco,bench_latency_max,31
