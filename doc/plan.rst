@@ -1212,8 +1212,9 @@ The clock network is the lever. Synthesis gives each clock gate a bounded
 number of registers (about seven on average), so its 1,016 gates form only
 131 groups of one clock and one enable: 55 gates of the line buffer share one
 enable, 20 of the ray interpolator another. The RTL's wrappers add 22 gates
-(the root gates and one for each SRAM). Each gate's clock pin is 2.27 fF, as much as five
-register clock pins, and it switches every cycle whatever its enable. Those
+(the root gates and one for each SRAM). Each gate's clock pin is 2.27 fF, as
+much as five register clock pins, and it switches every cycle whatever its
+enable. Those
 pins alone take about 1.6 mW of the tree's switching, the gates draw 1.1 mW
 of their own, and the 187 upper tree buffers exist mostly to drive them.
 
@@ -1279,8 +1280,9 @@ Hazards
 - Idle power changes little, since the root gates close in idle as before,
   so the idle ratio rises with the lower workload power, to about 6%
   against 15%.
-- IR drop falls with the power, and the denser placement raises the local
-  current in the lane's band, which the static drop check covers.
+- IR drop follows the local current, which the denser placement raises in
+  the lane's band while the total falls. The static drop check covers it
+  against 3%.
 - The timing models keep their arcs and change in their figures, and the
   clock arrival is held as above.
 

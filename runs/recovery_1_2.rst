@@ -68,7 +68,7 @@ logic rebuilt by repair        1,565   0.30 mW
 ============================== ======= ======== ===========================
 
 A clock gate's clock pin is 2.27 fF, against 0.48 fF for a register's, and
-switches every cycle whatever the gate's enable, so the 1,012 gates on the
+switches every cycle whatever the gate's enable, so the 1,038 gates on the
 tree cost about 1.6 mW of the tree's switching and 1.1 mW of their own. Hold
 buffers are small cells on short paths and draw little. Registers that are
 clocked with unchanged data (2,060 in the lane, 3.2 mW) are quiet because of
