@@ -29,6 +29,7 @@ release 1.1         sign-off      +19.1     0         +6.3     0          0     
 1.2, size cap       routing       +10.4 (2) 0         +8.3 (2) 0          0      n/a       ``recovery_1_2.rst``
 1.2, density 0.84   routing       +9.7 (2)  0         +9.6 (2) 0          0      n/a       ``recovery_1_2.rst``
 1.2 layout          sign-off      +14.1     0         +7.8     0          0      12,937    ``recovery_1_2.rst``
+release 1.2         sign-off      +14.1     0         +7.8     0          0      12,937    ``release_1_2.rst``
 =================== ============= ========= ========= ======== ========== ====== ========= =========================
 
 (1) synthesis's own estimate of the layout, by how much it missed the clock.

@@ -59,9 +59,11 @@ rest on their typical-only view and are estimates.
 | equivalence of the final netlist with the RTL | proved | proved (layout to synthesis and synthesis to RTL) | proved | proved |
 
 Release 1.2 **is not signed off**: the standard-cell power goal is missed by
-0.15 mW, and it stands in `signoff/pending` with its figure. Every other
-check of the sign-off command passed, and every project check passed on the
-1.2 layout. Three layouts each took the power further (43.42, 42.32 and
+0.15 mW, and it stands in `signoff/pending` with its figure. In a clean
+checkout, `make signoff` with `--record` ended SIGNOFF OPEN (29 checks
+passed, the goal open) with every project check passed, and the release run
+with `--release` at 7bc28e0 ended SIGNOFF FAIL on that goal alone, with 30
+checks passed (`runs/release_1_2.rst`). Three layouts each took the power further (43.42, 42.32 and
 42.29 mW); a fourth at density 0.84 reached 42.13 mW but moved the clock's
 mean arrival 5.8 ps at SS, which the chip balances to, so 1.2 keeps the
 third. The record gives what was tried and dropped. The merged gates hold
