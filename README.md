@@ -186,12 +186,9 @@ sign-off run, the clock tree, routing and final database, the slack check on
 the routed layout and the equivalence proof of the final netlist against the
 RTL, then the 1.1 ECO on that database with its own slack check, equivalence
 proof and view checks, then the 1.2 layout with its slack check and
-equivalence proof. In a fresh clone with an empty home folder it passed in
-47 minutes at commit 6b5e94f, while a whole sign-off run and the project's
-checks shared the machine. Alone it took 19.5 minutes at 9f26432, before the
-1.2 parts were added; of these the 1.2 flow took 2.5 minutes alone, and the
-slack check (442 s) and the equivalence proof (about 2 minutes) ran under
-that load, so a run alone should stay near 30 minutes.
+equivalence proof. In a fresh clone with an empty home folder, alone on the
+machine, it passed in 31 minutes at commit af4fd08 (19.5 minutes at 9f26432,
+before the 1.2 parts were added).
 
 | Target | What it does |
 |---|---|
