@@ -14,8 +14,12 @@ to 35 come from a reading of the release 1.1 records, and rows 36 to 40 from
 a review of the release 1.2 targets that hunted for ways in which a power
 saving could be reported without being made. Rows 41 to 44 come from the
 review of the release 1.2 power plan by a reader who had only the
-requirements, the plan and the records, before any flow change was kept. Run
-names refer to the testbench runs in ``tb/README.rst`` and to the flow runs
+requirements, the plan and the records, before any flow change was kept.
+Rows 45 to 48 come from a reading of the release 1.2 records, and rows 49 to
+52 from a review of the release 1.3 targets against the RTL and those
+records. Rows 53 and 54 come from the review of the release 1.3 plan and its
+RTL change by a reader who had only the requirements, the plan, the records
+and the change, before the layout was kept. Run names refer to the testbench runs in ``tb/README.rst`` and to the flow runs
 in ``runs/``.
 
 .. list-table::
@@ -411,3 +415,99 @@ in ``runs/``.
      - minor
      - Corrected in the plan.
      - Merge stage's log.
+   * - 45
+     - The drop-in bound on the mean clock arrival at the port registers
+       mixed the registers that capture the inputs with those that launch
+       the outputs, while the figures it quoted were the mean over every
+       register. 1.2's port registers moved -5.1 ps at FF on ``clk``, and
+       what the chip's receiver sees, the register-to-output hold at FF
+       corrected by the mean's shift, moved from 37.3 to 35.8 ps.
+     - minor
+     - The mean over every register is judged, and each port class's slack
+       corrected by its clock's shift. The port registers' own mean is
+       printed and not judged.
+     - Arrival and interface checks of 1.3.
+   * - 46
+     - 1.2 missed its power goal by 0.146 mW while its record named a
+       0.32 mW lever, the classifier's threshold table, set aside as too
+       small, and the claim that no other register group had a nameable load
+       condition rested on no table.
+     - moderate
+     - A register census of the 1.2 netlist, by group, with power and
+       activity, and the table's enable in 1.3.
+     - Plan section Power closure (release 1.3); run record of 1.3.
+   * - 47
+     - Hold buffers on scan paths rose from 1,693 to 2,060 with the new
+       stitching, and they switch with their registers' data in functional
+       mode.
+     - minor
+     - Their power is given in the census (2,048 by the census's rule,
+       0.133 mW). Stitching in clock-tree order is not part of 1.3.
+     - Plan section Power closure (release 1.3).
+   * - 48
+     - CI alone in a fresh clone took 31 minutes with the 1.2 parts, and the
+       patched RTL adds a function run and a layout.
+     - minor
+     - The 1.3 function checks run beside the flow, which takes longer, and
+       the 1.2 and 1.3 layouts run side by side after the 1.1 ECO.
+     - CI run of 1.3 in a fresh clone.
+   * - 49
+     - The table sits on the lane's gated clock, which is stopped while the
+       snapshot is taken, so a table loaded by the snapshot's pulse keeps
+       TAU 64 into a frame at TAU 100, and at LANES 2 and 3 a shared load
+       request is cleared by the first lane to wake.
+     - serious
+     - The table moves beside ``config_tau`` onto the snapshot's gated
+       clock and loads at the same edge from the same field, one table for
+       every lane. ``rst_n`` alone after a write of 200 gives 200 at the
+       next snapshot, and both resets with no write give 64.
+     - Testbench runs ``b2b`` (TAU 100, 32, 200, 16 and 65,535), ``resets``
+       and ``registers`` at LANES 1 to 3 on the patched RTL.
+   * - 50
+     - The port registers' mean, as a drop-in figure, blocks a layout whose
+       interface is fine, and passes one whose launch registers move early
+       while its capture registers move late.
+     - serious
+     - Drop-in is judged on the mean over every register and on each port
+       class's slack corrected by its clock's shift, with the
+       register-to-output hold at FF at least 32.3 ps.
+     - ``make power-check-interface`` on sign-off's extraction.
+   * - 51
+     - A mutant that holds a new enable open changes no output, and
+       sign-off's mutant runs carry no assertions, so no better test exists
+       for it.
+     - serious
+     - Such a mutant is left to sign-off's proof, and listed with its reason
+       if the proof does not settle it. Other survivors get a better test.
+       The table's assertion is written in the patched RTL.
+     - Mutant run of the patched RTL.
+   * - 52
+     - Rebuilding under the number 1.2 from a new netlist would change
+       handed-off views and the scan chain table under the same names.
+     - serious
+     - The new layout is release 1.3, and 1.2 is rebuilt byte for byte and
+       keeps its pending row.
+     - ``rebuilt`` and ``lock`` of 1.2 in ``make signoff``.
+   * - 53
+     - The table's assertion was armed at the first edge of the snapshot's
+       clock, whatever that edge loaded. From an unknown start the clock
+       gate's enable is unknown, so the gated clock makes an unknown edge at
+       the first core clock edge, arms the check, and it fails four times in
+       each of the nine entries before the reset load lands. Eight of the
+       eleven runs exit with an error in four states although the bench
+       passes.
+     - moderate
+     - The check is armed only by a load in core reset, which an unknown
+       reset does not make. The four-state check also fails a run with a
+       failed assertion.
+     - ``make power-sim-four-state`` and ``make power-check-xcheck`` on the
+       patched RTL; ``make xcheck-fails-assertion``.
+   * - 54
+     - The 1.3 chains have new lengths (834, 835 and 836 flops on ``clk``),
+       and 14 of the 16 ``clk`` chains change their polarity at
+       ``scan_out`` against 1.2, so a 1.2 test program fails on them. The
+       integration notes had no 1.3 row.
+     - minor
+     - The integration notes give the 1.3 chain table from the layout's
+       chain list, by polarity.
+     - Scan shift simulation through every chain of 1.3.

@@ -1295,6 +1295,132 @@ the activity of the workload run on that stage's netlist in the simulator.
 Only routed layouts are compared with the baseline, on the sign-off command's
 own power check.
 
+Power closure (release 1.3)
+===========================
+
+Release 1.3 meets the power goal of 1.2 with one RTL change. The residual
+test's table of TAU x N^2 moves from each lane onto the snapshot's clock in
+the register port, and the 1.2 layout flow runs on the changed netlist.
+The goals are those of 1.2 unchanged: standard cells at most 42.140 mW, the
+total at most 83.6098 mW, the SRAMs at most 36.7874 mW, and the workload
+between 239,082 and 241,485 ns, on sign-off's power check with 1.1's
+settings. Release 1.2 stays as it was handed off.
+
+Register census
+---------------
+
+We counted every register group of the 1.2 final netlist by its RTL name,
+with its power on sign-off's report by instance and its activity in the
+workload run (``scripts/register_census.py``). A group's output changes in
+at least as many clocks as its busiest bit and at most as many as the sum of
+its bits. The groups below change in under 5% of clocks by the first measure
+and are clocked in over 5%. Together the 175 such groups hold 799 registers
+and draw 1.105 mW of the registers' 17.815 mW.
+
+============================================ ===== ======= ========== ==============================
+Group                                        Flops Power   Changes in Load condition
+============================================ ===== ======= ========== ==============================
+classifier ``table_entry[*].used.value``     207   0.321   0.00%      a snapshot or the core reset
+ray interpolator ``pair_slope``              66    0.097   2.0-54%    a new grid column pair, which
+                                                                      the RTL does not name
+ray interpolator ``pair_base``               63    0.092   2.3-66%    as ``pair_slope``
+line buffer ``queue_count``                  24    0.038   0.1-0.3%   a read request or its answer
+classifier ``threshold``                     23    0.037   3.3-6.8%   none, a pipeline stage
+lane ``count_pipe``, ``valid_pipe`` and      about 0.16    0.3-18%    none, pipeline stages
+other pipeline bits                          150
+register port event counters (five)          80    0.040   0.00%      a status event, on ``hclk``
+output ``level``                             6     0.009   0.00%      a sink stall
+hold buffers on scan paths                   2,048 0.133              not registers, see below
+hold buffers on functional paths             2,469 0.211
+============================================ ===== ======= ========== ==============================
+
+Power is in mW. Only the threshold table both holds a value that a named
+condition decides and draws enough to close the 0.146 mW gap of 1.2. The
+pair registers of the ray interpolator would save about 0.18 mW, but
+their load condition is a new pair of grid columns, which the RTL would
+have to derive from the column pointers, and the change would touch the
+ray path of every pixel. They are left as the next step if the table alone
+does not reach the goal. The rest are pipeline stages whose data happen to
+be quiet, or groups under 0.04 mW.
+
+Hold buffers on scan paths are the ones whose chain of hold buffers ends on
+a scan input. They switch with their register's output in functional mode
+and draw 0.133 mW. Stitching the chains in clock-tree order, so that each
+register feeds a neighbour on the same leaf, would remove most of them. That
+is not part of this release.
+
+The change
+----------
+
+In 1.2 each lane reloads its table from ``cfg_tau`` at every edge of the
+lane's clock, which runs through the whole burst. The table is needed only
+as the configuration copy ``config_tau`` times N^2, and ``config_tau``
+changes only at the edges of the snapshot's gated clock (the core reset and
+each snapshot). In 1.3 the register port holds one table for every lane on
+that clock. At each of its edges the table loads the reset value times N^2
+in core reset, and the snapshot's TAU field times N^2 otherwise, the same
+edge and source as ``config_tau``. The lanes read the 9 x 23 bits as
+``cfg_tau_table``.
+
+Every lane's clock is stopped while the snapshot is taken, so a table in
+the lane loaded by the snapshot's pulse would miss it. The table on the
+snapshot's own clock has no such hazard, and one table serves LANES 1 to 3,
+so no lane can clear another's request. The resets behave as before.
+``rst_n`` alone loads 64 x N^2, and the next frame's snapshot loads the TAU
+that was written (200 if 200 was written). Both resets with no write give
+64 x N^2.
+
+An assertion in the register port checks at every core clock edge that
+each entry equals ``config_tau`` x N^2, which a table reloaded every cycle
+would hold whenever a lane reads it. It is armed by a load in core reset,
+because no register holds a defined value before the first one. An unknown
+reset in a four-state run does not arm it. ``config_tau``
+itself is read only by that assertion, so synthesis removes its 16
+registers.
+
+The table's registers feed the classifier's threshold multiplexer, a path
+of one cycle from a register that changes only at a snapshot. No timing
+exception is set.
+
+Netlist and layout
+------------------
+
+A synthesis of the changed RTL alone also differs in units that the change
+does not touch (5,092 cells in the ray interpolator against 5,133, for
+example), which would blur a 0.3 mW comparison. The 1.3 synthesis netlist is
+therefore the 1.1 synthesis netlist with every cone that loads or reads the
+table taken from the new synthesis, and the retired registers removed with
+the logic that only they used (``power/flow/synth_netlist.py``): 223
+registers go (the lane's 207 and ``config_tau``'s 16), 207 come in, and 620
+cells are removed and 818 added. Sign-off's equivalence proves it against
+the changed RTL.
+
+The layout is the 1.2 flow unchanged on that netlist, with the outline and
+pins of 1.1. The 207 new registers are swapped to scan flops and stitched
+by location like the rest, and the snapshot's gate passes the clock in
+shift mode through its test enable, so the chains are new and the
+integration notes give their table.
+
+Hazards and measurement
+-----------------------
+
+- The snapshot's clock grows from 57 registers to 248 (``config_tau``'s 16
+  go), and its tree is
+  built and balanced with the rest of ``clk``.
+- The clock's mean arrival over every register must stay within 5 ps of
+  1.1's at SS, TT and FF, for ``clk`` and ``hclk``, as for 1.2. The
+  interface is judged as a chip balanced to 1.1 sees it: each port class's
+  worst slack (setup at SS, hold at FF), corrected by its clock's mean
+  shift, must stay non-negative, the depth inputs' hold slack at FF must
+  exceed the shift, and the register-to-output hold at FF so corrected must
+  be at least 32.3 ps (1.1's 37.3 ps less 5 ps). The port registers' own
+  mean is printed and not judged, because it mixes the registers that
+  capture the inputs with those that launch the outputs.
+- The change is judged by a pair at the clock-tree stage (the layout tool's
+  estimate with the workload's activity on each netlist, as for 1.2), and
+  the routed layout only on sign-off's power check against the 1.1
+  baseline.
+
 Reference model
 ===============
 
