@@ -169,6 +169,14 @@ xcheck: $(CHECK_RTL_FILES) $(CHECK_BENCH)
 	done
 	python3 scripts/xcheck.py $(addprefix $(XCHECK)/,$(addsuffix .log,$(XCHECK_RUNS)))
 
+# A run that passes its bench with a failed assertion of the RTL must fail.
+.PHONY: xcheck-fails-assertion
+xcheck-fails-assertion:
+	mkdir -p build/tests
+	! python3 scripts/xcheck.py tests/cases/xcheck_assertion.log > build/tests/xcheck_assertion.out
+	cat build/tests/xcheck_assertion.out
+	grep -q "1 failed assertions" build/tests/xcheck_assertion.out
+
 # Sign-off of the released layout: the command, then every project check,
 # each to its own log
 # The command stays off the line that calls make, because make -n runs such
