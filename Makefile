@@ -32,10 +32,10 @@ run_layout = $(LAYOUT_RUN) flow/$(1).tcl > $(FLOW)/logs/$(1).log 2>&1 \
              || { tail -30 $(FLOW)/logs/$(1).log; exit 1; }
 
 # Everything from the committed files: the 1.0 layout to GDS, the 1.1 ECO on
-# it, the 1.2 layout, and the hand-off views of all three
+# it, the 1.2 and 1.3 layouts, and the hand-off views of all four
 .DEFAULT_GOAL := all
 .PHONY: all
-all: finish eco views eco-layout eco-views recovery-layout recovery-views
+all: finish eco views eco-layout eco-views recovery-layout recovery-views power-layout power-views
 
 .PHONY: cells synth floorplan place reports early check-floorplan check-cells \
         check-cells-fails check-floorplan-fails picture clean
@@ -129,16 +129,18 @@ include scripts/checks.mk
 include scripts/closure.mk
 include eco/eco.mk
 include recovery/recovery.mk
+include power/power.mk
 
 # Continuous integration: the function checks, the model, and the flow at full
 # size through detailed routing with its checks and the equivalence proof, for
-# the released design, the 1.1 ECO on its layout and the 1.2 layout. The function checks
-# and the flow use 8 threads each and run side by side; the patched sources
-# are made first, since both parts read them.
-.PHONY: ci ci-function ci-flow ci-slack ci-eco-slack ci-recovery-slack
+# the released design, the 1.1 ECO on its layout, and the 1.2 and 1.3
+# layouts. The function checks and the flow use 8 threads each and run side
+# by side, and so do the 1.2 and 1.3 layouts once the function checks are
+# done. The patched sources are made first, since both parts read them.
+.PHONY: ci ci-function ci-flow ci-slack ci-eco-slack ci-recovery ci-recovery-slack ci-power ci-power-slack
 
 ci:
-	$(MAKE) eco-sources
+	$(MAKE) eco-sources power-sources
 	$(MAKE) -j 2 ci-function ci-flow
 
 ci-flow: model
@@ -151,14 +153,25 @@ ci-flow: model
 	$(MAKE) -j 1 ci-eco-slack
 	$(MAKE) -j 1 eco-check-equiv EQUIV_BUDGET=900
 	$(MAKE) -j 1 eco-check-views eco-check-views-fails
+	$(MAKE) -j 1 $(REC_SCRIPTS)/scripts.done $(POW_NETLIST)
+	$(MAKE) -j 2 ci-recovery ci-power
+
+ci-recovery:
 	$(MAKE) -j 1 recovery-layout
 	$(MAKE) -j 1 ci-recovery-slack
 	$(MAKE) -j 1 recovery-check-equiv EQUIV_BUDGET=900
+
+ci-power:
+	$(MAKE) -j 1 power-layout
+	$(MAKE) -j 1 ci-power-slack
+	$(MAKE) -j 1 power-check-equiv EQUIV_BUDGET=900
 
 ci-function:
 	signoff run signoff/teesta_fpf.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
 	signoff run signoff/teesta_fpf_eco.toml --only lock,design,bench,coverage,mutants -j 8 \
 	    --out build/signoff/ci_eco_function
+	signoff run signoff/teesta_fpf_1_3.toml --only design,bench,coverage,mutants -j 8 \
+	    --out build/signoff/ci_power_function
 
 # Negative slack on the routed design fails unless signoff/pending lists it
 ci-slack: $(FLOW)/8_eco.odb
@@ -169,4 +182,7 @@ ci-eco-slack: $(ECO_FLOW)/8_eco.odb
 
 ci-recovery-slack: $(REC_FLOW)/8_eco.odb
 	signoff run signoff/teesta_fpf_1_2.toml --only slack -j 8 --out build/signoff/ci_recovery_slack
+
+ci-power-slack: $(POW_FLOW)/8_eco.odb
+	signoff run signoff/teesta_fpf_1_3.toml --only slack -j 8 --out build/signoff/ci_power_slack
 

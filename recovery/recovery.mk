@@ -190,29 +190,6 @@ recovery-check-arrival-fails:
 	grep -q "FAIL: clk registers at slow moved" $(REC_CHECKS)/arrival_bad.out
 	test $$(grep -c '^FAIL' $(REC_CHECKS)/arrival_bad.out) = 1
 
-# Sign-off of 1.2 whole, with the lock and the rebuilt views of 1.0 and 1.1,
-# which take seconds. The older releases' whole sign-offs are a target of
-# their own, one whole run at a time.
-.PHONY: signoff signoff-older
-signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory recovery-signoff || status=1; \
-	$(MAKE) --no-print-directory views eco-views || status=1; \
-	for config in teesta_fpf teesta_fpf_eco; do \
-	    signoff run signoff/$$config.toml --only rebuilt,lock --out build/signoff/$${config}_rebuilt \
-	        > build/signoff/$${config}_rebuilt.log 2>&1; \
-	    echo "$$config rebuilt,lock: $$(tail -1 build/signoff/$${config}_rebuilt.log)"; \
-	    tail -1 build/signoff/$${config}_rebuilt.log | grep -q '^SIGNOFF PARTIAL' \
-	        && ! grep -q '^FAIL' build/signoff/$${config}_rebuilt.log || status=1; \
-	done; \
-	exit $$status
-
-signoff-older:
-	@status=0; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	$(MAKE) --no-print-directory signoff-released || status=1; \
-	exit $$status
-
 # Picture of the 1.2 routed layout
 .PHONY: recovery-picture
 recovery-picture: $(REC_FLOW)/8_eco.odb
