@@ -1,151 +1,168 @@
-diff -ru a/rtl/fpf_classifier.v b/rtl/fpf_classifier.v
+diff -ru a/rtl/fpf_classifier.v c/rtl/fpf_classifier.v
 --- a/rtl/fpf_classifier.v	2026-12-26 21:50:56.010669179 +0000
-+++ b/rtl/fpf_classifier.v	2026-12-26 21:51:15.624176970 +0000
-@@ -2,12 +2,12 @@
- // class. For the grazing test each of |n.P|, |n|^2 and |P|^2 is cut to 16 bits with its
++++ c/rtl/fpf_classifier.v	2026-12-26 22:43:26.482108750 +0000
+@@ -3,11 +3,13 @@
  // shift kept, so that every product stays within 16 x 16 (taken as two 16 x 8 halves) and
  // the shifts are settled in one exact compare at the end. The |P|^2 side starts from the
--// centre point two cycles ahead of the normal, and TAU * N^2 comes from a table that
+ // centre point two cycles ahead of the normal, and TAU * N^2 comes from a table that
 -// follows cfg_tau.
-+// centre point two cycles ahead of the normal, and TAU * N^2 comes from the register
-+// port's table.
++// copies cfg_tau whenever the configuration changes.
  module fpf_classifier (
    input clk,
    input [15:0] cfg_cos2,
--  input [15:0] cfg_tau,
-+  input [206:0] cfg_tau_table,
+   input [15:0] cfg_tau,
++  input tau_load,
++  input test_enable,
    input [47:0] point,
    input [47:0] normal,
    input [17:0] trace,
-@@ -31,20 +31,13 @@
+@@ -31,9 +33,17 @@
    integer i;
  
    // TAU * N^2 for N = 1 to 9
 -  // The table follows cfg_tau a cycle late, which is harmless because the configuration
 -  // is taken long before the first pixel of a frame.
++  // The table loads at the lane's first clock edge after a configuration
++  // change, which is the first edge at which it is read for a new value.
    wire [22:0] tau_table [0:15];
++  wire table_clk;
++
++  fpf_clock_gate u_table_gate (
++    .clk(clk),
++    .enable(tau_load),
++    .test_enable(test_enable),
++    .gclk(table_clk)
++  );
  
    genvar entry;
    generate
-     for (entry = 0; entry < 16; entry = entry + 1) begin : table_entry
+@@ -41,10 +51,25 @@
        if (entry >= 1 && entry <= 9) begin : used
--        reg [22:0] value;
--
+         reg [22:0] value;
+ 
 -        always @(posedge clk)
--          value <= cfg_tau * (entry * entry);
--
--        assign tau_table[entry] = value;
-+        assign tau_table[entry] = cfg_tau_table[23 * (entry - 1) +: 23];
++        always @(posedge table_clk)
+           value <= cfg_tau * (entry * entry);
+ 
+         assign tau_table[entry] = value;
++
++        // A table reloaded at every edge would hold cfg_tau x N^2 at each
++        // edge without a pending load. The check is armed by the first load,
++        // since no register holds a defined value before it.
++        reg check_armed = 1'b0;
++
++        always @(posedge clk) begin
++          if (tau_load)
++            check_armed <= 1'b1;
++        end
++
++        always @(posedge clk) begin
++          if (check_armed && !tau_load)
++            assert (value == cfg_tau * (entry * entry));
++        end
        end else begin : unused
          assign tau_table[entry] = 23'd0;
        end
-diff -ru a/rtl/fpf_lane.v b/rtl/fpf_lane.v
+diff -ru a/rtl/fpf_lane.v c/rtl/fpf_lane.v
 --- a/rtl/fpf_lane.v	2026-12-26 21:50:56.011209140 +0000
-+++ b/rtl/fpf_lane.v	2026-12-26 21:51:15.469291678 +0000
-@@ -7,7 +7,7 @@
-   input [143:0] in_depth,
++++ c/rtl/fpf_lane.v	2026-12-26 22:43:26.481915218 +0000
+@@ -8,6 +8,8 @@
    input [431:0] in_point,
    input [15:0] cfg_cos2,
--  input [15:0] cfg_tau,
-+  input [206:0] cfg_tau_table,
+   input [15:0] cfg_tau,
++  input tau_load,
++  input test_enable,
    input [3:0] cfg_min_support,
    output out_valid,
    output [15:0] out_depth,
-@@ -121,7 +121,7 @@
-   fpf_classifier u_classifier (
+@@ -122,6 +124,8 @@
      .clk(clk),
      .cfg_cos2(cfg_cos2),
--    .cfg_tau(cfg_tau),
-+    .cfg_tau_table(cfg_tau_table),
+     .cfg_tau(cfg_tau),
++    .tau_load(tau_load),
++    .test_enable(test_enable),
      .point(point_pipe[POINT_DELAY]),
      .normal(normal),
      .trace(trace),
-diff -ru a/rtl/fpf_regs.v b/rtl/fpf_regs.v
+diff -ru a/rtl/fpf_regs.v c/rtl/fpf_regs.v
 --- a/rtl/fpf_regs.v	2026-12-26 21:50:56.011712672 +0000
-+++ b/rtl/fpf_regs.v	2026-12-26 22:05:07.948029132 +0000
-@@ -26,7 +26,7 @@
++++ c/rtl/fpf_regs.v	2026-12-26 22:43:26.481330754 +0000
+@@ -23,6 +23,7 @@
+     input         test_enable,
+     input         snap_req,
+     output        snap_done,
++    output        cfg_load,
      output [10:0] cfg_width,
      output [9:0]  cfg_height,
      output [15:0] cfg_cos2,
--    output [15:0] cfg_tau,
-+    output [206:0] cfg_tau_table,
-     output [3:0]  cfg_min_support,
-     output        grid_valid,
-     output [5:0]  grid_gx,
-@@ -497,11 +497,45 @@
-         end
+@@ -473,10 +474,11 @@
+ 
+     // configuration copy
+     wire config_clk;
++    wire config_load = snap_capture | core_reset;
+ 
+     fpf_clock_gate u_config_gate (
+         .clk         (clk),
+-        .enable      (snap_capture | core_reset),
++        .enable      (config_load),
+         .test_enable (test_enable),
+         .gclk        (config_clk)
+     );
+@@ -498,6 +500,7 @@
      end
  
-+    // Residual thresholds, TAU x N^2 for N = 1 to 9, for every lane
-+    // The table loads with config_tau on the snapshot's clock, so it changes
-+    // only where the configuration does and draws no clock power in a frame.
-+    genvar entry;
-+    generate
-+        for (entry = 1; entry <= 9; entry = entry + 1) begin : tau_entry
-+            reg [22:0] value;
-+
-+            always @(posedge config_clk) begin
-+                if (core_reset)
-+                    value <= TAU_RESET * (entry * entry);
-+                else
-+                    value <= snap_hold[52:37] * (entry * entry);
-+            end
-+
-+            assign cfg_tau_table[23 * (entry - 1) +: 23] = value;
-+
-+            // A table reloaded from config_tau at every clock edge would
-+            // hold config_tau x N^2 whenever a lane reads it. The check is
-+            // armed by the first core reset, since no register holds a
-+            // defined value before it.
-+            reg check_armed = 1'b0;
-+
-+            always @(posedge config_clk) begin
-+                if (core_reset)
-+                    check_armed <= 1'b1;
-+            end
-+
-+            always @(posedge clk) begin
-+                if (check_armed)
-+                    assert (value == config_tau * (entry * entry));
-+            end
-+        end
-+    endgenerate
-+
      assign snap_done = snap_done_q;
++    assign cfg_load = config_load;
      assign cfg_width = config_width;
      assign cfg_height = config_height;
      assign cfg_cos2 = config_cos2;
--    assign cfg_tau = config_tau;
-     assign cfg_min_support = config_min_support;
- 
-     // grid word out
-diff -ru a/rtl/teesta_fpf.v b/rtl/teesta_fpf.v
+diff -ru a/rtl/teesta_fpf.v c/rtl/teesta_fpf.v
 --- a/rtl/teesta_fpf.v	2026-12-26 21:50:56.011110665 +0000
-+++ b/rtl/teesta_fpf.v	2026-12-26 21:51:08.890813885 +0000
-@@ -234,7 +234,7 @@
++++ c/rtl/teesta_fpf.v	2026-12-26 23:38:57.755881583 +0000
+@@ -231,6 +231,7 @@
+     // Register port
+     wire snap_req;
+     wire snap_done;
++    wire cfg_load;
      wire [10:0] cfg_width;
      wire [9:0] cfg_height;
      wire [15:0] cfg_cos2;
--    wire [15:0] cfg_tau;
-+    wire [206:0] cfg_tau_table;
-     wire [3:0] cfg_min_support;
-     wire [5:0] grid_gx;
-     wire [4:0] grid_gy;
-@@ -268,7 +268,7 @@
+@@ -265,6 +266,7 @@
+         .test_enable     (scan_en),
+         .snap_req        (snap_req),
+         .snap_done       (snap_done),
++        .cfg_load        (cfg_load),
          .cfg_width       (cfg_width),
          .cfg_height      (cfg_height),
          .cfg_cos2        (cfg_cos2),
--        .cfg_tau         (cfg_tau),
-+        .cfg_tau_table   (cfg_tau_table),
-         .cfg_min_support (cfg_min_support),
-         .grid_valid      (grid_valid),
-         .grid_gx         (grid_gx),
-@@ -417,7 +417,7 @@
-                 .in_depth        (lane_depth[144 * l +: 144]),
+@@ -389,6 +391,21 @@
+         .busy                 (line_busy)
+     );
+ 
++    // Threshold table reloads, one request a lane
++    // A lane's table copies cfg_tau at the lane's first clock edge after the
++    // configuration changes, which comes late when the lane is idle. A
++    // request set at an edge where the lane also runs waits for the next.
++    reg [LANES-1:0] tau_load;
++
++    always @(posedge clk) begin
++        for (i = 0; i < LANES; i = i + 1) begin
++            if (cfg_load)
++                tau_load[i] <= 1'b1;
++            else if (lane_enable[i])
++                tau_load[i] <= 1'b0;
++        end
++    end
++
+     // Back-projection and lanes
+     wire [LANES*16-1:0] lane_out_depth;
+     wire [LANES*2-1:0] lane_out_class;
+@@ -418,6 +435,8 @@
                  .in_point        (lane_point[432 * l +: 432]),
                  .cfg_cos2        (cfg_cos2),
--                .cfg_tau         (cfg_tau),
-+                .cfg_tau_table   (cfg_tau_table),
+                 .cfg_tau         (cfg_tau),
++                .tau_load        (tau_load[l]),
++                .test_enable     (scan_en),
                  .cfg_min_support (cfg_min_support),
                  .out_valid       (lane_out_valid[l]),
                  .out_depth       (lane_out_depth[16 * l +: 16]),
