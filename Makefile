@@ -153,7 +153,7 @@ ci-flow: model
 	$(MAKE) -j 1 ci-eco-slack
 	$(MAKE) -j 1 eco-check-equiv EQUIV_BUDGET=900
 	$(MAKE) -j 1 eco-check-views eco-check-views-fails
-	$(MAKE) -j 1 $(REC_SCRIPTS)/scripts.done $(POW_NETLIST)
+	$(MAKE) -j 1 $(POW_SCRIPTS)/scripts.done $(POW_NETLIST) $(REC_FLOW)/5_cts.odb
 	$(MAKE) -j 2 ci-recovery ci-power
 
 ci-recovery:

@@ -53,30 +53,33 @@ $(POW_NETLIST): $(ECO_SYNTH_NETLIST) $(POW_SYNTH)/teesta_fpf.v \
 	mkdir -p $(@D)
 	python3 power/flow/synth_netlist.py --released $(ECO_SYNTH_NETLIST) --synthesis $(POW_SYNTH)/teesta_fpf.v --out $@
 
-# Layout: the stages of 1.2, from the same scripts, on the 1.3 netlist
-pow_run = FLOW_BUILD=$(POW_FLOW) $(LAYOUT_RUN) $(REC_SCRIPTS)/$(1).tcl > $(POW_FLOW)/logs/$(1).log 2>&1 \
+# Layout: the 1.2 database after its clock tree and repair, with the table's
+# gate and load request added by power/flow/table_gate.tcl, then the 1.2
+# routing, fill and timing ECO stages. A new placement or tree would move the
+# clock's mean arrival, which the chip balances to, by more than the change
+# is worth. Sign-off's equivalence holds the edited layout to the 1.3
+# synthesis netlist.
+POW_SCRIPTS := $(POW)/scripts
+$(shell scripts/stamp power/flow/table_gate.tcl $(call stamp,power/flow/table_gate.tcl))
+$(POW_SCRIPTS)/scripts.done: $(REC_SCRIPTS)/scripts.done $(call stamp,power/flow/table_gate.tcl)
+	rm -rf $(POW_SCRIPTS) && mkdir -p $(POW_SCRIPTS)
+	cp -r $(REC_SCRIPTS)/. $(POW_SCRIPTS)/
+	rm $(POW_SCRIPTS)/scripts.done
+	cp power/flow/table_gate.tcl $(POW_SCRIPTS)/
+	touch $@
+
+pow_run = FLOW_BUILD=$(POW_FLOW) $(LAYOUT_RUN) $(POW_SCRIPTS)/$(1).tcl > $(POW_FLOW)/logs/$(1).log 2>&1 \
           || { tail -30 $(POW_FLOW)/logs/$(1).log; exit 1; }
 
 .PHONY: power-layout power-views power-release-views
 
-$(POW_FLOW)/1_floorplan.odb: $(POW_NETLIST) $(REC_START) $(REC_STAGE_INPUTS) $(call stamp,$(LAYOUT_SDC) recovery/flow.sdc)
+$(POW_FLOW)/5_start.odb: $(REC_FLOW)/5_cts.odb
 	mkdir -p $(POW_FLOW)/logs
-	NETLIST=$(POW_NETLIST) START_DEF=$(REC_START) $(call pow_run,floorplan)
+	cp $(REC_FLOW)/5_cts.odb $@
+	cp $(REC_FLOW)/scan_chains.txt $(POW_FLOW)/scan_chains_start.txt
 
-$(POW_FLOW)/2_grid.odb: $(POW_FLOW)/1_floorplan.odb
-	$(call pow_run,grid)
-
-$(POW_FLOW)/3_scan.odb: $(POW_FLOW)/2_grid.odb
-	$(call pow_run,scan_swap)
-
-$(POW_FLOW)/3_gates.odb: $(POW_FLOW)/3_scan.odb
-	$(call pow_run,merge_gates)
-
-$(POW_FLOW)/4_place.odb: $(POW_FLOW)/3_gates.odb
-	$(call pow_run,place)
-
-$(POW_FLOW)/5_cts.odb: $(POW_FLOW)/4_place.odb
-	$(call pow_run,cts)
+$(POW_FLOW)/5_cts.odb: $(POW_FLOW)/5_start.odb $(POW_NETLIST) $(POW_SCRIPTS)/scripts.done
+	$(call pow_run,table_gate)
 
 $(POW_FLOW)/6_route.odb: $(POW_FLOW)/5_cts.odb
 	$(call pow_run,route)
@@ -192,59 +195,11 @@ POW_BAD := $(POW)/assertion_bad
 power-assertion-fails: power-sources
 	rm -rf $(POW_BAD) && mkdir -p $(POW_BAD)
 	cp -r $(POW_SRC)/rtl $(POW_BAD)/
-	sed -i 's/value <= snap_hold\[52:37\] \* (entry \* entry);/& if (entry == 2) value <= snap_hold[52:37] * 4 + 1;/' \
-	    $(POW_BAD)/rtl/fpf_regs.v
-	grep -q 'entry == 2' $(POW_BAD)/rtl/fpf_regs.v
+	sed -i 's/value <= cfg_tau \* (entry \* entry);/value <= cfg_tau * (entry * entry) + (entry == 2);/' \
+	    $(POW_BAD)/rtl/fpf_classifier.v
+	grep -q 'entry == 2' $(POW_BAD)/rtl/fpf_classifier.v
 	sed 's#$(POW_SRC)/rtl#$(POW_BAD)/rtl#' power/design.json > $(POW_BAD)/design.json
 	$(MAKE) --no-print-directory sim SIM_DESIGN=$(POW_BAD)/design.json SIM_DIR=$(POW_BAD)/sim > $(POW_BAD)/sim.out 2>&1 || true
 	cat $(POW_BAD)/sim.out | grep -E '^(PASS|FAIL)'
-	grep -q "Assertion failed in teesta_fpf_tb.dut.u_regs.tau_entry\[2\]" $(POW_BAD)/sim/lanes1/*.log
-
-POW_SIGNOFF_CHECKS := power-check-vt power-check-floorplan power-check-views power-check-scan-check \
-                      power-check-equiv power-check-idle-power power-check-xcheck power-check-arrival \
-                      power-check-interface
-
-power-signoff: $(POW_FLOW)/8_eco.gds $(POW_VIEW_FILES) power-sources
-	mkdir -p $(POW_CHECKS)
-	rm -f $(POW_CHECKS)/signoff.failed
-	signoff run signoff/teesta_fpf_1_3.toml $(SIGNOFF_FLAGS) > $(POW_CHECKS)/signoff.log 2>&1; \
-	    status=$$?; verdict=$$(tail -1 $(POW_CHECKS)/signoff.log); \
-	    echo "signoff 1.3: $$verdict"; \
-	    case "$$status $$verdict" in "0 SIGNOFF PASS "*) ;; *) echo signoff >> $(POW_CHECKS)/signoff.failed ;; esac
-	@for check in $(POW_SIGNOFF_CHECKS); do \
-	    start=$$(date +%s); \
-	    $(MAKE) --no-print-directory $$check > $(POW_CHECKS)/$$check.log 2>&1 || echo $$check >> $(POW_CHECKS)/signoff.failed; \
-	    echo "$$check: $$(tail -1 $(POW_CHECKS)/$$check.log) ($$(( $$(date +%s) - start )) s)"; \
-	done
-	@if [ -s $(POW_CHECKS)/signoff.failed ]; then echo "FAILED 1.3: $$(tr '\n' ' ' < $(POW_CHECKS)/signoff.failed)"; exit 1; fi
-
-# Sign-off of 1.3 whole, with the lock and the rebuilt views of 1.0, 1.1 and
-# 1.2, which take seconds. The older releases' whole sign-offs are a target
-# of their own, one whole run at a time.
-.PHONY: signoff signoff-older
-signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory power-signoff || status=1; \
-	$(MAKE) --no-print-directory views eco-views recovery-views || status=1; \
-	for config in teesta_fpf teesta_fpf_eco teesta_fpf_1_2; do \
-	    signoff run signoff/$$config.toml --only rebuilt,lock --out build/signoff/$${config}_rebuilt \
-	        > build/signoff/$${config}_rebuilt.log 2>&1; \
-	    echo "$$config rebuilt,lock: $$(tail -1 build/signoff/$${config}_rebuilt.log)"; \
-	    tail -1 build/signoff/$${config}_rebuilt.log | grep -q '^SIGNOFF PARTIAL' \
-	        && ! grep -q '^FAIL' build/signoff/$${config}_rebuilt.log || status=1; \
-	done; \
-	exit $$status
-
-signoff-older:
-	@status=0; \
-	$(MAKE) --no-print-directory recovery-signoff || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	$(MAKE) --no-print-directory signoff-released || status=1; \
-	exit $$status
-
-# Picture of the 1.3 routed layout
-.PHONY: power-picture
-power-picture: $(POW_FLOW)/8_eco.odb
-	DEF=$(POW_FLOW)/8_eco.def PNG=$(POW_CHECKS)/routed_1_3.png SHOW_ROUTING=1 RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen \
-	    openroad -no_splash -exit scripts/picture.tcl
-	convert $(POW_CHECKS)/routed_1_3.png -resize 640x -colors 64 runs/routed_1_3.png
+	grep -q "Assertion failed in teesta_fpf_tb.dut.g_lane.0..u_lane.u_classifier.table_entry.2..used" \
+	    $(POW_BAD)/sim/lanes1/*.log

@@ -104,7 +104,13 @@ def main():
     removed = {cell for cell, keys in users.items() if keys <= changed | gone}
     removed |= {old.registers[key] for key in retired}
 
+    # Kept registers that the new netlist clocks from a new gate
     reconnect = {}
+    for key in old.registers.keys() & new.registers.keys():
+        clock = new.netlist.pins[new.registers[key]].get("CLK")
+        driver = new.netlist.drivers.get(clock) if clock else None
+        if driver and register_key(driver[0]) in added:
+            reconnect.setdefault(old.registers[key], {})["CLK"] = net_ref(clock)
     for key in changed:
         register, pin = key
         if pin == "port":
@@ -151,8 +157,10 @@ def main():
     lines += [f"  wire {verilog_name(net)};\n" for net in sorted(new_wires)]
     lines += kept + written + ["endmodule\n"]
     Path(args.out).write_text("".join(lines))
+    clocks = sum("CLK" in pins for pins in reconnect.values())
     print(f"{args.out}: {len(kept) + len(written)} cells; registers retired {len(retired)}, added {len(added)}; "
-          f"endpoints changed {len(changed)}; cells removed {len(removed)}, added {len(written)}")
+          f"endpoints changed {len(changed)}; cells removed {len(removed)}, added {len(written)}; "
+          f"registers moved to a new clock gate {clocks}")
 
 
 if __name__ == "__main__":
