@@ -19,7 +19,8 @@ Rows 45 to 48 come from a reading of the release 1.2 records, and rows 49 to
 52 from a review of the release 1.3 targets against the RTL and those
 records. Rows 53 and 54 come from the review of the release 1.3 plan and its
 RTL change by a reader who had only the requirements, the plan, the records
-and the change, before the layout was kept. Run names refer to the testbench runs in ``tb/README.rst`` and to the flow runs
+and the change, before the layout was kept. Rows from 55 come from a second
+such review of the final form of the change. Run names refer to the testbench runs in ``tb/README.rst`` and to the flow runs
 in ``runs/``.
 
 .. list-table::
@@ -457,10 +458,12 @@ in ``runs/``.
        TAU 64 into a frame at TAU 100, and at LANES 2 and 3 a shared load
        request is cleared by the first lane to wake.
      - serious
-     - The table moves beside ``config_tau`` onto the snapshot's gated
-       clock and loads at the same edge from the same field, one table for
-       every lane. ``rst_n`` alone after a write of 200 gives 200 at the
-       next snapshot, and both resets with no write give 64.
+     - Each lane keeps a load request, set where the configuration copy
+       loads and cleared at that lane's next clock edge, and its table loads
+       behind its own gate at that edge. (A first form moved one table onto
+       the snapshot's gated clock; its layout moved the clock's arrival, see
+       the run record.) ``rst_n`` alone after a write of 200 gives 200 at
+       the next snapshot, and both resets with no write give 64.
      - Testbench runs ``b2b`` (TAU 100, 32, 200, 16 and 65,535), ``resets``
        and ``registers`` at LANES 1 to 3 on the patched RTL.
    * - 50
@@ -489,17 +492,17 @@ in ``runs/``.
        keeps its pending row.
      - ``rebuilt`` and ``lock`` of 1.2 in ``make signoff``.
    * - 53
-     - The table's assertion was armed at the first edge of the snapshot's
-       clock, whatever that edge loaded. From an unknown start the clock
+     - In the first form of the change, the table's assertion was armed at
+       the first edge of the snapshot's clock, whatever that edge loaded. From an unknown start the clock
        gate's enable is unknown, so the gated clock makes an unknown edge at
        the first core clock edge, arms the check, and it fails four times in
        each of the nine entries before the reset load lands. Eight of the
        eleven runs exit with an error in four states although the bench
        passes.
      - moderate
-     - The check is armed only by a load in core reset, which an unknown
-       reset does not make. The four-state check also fails a run with a
-       failed assertion.
+     - The check is armed only by a real load, which an unknown enable does
+       not make (in the final form, by the lane's load request). The
+       four-state check also fails a run with a failed assertion.
      - ``make power-sim-four-state`` and ``make power-check-xcheck`` on the
        patched RTL; ``make xcheck-fails-assertion``.
    * - 54
@@ -511,3 +514,29 @@ in ``runs/``.
      - The integration notes give the 1.3 chain table from the layout's
        chain list, by polarity.
      - Scan shift simulation through every chain of 1.3.
+   * - 55
+     - No test notices if the saving is undone: a request that never clears,
+       or the table gate's enable held high, passes every run at LANES 1 to
+       3 with the assertion silent, since the table then loads as in 1.2.
+     - moderate
+     - None in the RTL. Such a mutant changes no output, so it is left to
+       sign-off's proof, and the saving itself is measured by sign-off's
+       power check on the routed layout.
+     - Mutant run of the patched RTL; power check of 1.3.
+   * - 56
+     - The RTL comment said that a lane's clock is stopped while the
+       snapshot is taken. A reset that arrives during the capture runs the
+       lanes at that edge (21 such edges in the ``resets`` and
+       ``crossings`` runs). The request is still right, because setting it
+       wins over clearing it.
+     - minor
+     - Comment and plan corrected.
+     - Testbench runs ``resets`` and ``crossings`` on the patched RTL.
+   * - 57
+     - At LANES 2 and 3 lane 0 always wakes with or after the other lanes in
+       the bench, so a request of every lane cleared by lane 0's enable
+       would pass, although the RTL clears each lane's own.
+     - minor
+     - Listed as a weakness of the locked bench, which this release does
+       not change.
+     - None.

@@ -1299,12 +1299,13 @@ Power closure (release 1.3)
 ===========================
 
 Release 1.3 meets the power goal of 1.2 with one RTL change. The residual
-test's table of TAU x N^2 moves from each lane onto the snapshot's clock in
-the register port, and the 1.2 layout flow runs on the changed netlist.
-The goals are those of 1.2 unchanged: standard cells at most 42.140 mW, the
-total at most 83.6098 mW, the SRAMs at most 36.7874 mW, and the workload
-between 239,082 and 241,485 ns, on sign-off's power check with 1.1's
-settings. Release 1.2 stays as it was handed off.
+test's table of TAU x N^2 in each lane gets a clock gate that opens only
+when the configuration has changed, and the change is made on the 1.2
+database from its clock tree stage on. The goals are those of 1.2
+unchanged: standard cells at most 42.140 mW, the total at most 83.6098 mW,
+the SRAMs at most 36.7874 mW, and the workload between 239,082 and
+241,485 ns, on sign-off's power check with 1.1's settings. Release 1.2
+stays as it was handed off.
 
 Register census
 ---------------
@@ -1326,8 +1327,8 @@ ray interpolator ``pair_slope``              66    0.097   2.0-54%    a new grid
 ray interpolator ``pair_base``               63    0.092   2.3-66%    as ``pair_slope``
 line buffer ``queue_count``                  24    0.038   0.1-0.3%   a read request or its answer
 classifier ``threshold``                     23    0.037   3.3-6.8%   none, a pipeline stage
-lane ``count_pipe``, ``valid_pipe`` and      about 0.16    0.3-18%    none, pipeline stages
-other pipeline bits                          150
+lane ``count_pipe``                           20    0.031   3.2-18%    none, a pipeline stage
+the other 163 groups                         310   0.440   under 5%   none in most, pipeline bits
 register port event counters (five)          80    0.040   0.00%      a status event, on ``hclk``
 output ``level``                             6     0.009   0.00%      a sink stall
 hold buffers on scan paths                   2,048 0.133              not registers, see below
@@ -1353,60 +1354,74 @@ The change
 ----------
 
 In 1.2 each lane reloads its table from ``cfg_tau`` at every edge of the
-lane's clock, which runs through the whole burst. The table is needed only
-as the configuration copy ``config_tau`` times N^2, and ``config_tau``
+lane's clock, which runs through the whole burst, although ``cfg_tau``
 changes only at the edges of the snapshot's gated clock (the core reset and
-each snapshot). In 1.3 the register port holds one table for every lane on
-that clock. At each of its edges the table loads the reset value times N^2
-in core reset, and the snapshot's TAU field times N^2 otherwise, the same
-edge and source as ``config_tau``. The lanes read the 9 x 23 bits as
-``cfg_tau_table``.
+each snapshot). In 1.3 each lane's table has a clock gate of its own
+(``u_table_gate``), whose enable is a load request of that lane
+(``tau_load``). The request is a register on the core clock. It is set at
+every edge where the configuration copy loads (``cfg_load``, the enable of
+the snapshot's gate) and cleared at the next edge where the lane's own clock
+runs (``lane_enable``). The table therefore loads ``cfg_tau`` x N^2 at the
+lane's first clock edge after each change of the configuration, which is
+the edge at which the ungated table took the new value, and holds between.
+The threshold register reads the same table value at every lane edge as it
+did in 1.2.
 
-Every lane's clock is stopped while the snapshot is taken, so a table in
-the lane loaded by the snapshot's pulse would miss it. The table on the
-snapshot's own clock has no such hazard, and one table serves LANES 1 to 3,
-so no lane can clear another's request. The resets behave as before.
-``rst_n`` alone loads 64 x N^2, and the next frame's snapshot loads the TAU
-that was written (200 if 200 was written). Both resets with no write give
-64 x N^2.
+A lane's clock is stopped while the snapshot is taken, unless a reset
+arrives during the capture, so a load pulse at the snapshot would not reach
+the table. The request waits for the lane's next edge instead, and setting
+it wins over clearing it at an edge where both happen. Each lane clears
+only its own, so at LANES 2 and 3 a lane that wakes first cannot leave
+another stale. The resets behave
+as before. ``rst_n`` alone loads 64 x N^2, and the next frame's snapshot
+loads the TAU that was written (200 if 200 was written). Both resets with
+no write give 64 x N^2.
 
-An assertion in the register port checks at every core clock edge that
-each entry equals ``config_tau`` x N^2, which a table reloaded every cycle
-would hold whenever a lane reads it. It is armed by a load in core reset,
-because no register holds a defined value before the first one. An unknown
-reset in a four-state run does not arm it. ``config_tau``
-itself is read only by that assertion, so synthesis removes its 16
-registers.
-
-The table's registers feed the classifier's threshold multiplexer, a path
-of one cycle from a register that changes only at a snapshot. No timing
-exception is set.
+An assertion in the classifier checks, at every lane clock edge without a
+pending request, that each entry equals ``cfg_tau`` x N^2, which the
+ungated table would hold there. It is armed by the first load, because no
+register holds a defined value before it, and an unknown request in a
+four-state run does not arm it. The new gate takes ``scan_en`` as its test
+enable like every other gate, and ``tau_load`` is a scan register like the
+rest.
 
 Netlist and layout
 ------------------
 
 A synthesis of the changed RTL alone also differs in units that the change
-does not touch (5,092 cells in the ray interpolator against 5,133, for
-example), which would blur a 0.3 mW comparison. The 1.3 synthesis netlist is
-therefore the 1.1 synthesis netlist with every cone that loads or reads the
-table taken from the new synthesis, and the retired registers removed with
-the logic that only they used (``power/flow/synth_netlist.py``): 223
-registers go (the lane's 207 and ``config_tau``'s 16), 207 come in, and 620
-cells are removed and 818 added. Sign-off's equivalence proves it against
-the changed RTL.
+does not touch, which would blur a 0.3 mW comparison. The 1.3 synthesis
+netlist is therefore the 1.1 synthesis netlist with the cones of the new
+registers and gates taken from the new synthesis, and the table's registers
+moved onto the new gate (``power/flow/synth_netlist.py``): the gate and the
+request register come in with 8 cells of logic, and 207 registers change
+their clock. Sign-off's equivalence proves it against the changed RTL.
 
-The layout is the 1.2 flow unchanged on that netlist, with the outline and
-pins of 1.1. The 207 new registers are swapped to scan flops and stitched
-by location like the rest, and the snapshot's gate passes the clock in
-shift mode through its test enable, so the chains are new and the
-integration notes give their table.
+The layout is the 1.2 database after its clock tree and repair, with the
+change made there (``power/flow/table_gate.tcl``), and then the 1.2 flow's
+routing, fill and timing ECO stages. In the 1.2 tree the table's 207
+registers sit on eight leaves of one branch of the lane's clock, with 30
+other registers. Those 30 move to the nearest leaf of the same branch that
+stays ungated, and the new gate goes between the branch and the eight leaf
+buffers, so the table's registers are clocked one gate later and the rest
+of the tree stays as it was. The request register, its inverter and an
+AND-OR cell stand beside the lane gate's enable register, and the request
+joins that register's scan chain right after it. Repair, legalisation and
+the later stages then run as in 1.2.
+
+Two layouts from a new placement were tried first. With global placement
+the tree builder gave both trees a level more, and the clock's mean arrival
+moved up to 17.9 ps (``hclk`` at SS) on a netlist that differs in 10 cells.
+Placement seeded with the 1.2 places kept ``hclk`` within 3 ps but moved
+``clk`` by 9.2 ps, because the whole tree is rebuilt. The run record gives
+the figures.
 
 Hazards and measurement
 -----------------------
 
-- The snapshot's clock grows from 57 registers to 248 (``config_tau``'s 16
-  go), and its tree is
-  built and balanced with the rest of ``clk``.
+- The table's registers stand one gate deeper than the lane's other
+  registers, so they are clocked about 10 ps later at SS. They feed only
+  the threshold register, and setup and hold repair after the edit cover
+  those paths.
 - The clock's mean arrival over every register must stay within 5 ps of
   1.1's at SS, TT and FF, for ``clk`` and ``hclk``, as for 1.2. The
   interface is judged as a chip balanced to 1.1 sees it: each port class's
@@ -1416,6 +1431,9 @@ Hazards and measurement
   be at least 32.3 ps (1.1's 37.3 ps less 5 ps). The port registers' own
   mean is printed and not judged, because it mixes the registers that
   capture the inputs with those that launch the outputs.
+- The chains keep 1.2's order, with ``tau_load`` added to one of them, so
+  that chain is one flop longer and its polarity at ``scan_out`` flips. The
+  integration notes give the 1.3 chain table.
 - The change is judged by a pair at the clock-tree stage (the layout tool's
   estimate with the workload's activity on each netlist, as for 1.2), and
   the routed layout only on sign-off's power check against the 1.1
