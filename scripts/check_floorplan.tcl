@@ -149,7 +149,7 @@ close $file
 verdict [expr {[llength $high] == 0}] "[llength $high] signal nets routed above M7"
 
 # Scan chains, traced through the layout from each scan input
-proc clock_root {iterm} {
+proc clock_root {iterm {through_gates 1}} {
     for {set depth 0} {$depth < 64} {incr depth} {
         set net [$iterm getNet]
         if {$net eq "NULL"} { return "" }
@@ -162,6 +162,7 @@ proc clock_root {iterm} {
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
         if {[string match ICG* $master]} {
+            if {!$through_gates} { return "" }
             set iterm [$inst findITerm CLK]
         } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
             set iterm [$inst findITerm A]
@@ -258,6 +259,8 @@ dict for {clock count} $scan_chains {
 }
 
 # Root clock gates near the die centre
+# A root gate takes the core clock through buffers alone; a gate behind
+# another gate is a branch gate and stands by its registers.
 set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
 set centre_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
 lassign $clock_root_box box_width box_height
@@ -266,7 +269,7 @@ set roots 0
 foreach inst [$block getInsts] {
     set name [string map {\\ ""} [$inst getName]]
     if {![string match *.u_icg $name] || [string match *u_sram* $name]} continue
-    if {[clock_root [$inst findITerm CLK]] ne "clk"} continue
+    if {[clock_root [$inst findITerm CLK] 0] ne "clk"} continue
     incr roots
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
