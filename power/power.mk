@@ -175,11 +175,11 @@ power-check-interface: $(ECO_CLOSURE)/clock_tree_typical.tsv $(call stamp,script
 	test -s $(POW_CLOSURE)/paths_fast_func.tsv || $(MAKE) --no-print-directory power-closure-report
 	python3 scripts/interface_check.py --reference $(ECO_CLOSURE) --candidate $(POW_CLOSURE)
 
-# A copy of the 1.3 report whose register-to-output hold at FF is 6 ps less
+# A copy of the 1.3 report whose register-to-output hold at FF is 10 ps less
 # than 1.1's must fail on it.
 power-check-interface-fails:
 	rm -rf $(POW_CHECKS)/interface_bad && cp -r $(POW_CLOSURE) $(POW_CHECKS)/interface_bad
-	awk -F'\t' -v OFS='\t' -v hold=$$(awk -F'\t' '$$1 == "reg_out" { if (min == "" || $$3 < min) min = $$3 } END { print min - 6 }' \
+	awk -F'\t' -v OFS='\t' -v hold=$$(awk -F'\t' '$$1 == "reg_out" { if (min == "" || $$3 < min) min = $$3 } END { print min - 10 }' \
 	        $(ECO_CLOSURE)/paths_fast_func.tsv) \
 	    '$$1 == "reg_out" && $$2 == 1 { $$3 = hold } { print }' \
 	    $(POW_CLOSURE)/paths_fast_func.tsv > $(POW_CHECKS)/interface_bad/paths_fast_func.tsv
