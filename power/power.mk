@@ -203,3 +203,52 @@ power-assertion-fails: power-sources
 	cat $(POW_BAD)/sim.out | grep -E '^(PASS|FAIL)'
 	grep -q "Assertion failed in teesta_fpf_tb.dut.g_lane.0..u_lane.u_classifier.table_entry.2..used" \
 	    $(POW_BAD)/sim/lanes1/*.log
+
+POW_SIGNOFF_CHECKS := power-check-vt power-check-floorplan power-check-views power-check-scan-check \
+                      power-check-equiv power-check-idle-power power-check-xcheck power-check-arrival \
+                      power-check-interface
+
+power-signoff: $(POW_FLOW)/8_eco.gds $(POW_VIEW_FILES) power-sources
+	mkdir -p $(POW_CHECKS)
+	rm -f $(POW_CHECKS)/signoff.failed
+	signoff run signoff/teesta_fpf_1_3.toml $(SIGNOFF_FLAGS) > $(POW_CHECKS)/signoff.log 2>&1; \
+	    status=$$?; verdict=$$(tail -1 $(POW_CHECKS)/signoff.log); \
+	    echo "signoff 1.3: $$verdict"; \
+	    case "$$status $$verdict" in "0 SIGNOFF PASS "*) ;; *) echo signoff >> $(POW_CHECKS)/signoff.failed ;; esac
+	@for check in $(POW_SIGNOFF_CHECKS); do \
+	    start=$$(date +%s); \
+	    $(MAKE) --no-print-directory $$check > $(POW_CHECKS)/$$check.log 2>&1 || echo $$check >> $(POW_CHECKS)/signoff.failed; \
+	    echo "$$check: $$(tail -1 $(POW_CHECKS)/$$check.log) ($$(( $$(date +%s) - start )) s)"; \
+	done
+	@if [ -s $(POW_CHECKS)/signoff.failed ]; then echo "FAILED 1.3: $$(tr '\n' ' ' < $(POW_CHECKS)/signoff.failed)"; exit 1; fi
+
+# Sign-off of 1.3 whole, with the lock and the rebuilt views of 1.0, 1.1 and
+# 1.2, which take seconds. The older releases' whole sign-offs are a target
+# of their own, one whole run at a time.
+.PHONY: signoff signoff-older
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory power-signoff || status=1; \
+	$(MAKE) --no-print-directory views eco-views recovery-views || status=1; \
+	for config in teesta_fpf teesta_fpf_eco teesta_fpf_1_2; do \
+	    signoff run signoff/$$config.toml --only rebuilt,lock --out build/signoff/$${config}_rebuilt \
+	        > build/signoff/$${config}_rebuilt.log 2>&1; \
+	    echo "$$config rebuilt,lock: $$(tail -1 build/signoff/$${config}_rebuilt.log)"; \
+	    tail -1 build/signoff/$${config}_rebuilt.log | grep -q '^SIGNOFF PARTIAL' \
+	        && ! grep -q '^FAIL' build/signoff/$${config}_rebuilt.log || status=1; \
+	done; \
+	exit $$status
+
+signoff-older:
+	@status=0; \
+	$(MAKE) --no-print-directory recovery-signoff || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory signoff-released || status=1; \
+	exit $$status
+
+# Picture of the 1.3 routed layout
+.PHONY: power-picture
+power-picture: $(POW_FLOW)/8_eco.odb
+	DEF=$(POW_FLOW)/8_eco.def PNG=$(POW_CHECKS)/routed_1_3.png SHOW_ROUTING=1 RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -exit scripts/picture.tcl
+	convert $(POW_CHECKS)/routed_1_3.png -resize 640x -colors 64 runs/routed_1_3.png
