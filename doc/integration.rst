@@ -12,6 +12,80 @@ needs beyond it. Unless a table says otherwise, the figures come from the
 release run at commit 0eb55f4, recorded in the run record Release 1.0,
 whose layout is the one that passed sign-off at 8ba4fbc.
 
+Release 1.3
+===========
+
+Release 1.3 is the 1.2 layout with one RTL change for power: each lane's
+threshold table sits behind a clock gate that opens only when the
+configuration has changed (the plan, section Power closure (release 1.3)).
+The change is made on the 1.2 database after its clock tree, so placement
+and both trees are 1.2's. Function, ports, pins, pin order, outline, supply
+pins and every port budget are 1.1's, and sign-off's ``frozen`` check holds
+the ports, pins, pin order and outline to the 1.1 final layout. The figures
+in this section come from the release run of 1.3 (run record Release 1.3),
+and those marked closure report from the closure reports of 1.1 and 1.3 on
+sign-off's own extraction.
+
+- POWER_BULLET
+- The mean clock arrival at the registers moves by at most 5 ps at every
+  corner (closure report):
+
+  ========= ======== ============ ============ =======
+  Clock     Corner   1.1 (ps)     1.3 (ps)     Shift
+  ========= ======== ============ ============ =======
+  ``clk``   SS       236.7        240.7        +4.0
+  ``clk``   TT       175.3        177.6        +2.3
+  ``clk``   FF       141.3        142.5        +1.2
+  ``hclk``  SS       109.6        114.6        +5.0
+  ``hclk``  TT       80.6         83.9         +3.3
+  ``hclk``  FF       65.2         67.6         +2.4
+  ========= ======== ============ ============ =======
+
+  The ``hclk`` shift at SS is at the bound.
+- A chip balanced to 1.1 sees each port class's worst slack corrected by
+  its clock's shift (closure report, ``make power-check-interface``):
+
+  ========================== ======== ======== ======== =========
+  Class and check            1.1 (ps) 1.3 (ps) Shift    Corrected
+  ========================== ======== ======== ======== =========
+  depth inputs, setup at SS  167.4    183.7    +4.0     187.7
+  depth inputs, hold at FF   8.1      23.2     -1.2     22.0
+  other inputs, setup at SS  34.3     26.0     +4.0     30.0
+  other inputs, hold at FF   6.2      8.1      -2.4     5.7
+  outputs, setup at SS       87.4     66.3     -4.0     62.3
+  outputs, hold at FF        37.3     33.9     +1.2     35.1
+  ========================== ======== ======== ======== =========
+
+  The port registers' own mean on ``clk`` moves from 147.4 to 142.1 ps at
+  FF and from 237.3 to 238.8 ps at SS. The other inputs' setup at SS is
+  ``m_axis_tready`` into the output FIFO's level.
+- The timing models have the same pins and arcs as 1.1's and no arc from an
+  input port to an output port.
+- The scan chains keep 1.2's order, and ``tau_load``, the lane's load
+  request, joins chain 8 after ``lane_enable``. Chain 8 is one flop longer
+  than in 1.2, so its polarity at ``scan_out[8]`` flips, and a 1.2 test
+  program fails on it. The table's gate opens in shift mode, like every
+  other gate.
+
+  ======= =============================== ====================================
+  Release Delivered inverted              Delivered as shifted
+  ======= =============================== ====================================
+  1.0     1, 3, 5, 8, 10, 12, 14 (831)    the others on ``clk`` (832)
+  1.1     10, 12, 14 (835)                the others on ``clk`` (836)
+  1.2     2, 8, 13 (835)                  the others on ``clk`` (836)
+  1.3     2, 13 (835)                     the others on ``clk`` (836)
+  ======= =============================== ====================================
+
+  Chain 16 on ``hclk`` has 325 flops and is delivered inverted in every
+  release.
+
+``make power-views`` writes the 1.3 views to ``build/power/flow/views/`` in
+the same way as below, and the LEF and both timing models are committed as
+``views/teesta_fpf_1_3.lef``, ``views/teesta_fpf_1_3_slow.lib`` and
+``views/teesta_fpf_1_3_fast.lib``, under the same cell and library names, so
+a chip loads one release. Everything in the Release 1.1 section holds for
+1.3 unless this section or the Release 1.2 section says otherwise.
+
 Release 1.2
 ===========
 
@@ -60,14 +134,7 @@ both releases on sign-off's own extraction.
   for the release that it tests. Chain 16 on ``hclk`` has 325 flops in every
   release.
 
-  ======= =============================== ====================================
-  Release Chains with one flop fewer,     Chains delivered as shifted in
-          delivered inverted
-  ======= =============================== ====================================
-  1.0     1, 3, 5, 8, 10, 12, 14 (831)    the others on ``clk`` (832)
-  1.1     10, 12, 14 (835)                the others on ``clk`` (836)
-  1.2     2, 8, 13 (835)                  the others on ``clk`` (836)
-  ======= =============================== ====================================
+  The chain table of every release is in the Release 1.3 section.
 
 ``make recovery-views`` writes the 1.2 views to ``build/recovery/flow/views/``
 in the same way as below, and the LEF and both timing models are committed as

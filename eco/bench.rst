@@ -278,3 +278,31 @@ Weaknesses
   see.
 - One-beat frames are sent only in the framing run, and only in its single
   pass.
+
+Release 1.3
+===========
+
+The 1.1 bench runs unchanged on the 1.3 RTL (``power/design.json``), whose
+only change is the gate on each lane's threshold table and its load request.
+All eleven runs pass at LANES 1, 2 and 3, in two states and in four. The
+back-to-back run changes TAU through 100, 32, 200, 16 and 65,535 between
+frames, and the reset runs take the written value and the reset value as
+before. The patched RTL adds one assertion: at every lane clock edge without
+a pending load request, each table entry equals ``cfg_tau`` x N^2. It was
+seen to fail on a copy whose entry for N = 2 is one too large (``make
+power-assertion-fails``).
+
+The default mutant draw on the 1.3 RTL gives the same result as on 1.1's:
+47 caught, 3 proved equivalent, and the same three survivors, all in RTL that
+1.3 does not change. No drawn mutant falls in the new logic.
+
+Two weaknesses are new:
+
+- A request that never clears, or the table gate's enable held high, loads
+  the table at every lane edge as 1.2 did. No output changes, and the
+  assertion stays silent, so no run can see it. Such a mutant is left to
+  sign-off's proof of no change, and the saving itself to sign-off's power
+  check on the routed layout.
+- At LANES 2 and 3 lane 0 always wakes with or after the other lanes in
+  these runs, so a request of every lane cleared by lane 0's clock would
+  pass. The RTL clears each lane's own.

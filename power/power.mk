@@ -103,23 +103,25 @@ power-layout: $(POW_FLOW)/8_eco.gds
 # Hand-off views of 1.3, with the released view stage
 POW_VIEWS := $(POW_FLOW)/views
 POW_VIEW_FILES := $(addprefix $(POW_VIEWS)/teesta_fpf,.lef .v .spef .gds _func.sdc _shift.sdc _slow.lib _fast.lib)
+# Only the files that a step writes get the header's target name, so that
+# the other views keep their dates and make sees which are out of date.
 pow_view = VIEW=$(1) FLOW_BUILD=$(POW_FLOW) $(LAYOUT_RUN) flow/views.tcl > $(POW_FLOW)/logs/views_$(1).log 2>&1 \
            || { tail -30 $(POW_FLOW)/logs/views_$(1).log; exit 1; }; \
-           for file in $(POW_VIEWS)/*; do sed -i "1s/'make views'/'make power-views'/" $$file; done
+           for file in $(2); do sed -i "1s/'make views'/'make power-views'/" $$file; done
 pow_view_inputs = $(POW_FLOW)/8_eco.odb $(call stamp,flow/views.tcl) $(call backend_settings)
 
 power-views: $(POW_VIEW_FILES)
 
 $(POW_VIEWS)/teesta_fpf_%.sdc: $(pow_view_inputs) $(call stamp,$(SDC))
 	mkdir -p $(POW_VIEWS)
-	$(call pow_view,sdc_$*)
+	$(call pow_view,sdc_$*,$@)
 
 $(POW_VIEWS)/teesta_fpf_%.lib: $(POW_VIEWS)/teesta_fpf_func.sdc $(pow_view_inputs)
-	$(call pow_view,lib_$*)
+	$(call pow_view,lib_$*,$@)
 
 $(POW_VIEWS)/teesta_fpf.lef $(POW_VIEWS)/teesta_fpf.v $(POW_VIEWS)/teesta_fpf.spef &: $(pow_view_inputs)
 	mkdir -p $(POW_VIEWS)
-	$(call pow_view,layout)
+	$(call pow_view,layout,$(POW_VIEWS)/teesta_fpf.lef)
 
 $(POW_VIEWS)/teesta_fpf.gds: $(POW_FLOW)/8_eco.gds
 	mkdir -p $(POW_VIEWS)

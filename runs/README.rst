@@ -30,10 +30,19 @@ release 1.1         sign-off      +19.1     0         +6.3     0          0     
 1.2, density 0.84   routing       +9.7 (2)  0         +9.6 (2) 0          0      n/a       ``recovery_1_2.rst``
 1.2 layout          sign-off      +14.1     0         +7.8     0          0      12,937    ``recovery_1_2.rst``
 release 1.2         sign-off      +14.1     0         +7.8     0          0      12,937    ``release_1_2.rst``
+1.3, table moved    sign-off (3)  +12.8     0         +8.3     0          0      n/a       ``power_1_3.rst``
+1.3, new placement  clock tree    n/a       n/a       n/a      n/a        n/a    n/a       ``power_1_3.rst``
+1.3, seeded places  sign-off (3)  n/a       n/a       n/a      0          0      n/a       ``power_1_3.rst``
+1.3, places, cells  sign-off (3)  n/a       n/a       n/a      0          0      n/a       ``power_1_3.rst``
+1.3 layout          sign-off (3)  +9.1      0         +8.1     0          0      n/a       ``power_1_3.rst``
+release 1.3         sign-off      REL13_ROW
 =================== ============= ========= ========= ======== ========== ====== ========= =========================
 
 (1) synthesis's own estimate of the layout, by how much it missed the clock.
 (2) the layout tool's timing on the run's own extraction, not sign-off's.
+(3) the closure report on sign-off's extraction, worst of the functional
+mode; the 1.3 trials were judged on clock arrival and the interface, which
+their record gives.
 
 ``review_draws.rst`` records other draws of the sign-off command's mutants and
 DRC windows on the layout of the RTL freeze, and the cases that they led to.
@@ -57,4 +66,10 @@ release run. ``routed.png`` shows the final layout that is handed off.
 on the 1.1 layout, each change judged in pairs, the routed attempts (rows
 above, each on sign-off's power check there), and what was dropped.
 ``routed_1_2.png`` shows the 1.2 layout.
+
+``power_1_3.rst`` records the power closure of release 1.3: the register
+census of 1.2, the table's gate and request, the pair at the clock-tree
+stage, the four layouts that were dropped on the clock's arrival or the
+output hold (rows above), and the edit on the 1.2 clock tree stage that was
+kept. ``routed_1_3.png`` shows the 1.3 layout.
 

@@ -16,10 +16,51 @@ port: a one-beat input buffer holds each accepted beat, `s_axis_tready` comes
 from a register, and no input port reaches an output port. It is a
 functional ECO on the routed layout of release 1.0, which is still built as it
 was released. Release 1.2 lays the 1.1 netlist out anew on the same outline
-and pins for lower power, and both older releases are still built as they
-were released.
+and pins for lower power. Release 1.3 adds one RTL change to 1.2 for power,
+a clock gate on each lane's threshold table, made on the 1.2 database after
+its clock tree. The older releases are still built as they were released.
 
-![Routed layout of release 1.2](runs/routed_1_2.png)
+![Routed layout of release 1.3](runs/routed_1_3.png)
+
+## Release 1.3
+
+Release 1.3 is a drop-in for 1.1 and 1.2 at the chip: the same ports, pins,
+pin order, outline, supply pins and timing limits, and the function of 1.1.
+Each lane's table of TAU x N^2 sits behind its own clock gate, which opens
+at the lane's first clock edge after the configuration changes, where 1.2
+reloaded the table at every edge (RTL patch `eco/power_rtl.patch`). A
+register census of 1.2 found no other group worth an enable. The change is
+made on the 1.2 database after its clock tree (`power/`), because the 1.2
+flow run anew moved the clock's mean arrival by up to 17.9 ps. The plan is
+`doc/plan.rst`, section Power closure (release 1.3), the work is recorded
+in `runs/power_1_3.rst` and the release run in `runs/release_1_3.rst`.
+Figures are from sign-off's whole run of 1.3 at commit cd1ac71 in a clean
+checkout and from its closure report; power and drop that touch the SRAMs
+rest on their typical-only view and are estimates.
+
+| Target | Limit | 1.3 measured | 1.2 | 1.1 | 1.0 |
+|---|---|---|---|---|---|
+| standard-cell power at the workload, typical corner | at most 0.90 x 46.82 = 42.14 mW | **41.79 mW (-10.7%)** | 42.29 mW (-9.7%), missed | 46.82 mW | 46.55 mW |
+| total power, SRAM power (each SRAM at Liberty plus 1.5 mW) | no higher than 1.1's | 78.57 mW, 36.78 mW | 79.07, 36.78 mW | 83.61, 36.79 mW | 83.4 mW |
+| workload run | within 0.5% of 1.1's 240,283 ns | 240,283 ns, 18.9 uJ | 240,283 ns, 19.0 uJ | 240,283 ns, 20.1 uJ | |
+| core clock, setup at SS, 22 ps uncertainty, 5% OCV | 740.7 ps, slack >= 0 | SETUP13 | +14.1 ps | +19.1 ps | +22.7 ps |
+| hold at FF and SS, 8 ps uncertainty | slack >= 0 | HOLD13 | +7.8 ps (func, FF), +9.3 ps (shift, FF) | +6.3, +9.0 ps | +6.3, +8.5 ps |
+| port budgets | from the mean clock arrival | SKEW13 | pass, port skew 8 ps | pass, 13 ps | pass, 11 ps |
+| mean clock arrival at the registers, SS / TT / FF | within 5 ps of 1.1's | `clk` +4.0 / +2.3 / +1.2 ps, `hclk` +5.0 / +3.3 / +2.4 ps | `clk` +4.4 / +2.4 / +1.2 ps, `hclk` +4.3 / +3.0 / +2.2 ps | 236.7 / 175.3 / 141.3 ps | |
+| port slack as a chip balanced to 1.1 sees it | each class >= 0, output hold at FF >= 32.3 ps | all met, output hold 35.1 ps | output hold 35.8 ps | 37.3 ps | |
+| depth input to register, func SS | at least 150 ps | +183.7 ps | +189.5 ps | +167.4 ps | +22.1 ps |
+| arc from an input port to an output port | none | none in the timing models | none | none | one |
+| throughput, latency | 310,000 cycles, 32 cycles | 308,364 cycles, 31 | same | same | 307,868, 26 |
+| pins, pin order, outline | 1.1's | held by `frozen` | held by `frozen` | (start) | |
+| static IR drop per rail | 3% | IR13 | 0.95% | 0.86% | 0.86% |
+| SLVT share | at most 1.1's 10.4% | 7.6% | 7.6% | 10.4% | 10.1% |
+| cells outside the approved list | 0 | 0 | 0 | 0 | 0 |
+| idle power against workload standard-cell power | 15% | IDLE13 | 5.9% | 5.5% | 5.5% |
+| cells placed | about 80,000 | 85,684 | 85,684 | 85,807 | 85,023 |
+| router and DRC markers | 0 | DRC13 | 0 and 0 | 0 and 0 | 0 and 0 |
+| coverage, mutants | 90%, 85% and 70% | COVER13 | 99.9% lines, 98.1% branches, 96.7% and 90% (1.1's bench and RTL) | same | |
+| equivalence of the final netlist with the RTL | proved | EQUIV13 | proved | proved | proved |
+
 
 ## Release 1.2
 
@@ -32,31 +73,8 @@ their 150 ps. The changes are a patch to a copy of the released layout
 scripts with one new stage (`recovery/`, and two hooks in `tools/`); the plan
 is `doc/plan.rst`, section Power recovery (release 1.2). The power recovery
 is recorded in `runs/recovery_1_2.rst` and the release run in
-`runs/release_1_2.rst`. Figures are from sign-off's whole run of 1.2 at
-commit 6b5e94f and its closure report; power and drop that touch the SRAMs
-rest on their typical-only view and are estimates.
-
-| Target | Limit | 1.2 measured | 1.1 | 1.0 |
-|---|---|---|---|---|
-| standard-cell power at the workload, typical corner | at most 0.90 x 46.82 = 42.14 mW | **42.29 mW (-9.7%), missed** | 46.82 mW | 46.55 mW |
-| total power, SRAM power (each SRAM at Liberty plus 1.5 mW) | no higher than 1.1's | 79.07 mW, 36.78 mW | 83.61, 36.79 mW | 83.4 mW |
-| workload run | within 0.5% of 1.1's 240,283 ns | 240,283 ns, 19.0 uJ | 240,283 ns, 20.1 uJ | |
-| core clock, setup at SS, 22 ps uncertainty, 5% OCV | 740.7 ps, slack >= 0 | +14.1 ps | +19.1 ps | +22.7 ps |
-| hold at FF and SS, 8 ps uncertainty | slack >= 0 | +7.8 ps (func, FF), +9.3 ps (shift, FF) | +6.3, +9.0 ps | +6.3, +8.5 ps |
-| port budgets | from the mean clock arrival | sdc and clocks checks pass, port skew 8 ps | pass, 13 ps | pass, 11 ps |
-| mean clock arrival at the registers, SS / TT / FF | within 5 ps of 1.1's | `clk` +4.4 / +2.4 / +1.2 ps, `hclk` +4.3 / +3.0 / +2.2 ps | 236.7 / 175.3 / 141.3 ps | |
-| depth input to register, func SS | at least 150 ps | +189.5 ps | +167.4 ps | +22.1 ps |
-| arc from an input port to an output port | none | none in the timing models | none | one |
-| throughput, latency | 310,000 cycles, 32 cycles | 308,364 cycles, 31 | same | 307,868, 26 |
-| pins, pin order, outline | 1.1's | held by `frozen` | (start) | |
-| static IR drop per rail | 3% | 0.95% | 0.86% | 0.86% |
-| SLVT share | at most 1.1's 10.4% | 7.6% | 10.4% | 10.1% |
-| cells outside the approved list | 0 | 0 | 0 | 0 |
-| idle power against workload standard-cell power | 15% | 5.9% | 5.5% | 5.5% |
-| cells placed | about 80,000 | 85,684 | 85,807 | 85,023 |
-| router and DRC markers | 0 | 0 and 0 | 0 and 0 | 0 and 0 |
-| coverage, mutants | 90%, 85% and 70% | 99.9% lines, 98.1% branches, 96.7% and 90% (1.1's bench and RTL) | same | |
-| equivalence of the final netlist with the RTL | proved | proved (layout to synthesis and synthesis to RTL) | proved | proved |
+`runs/release_1_2.rst`. Its figures are in the 1.2 column above, from
+sign-off's whole run of 1.2 at commit 6b5e94f and its closure report.
 
 Release 1.2 **is not signed off**: the standard-cell power goal is missed by
 0.15 mW, and it stands in `signoff/pending` with its figure. In a clean
@@ -115,13 +133,15 @@ explain it.
 
 ## What is closed and what is open
 
+RELEASE13_STATUS
+
 Release 1.1 **passes sign-off**. Its release run, the sign-off command whole
 on `signoff/teesta_fpf_eco.toml` with `--release` at commit 8840a93, ended
 SIGNOFF PASS with 31 checks passed and none pending, the lock, rebuilt,
 frozen, goals and record checks among them. The scan shift, approved-list and
 Vt share, floorplan, view and arc, equivalence, idle-power and four-state
 reset checks passed on the same layout in the recording run at 5a78bc5.
-`signoff/pending` does not exist. That recording run's own sign-off of 1.1
+`signoff/pending` holds only the 1.2 power goal. That recording run's own sign-off of 1.1
 had one gate-level run time out while a test of the continuous integration
 shared the machine, so the configuration now doubles its time-outs; the
 release run record (`runs/release_1_1.rst`) gives the details.
@@ -153,9 +173,9 @@ flow, design file, views and synthesis script are unchanged, so `make` still
 builds its database and GDS byte for byte, and the 1.1 ECO starts from that
 database. `make signoff-older` runs the sign-off command whole on both older
 configurations, `signoff/teesta_fpf.toml` for 1.0 and
-`signoff/teesta_fpf_eco.toml` for 1.1, and the project's own checks on both
-layouts; `make signoff` runs their lock and rebuilt checks beside the whole
-run of 1.2. Both layouts are built byte for byte in the clean checkout of the
+`signoff/teesta_fpf_eco.toml` for 1.1, and of 1.2 (`signoff/teesta_fpf_1_2.toml`),
+with the project's own checks on each layout; `make signoff` runs their lock
+and rebuilt checks beside the whole run of 1.3. Both layouts are built byte for byte in the clean checkout of the
 1.2 release (`runs/release_1_2.rst`). The 1.0 part ran again in the clean
 checkout of the 1.1 release: every check passed but `rebuilt`, whose pattern
 for the 1.0 timing models also matched those of 1.1 until the configuration
@@ -170,8 +190,9 @@ named them, after which it passed (`runs/release_1_1.rst`).
 | `doc/integration.rst` | what chip integration receives: views, pins, supply pins and the chip's grid, clocks and budgets, resets, scan, power, and what was not checked |
 | `doc/design_review.rst` | the review findings, their fixes and the runs that cover them |
 | `tb/README.rst` | the testbench runs and what each checks |
-| `eco/bench.rst` | what the 1.1 testbench patch changes and adds |
+| `eco/bench.rst` | what the 1.1 testbench patch changes and adds, and the bench on the 1.3 RTL |
 | `runs/recovery_1_2.rst` | the power recovery of 1.2: baseline, each change and its gain, what was dropped, paths and clock arrival |
+| `runs/power_1_3.rst` | the power closure of 1.3: register census, the change and its gain, the layouts that were dropped, paths, clock arrival and interface |
 | `runs/README.rst` | the table of flow runs and a record of each run that decided something |
 | `tools/README.rst` | the tools that run each step, with their versions |
 
@@ -180,19 +201,20 @@ named them, after which it passed (`runs/release_1_1.rst`).
 The test command is `bash .ci/run`, which installs what it needs and runs
 `make ci`. That runs two parts side by side, on 8 threads each. One is the
 testbench with its coverage and mutants through the sign-off command, for
-1.0 and then for the patched RTL of 1.1. The other is the reference model
+1.0 and then for the patched RTL of 1.1 and of 1.3. The other is the reference model
 check, synthesis, floorplan and placement with their checks, the early
 sign-off run, the clock tree, routing and final database, the slack check on
 the routed layout and the equivalence proof of the final netlist against the
 RTL, then the 1.1 ECO on that database with its own slack check, equivalence
-proof and view checks, then the 1.2 layout with its slack check and
-equivalence proof. In a fresh clone with an empty home folder, alone on the
-machine, it passed in 31 minutes at commit af4fd08 (19.5 minutes at 9f26432,
-before the 1.2 parts were added).
+proof and view checks, then the 1.2 and 1.3 layouts side by side, each with
+its slack check and equivalence proof. In a fresh clone with an empty home
+folder it passed in 44.7 minutes at commit 08f9399, with a whole sign-off
+run of 1.3 beside it on the machine (31 minutes alone at af4fd08, before the
+1.3 parts were added). CI_ALONE
 
 | Target | What it does |
 |---|---|
-| `make` | every result: synthesis, the 1.0 layout through its ECO stage, the 1.1 ECO on it, the 1.2 layout, the GDS and the hand-off views of all three |
+| `make` | every result: synthesis, the 1.0 layout through its ECO stage, the 1.1 ECO on it, the 1.2 layout, the 1.3 edit on it, the GDS and the hand-off views of all four |
 | `make model` | regenerates the test cases from the reference model and compares them with `tests/cases` |
 | `make sim`, `make sim-four-state`, `make regress` | the testbench in two states, in four states, and at LANES 1, 2 and 3 |
 | `make synth place` | approved cell list, synthesis, floorplan, grid, scan and placement |
@@ -210,8 +232,12 @@ before the 1.2 parts were added).
 | `make recovery-layout`, `make recovery-views` | the 1.2 layout on 1.1's outline and pins, GDS, and its hand-off views |
 | `make recovery-check-views`, `make recovery-check-arrival` | the 1.2 views' load and arc check; the clock's arrival and the depth inputs held to 1.1's, from both closure reports |
 | `make recovery-signoff` | the whole sign-off run of 1.2 with the project's own checks on its layout |
-| `make signoff` | `make recovery-signoff`, then the lock and rebuilt views of 1.0 and 1.1 |
-| `make signoff-older` | the whole sign-off runs of 1.1 and 1.0 with their own checks, one at a time |
+| `make power-sources`, `make power-sim`, `make power-regress`, `make power-sim-four-state` | the 1.3 RTL patch applied to copies under `build/power/src`, and the testbench on it |
+| `make power-layout`, `make power-views` | the 1.3 netlist, the edit on the 1.2 clock tree stage, routing to GDS, and its hand-off views |
+| `make power-check-arrival`, `make power-check-interface` | the clock's arrival and the interface held to 1.1's, from both closure reports |
+| `make power-signoff` | the whole sign-off run of 1.3 with the project's own checks on its layout |
+| `make signoff` | `make power-signoff`, then the lock and rebuilt views of 1.0, 1.1 and 1.2 |
+| `make signoff-older` | the whole sign-off runs of 1.2, 1.1 and 1.0 with their own checks, one at a time |
 
 The project needs the machine's `signoff` command, which is its sign-off:
 only SIGNOFF PASS is signed off. The synthesis, layout, simulation and
