@@ -36,6 +36,25 @@ teesta_fpf_1_2,standard_cell_power_mw,42.2862
 teesta_fpf_1_2,synth_cells,77249
 teesta_fpf_1_2,timed_endpoints,57540
 teesta_fpf_1_2,wire_length_um,494769
+teesta_fpf_1_3,bench_frame_cycles,308364
+teesta_fpf_1_3,bench_lanes,1
+teesta_fpf_1_3,bench_latency_max,31
+teesta_fpf_1_3,cell_area_um2,12915.9
+teesta_fpf_1_3,core_area_um2,35495.5
+teesta_fpf_1_3,die_area_um2,37156
+teesta_fpf_1_3,die_aspect,1.29236
+teesta_fpf_1_3,excepted_endpoints,1544
+teesta_fpf_1_3,exceptions,16
+teesta_fpf_1_3,frame_lane_cycles,308364
+teesta_fpf_1_3,hold_slack_ns,0.008087
+teesta_fpf_1_3,max_delays_ns,7.5
+teesta_fpf_1_3,period_ns,0.7407
+teesta_fpf_1_3,power_mw,78.5744
+teesta_fpf_1_3,setup_slack_ns,0.009171
+teesta_fpf_1_3,standard_cell_power_mw,41.7902
+teesta_fpf_1_3,synth_cells,77257
+teesta_fpf_1_3,timed_endpoints,57546
+teesta_fpf_1_3,wire_length_um,496271
 teesta_fpf_eco,bench_frame_cycles,308364
 teesta_fpf_eco,bench_lanes,1
 teesta_fpf_eco,bench_latency_max,31
