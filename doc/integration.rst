@@ -26,7 +26,12 @@ in this section come from the release run of 1.3 (run record Release 1.3),
 and those marked closure report from the closure reports of 1.1 and 1.3 on
 sign-off's own extraction.
 
-- POWER_BULLET
+- The block draws 78.57 mW at the workload, 41.79 mW of it in the standard
+  cells and 36.78 mW in the SRAMs, against 79.07, 42.29 and 36.78 mW in 1.2
+  and 83.61, 46.82 and 36.79 mW in 1.1. The standard cells are 10.7% lower
+  than 1.1's, inside the 10% that was asked, and the workload takes 18.9 uJ.
+  In idle the block draws 2.68 mW, 6.0% of the standard cells' power under
+  the workload on the idle check's own window.
 - The mean clock arrival at the registers moves by at most 5 ps at every
   corner (closure report):
 
@@ -60,7 +65,7 @@ sign-off's own extraction.
   FF and from 237.3 to 238.8 ps at SS. The other inputs' setup at SS is
   ``m_axis_tready`` into the output FIFO's level.
 - The timing models have the same pins and arcs as 1.1's and no arc from an
-  input port to an output port.
+  input port to an output port. The static drop is 0.89%.
 - The scan chains keep 1.2's order, and ``tau_load``, the lane's load
   request, joins chain 8 after ``lane_enable``. Chain 8 is one flop longer
   than in 1.2, so its polarity at ``scan_out[8]`` flips, and a 1.2 test

@@ -35,13 +35,14 @@ release 1.2         sign-off      +14.1     0         +7.8     0          0     
 1.3, seeded places  sign-off (3)  n/a       n/a       n/a      0          0      n/a       ``power_1_3.rst``
 1.3, places, cells  sign-off (3)  n/a       n/a       n/a      0          0      n/a       ``power_1_3.rst``
 1.3 layout          sign-off (3)  +9.1      0         +8.1     0          0      n/a       ``power_1_3.rst``
-release 1.3         sign-off      REL13_ROW
+release 1.3         sign-off      +9.2      0         +8.1     0          0      12,916    ``release_1_3.rst``
 =================== ============= ========= ========= ======== ========== ====== ========= =========================
 
 (1) synthesis's own estimate of the layout, by how much it missed the clock.
 (2) the layout tool's timing on the run's own extraction, not sign-off's.
-(3) the closure report on sign-off's extraction, worst of the functional
-mode; the 1.3 trials were judged on clock arrival and the interface, which
+(3) the closure report on sign-off's extraction, functional mode.
+
+The 1.3 trials were judged on the clock's arrival and the interface, which
 their record gives.
 
 ``review_draws.rst`` records other draws of the sign-off command's mutants and

@@ -186,10 +186,24 @@ arm it by a real load now.
 Result
 ======
 
-The 1.3 layout was checked by the sign-off command whole in a clean
-checkout (run record Release 1.3)::
+The 1.3 layout was checked by the sign-off command whole with
+``--release`` in a clean checkout at 53f27fd (run record Release 1.3),
+2,375 s. Some of its lines::
 
-SIGNOFF_LINES
+    PASS  rebuilt      3 of 3 items passed, 1 s
+    PASS  frozen       4 of 4 items passed, 490 s
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  power        4 of 4 items passed
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS teesta_fpf_1_3: 31 passed; not applicable: antenna, levels, faults
+
+Setup is +9.2 ps at func SS, hold +8.1 ps at func FF and +9.1 ps in shift
+mode at FF, the port skew 8.9 ps, the static drop 0.89%, and no router or
+DRC marker is left.
 
 Worst paths by class, setup at SS and hold at FF, on sign-off's extraction
 (closure reports of the three layouts, ps):

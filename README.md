@@ -34,8 +34,8 @@ made on the 1.2 database after its clock tree (`power/`), because the 1.2
 flow run anew moved the clock's mean arrival by up to 17.9 ps. The plan is
 `doc/plan.rst`, section Power closure (release 1.3), the work is recorded
 in `runs/power_1_3.rst` and the release run in `runs/release_1_3.rst`.
-Figures are from sign-off's whole run of 1.3 at commit cd1ac71 in a clean
-checkout and from its closure report; power and drop that touch the SRAMs
+Figures are from sign-off's release run of 1.3 at commit 53f27fd in a clean
+checkout and from the closure report of the same layout; power and drop that touch the SRAMs
 rest on their typical-only view and are estimates.
 
 | Target | Limit | 1.3 measured | 1.2 | 1.1 | 1.0 |
@@ -43,23 +43,23 @@ rest on their typical-only view and are estimates.
 | standard-cell power at the workload, typical corner | at most 0.90 x 46.82 = 42.14 mW | **41.79 mW (-10.7%)** | 42.29 mW (-9.7%), missed | 46.82 mW | 46.55 mW |
 | total power, SRAM power (each SRAM at Liberty plus 1.5 mW) | no higher than 1.1's | 78.57 mW, 36.78 mW | 79.07, 36.78 mW | 83.61, 36.79 mW | 83.4 mW |
 | workload run | within 0.5% of 1.1's 240,283 ns | 240,283 ns, 18.9 uJ | 240,283 ns, 19.0 uJ | 240,283 ns, 20.1 uJ | |
-| core clock, setup at SS, 22 ps uncertainty, 5% OCV | 740.7 ps, slack >= 0 | SETUP13 | +14.1 ps | +19.1 ps | +22.7 ps |
-| hold at FF and SS, 8 ps uncertainty | slack >= 0 | HOLD13 | +7.8 ps (func, FF), +9.3 ps (shift, FF) | +6.3, +9.0 ps | +6.3, +8.5 ps |
-| port budgets | from the mean clock arrival | SKEW13 | pass, port skew 8 ps | pass, 13 ps | pass, 11 ps |
+| core clock, setup at SS, 22 ps uncertainty, 5% OCV | 740.7 ps, slack >= 0 | +9.2 ps | +14.1 ps | +19.1 ps | +22.7 ps |
+| hold at FF and SS, 8 ps uncertainty | slack >= 0 | +8.1 ps (func, FF), +9.1 ps (shift, FF) | +7.8 ps (func, FF), +9.3 ps (shift, FF) | +6.3, +9.0 ps | +6.3, +8.5 ps |
+| port budgets | from the mean clock arrival | sdc and clocks checks pass, port skew 9 ps | pass, port skew 8 ps | pass, 13 ps | pass, 11 ps |
 | mean clock arrival at the registers, SS / TT / FF | within 5 ps of 1.1's | `clk` +4.0 / +2.3 / +1.2 ps, `hclk` +5.0 / +3.3 / +2.4 ps | `clk` +4.4 / +2.4 / +1.2 ps, `hclk` +4.3 / +3.0 / +2.2 ps | 236.7 / 175.3 / 141.3 ps | |
 | port slack as a chip balanced to 1.1 sees it | each class >= 0, output hold at FF >= 32.3 ps | all met, output hold 35.1 ps | output hold 35.8 ps | 37.3 ps | |
 | depth input to register, func SS | at least 150 ps | +183.7 ps | +189.5 ps | +167.4 ps | +22.1 ps |
 | arc from an input port to an output port | none | none in the timing models | none | none | one |
 | throughput, latency | 310,000 cycles, 32 cycles | 308,364 cycles, 31 | same | same | 307,868, 26 |
 | pins, pin order, outline | 1.1's | held by `frozen` | held by `frozen` | (start) | |
-| static IR drop per rail | 3% | IR13 | 0.95% | 0.86% | 0.86% |
+| static IR drop per rail | 3% | 0.89% | 0.95% | 0.86% | 0.86% |
 | SLVT share | at most 1.1's 10.4% | 7.6% | 7.6% | 10.4% | 10.1% |
 | cells outside the approved list | 0 | 0 | 0 | 0 | 0 |
-| idle power against workload standard-cell power | 15% | IDLE13 | 5.9% | 5.5% | 5.5% |
+| idle power against workload standard-cell power | 15% | 6.0% | 5.9% | 5.5% | 5.5% |
 | cells placed | about 80,000 | 85,684 | 85,684 | 85,807 | 85,023 |
-| router and DRC markers | 0 | DRC13 | 0 and 0 | 0 and 0 | 0 and 0 |
-| coverage, mutants | 90%, 85% and 70% | COVER13 | 99.9% lines, 98.1% branches, 96.7% and 90% (1.1's bench and RTL) | same | |
-| equivalence of the final netlist with the RTL | proved | EQUIV13 | proved | proved | proved |
+| router and DRC markers | 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 |
+| coverage, mutants | 90%, 85% and 70% | 99.9% lines, 98.2% branches, 96.7% and 90% (1.1's bench on the 1.3 RTL) | 99.9% lines, 98.1% branches, 96.7% and 90% (1.1's bench and RTL) | same | |
+| equivalence of the final netlist with the RTL | proved | proved (layout to synthesis and synthesis to RTL) | proved | proved | proved |
 
 
 ## Release 1.2
@@ -133,7 +133,19 @@ explain it.
 
 ## What is closed and what is open
 
-RELEASE13_STATUS
+Release 1.3 **passes sign-off**. Its release run, the sign-off command whole
+on `signoff/teesta_fpf_1_3.toml` with `--release` at commit 53f27fd in a
+clean checkout, ended SIGNOFF PASS with 31 checks passed and none pending,
+the lock, rebuilt, frozen, goals and record checks among them; the power goal
+that 1.2 missed is met with 41.79 mW against 42.14 mW. The project's own
+checks (approved list and Vt share, floorplan, views and arcs, scan shift,
+equivalence, idle power, four-state reset, clock arrival, interface) passed on
+the same layout in the recording run at cd1ac71, whose sign-off of 1.3 failed
+only `rebuilt` on a stale committed slow timing model, replaced at 69d7cc3
+(`runs/release_1_3.rst`). The `hclk` mean arrival at SS moved +5.0 ps, at
+the bound, and the register-to-register setup slack is +9.2 ps against 1.2's
++14.1. Release 1.2 stays as it was handed off and is still not signed off,
+with its row in `signoff/pending`.
 
 Release 1.1 **passes sign-off**. Its release run, the sign-off command whole
 on `signoff/teesta_fpf_eco.toml` with `--release` at commit 8840a93, ended
@@ -208,9 +220,9 @@ the routed layout and the equivalence proof of the final netlist against the
 RTL, then the 1.1 ECO on that database with its own slack check, equivalence
 proof and view checks, then the 1.2 and 1.3 layouts side by side, each with
 its slack check and equivalence proof. In a fresh clone with an empty home
-folder it passed in 44.7 minutes at commit 08f9399, with a whole sign-off
-run of 1.3 beside it on the machine (31 minutes alone at af4fd08, before the
-1.3 parts were added). CI_ALONE
+folder it passed in 44.7 minutes at commit 08f9399, an earlier form of the
+1.3 parts, with a whole sign-off run and layout trials of 1.3 beside it on
+the machine (31 minutes alone at af4fd08, before the 1.3 parts were added).
 
 | Target | What it does |
 |---|---|
