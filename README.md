@@ -220,9 +220,11 @@ the routed layout and the equivalence proof of the final netlist against the
 RTL, then the 1.1 ECO on that database with its own slack check, equivalence
 proof and view checks, then the 1.2 and 1.3 layouts side by side, each with
 its slack check and equivalence proof. In a fresh clone with an empty home
-folder it passed in 44.7 minutes at commit 08f9399, an earlier form of the
-1.3 parts, with a whole sign-off run and layout trials of 1.3 beside it on
-the machine (31 minutes alone at af4fd08, before the 1.3 parts were added).
+folder, alone on the machine, it passed in 39.6 minutes at commit 53f27fd,
+against 31 minutes at af4fd08 before the 1.3 parts were added. That is over
+the aim of about 35 minutes. The run was not timed by part; the 1.3 parts
+wait for the 1.2 clock tree stage and add a layout, a slack check and an
+equivalence proof on the flow side, which is the longer one.
 
 | Target | What it does |
 |---|---|
