@@ -24,6 +24,10 @@ ECO on the 1.0 layout (section Input buffer (release 1.1)). The 1.0 RTL and
 scripts stay as they are, and the change is a patch under ``eco/``.
 Release 1.2 lays the 1.1 netlist out anew for lower power (section Power
 recovery (release 1.2)), with its script changes in ``recovery/``.
+Release 1.3 gates the classifier's threshold table (section Power closure
+(release 1.3)). Release 1.4 is a 1.45 GHz grade of 1.3 on the same outline
+and pins, with spare cells (section Speed grade (release 1.4)), and its
+changes are in ``grade/``.
 
 Function
 ========
@@ -1438,6 +1442,255 @@ Hazards and measurement
   estimate with the workload's activity on each netlist, as for 1.2), and
   the routed layout only on sign-off's power check against the 1.1
   baseline.
+
+Speed grade (release 1.4)
+=========================
+
+Release 1.4 is a faster grade of the block: the function of release 1.3
+with the core clock at 1.45 GHz, a period of 689.6 ps (1/1.45 GHz rounded
+down), on the same outline, pins, pin order, supply pins and port budgets.
+It is a new synthesis and a new layout, not an ECO, and it is the first
+layout with spare cells for later metal-only changes. ``hclk``, the scan
+shift clock and every other limit are those of the 1.35 GHz part. Releases
+1.0 to 1.3 stay as they were handed off.
+
+Budget by class
+---------------
+
+At 689.6 ps every path loses 51.1 ps against 740.7 ps. The table takes the
+worst setup path of each class at ``func`` SS on sign-off's extraction, from
+the closure reports of 1.3 and 1.0, less 51.1 ps. The crossings keep their
+500 ps bound, which does not follow the period, and ``hclk`` and the shift
+mode keep their clocks.
+
+=========================== ======== ======== =========== ==========================================
+Class                       1.3 (ps) 1.0 (ps) grade start Worst path in 1.3
+=========================== ======== ======== =========== ==========================================
+register to register        +9.1     +25.6    about -42   ``u_line_buffer.window_middle`` to the
+                                                          covariance's ``overflow_1``
+other input to register     +26.0    +22.1    about -25   ``m_axis_tready`` to ``u_output.level``
+register to output          +66.3    +105.4   about +15   ``reset_output`` to ``m_axis_tvalid``
+reset synchronisers         +67.3    +105.4   about +16   ``u_core_reset_clk`` to ``u_input.sample``
+depth input to register     +183.7   (none)   about +133  ``s_axis_tvalid`` to ``u_input_buffer.ready``
+=========================== ======== ======== =========== ==========================================
+
+The depth inputs need at least 150 ps of setup slack at SS, as 1.1 gave the
+chip. That margin is absolute, because the depth engine's data arrive 270 ps
+after the clock whatever the period, so the class needs about 17 ps more
+than the table's start.
+
+The register-to-register class is the lane's arithmetic (covariance, plane
+fit, classifier, back-projection) and the ray interpolator's column FIFO.
+The other classes are each a handful of named paths.
+
+Trial
+-----
+
+We synthesised the 1.3 RTL at the grade's period and laid it out with the
+released flow on the 1.1 outline and pins, with the layout constraints at
+689.6 ps and the depth inputs held 160 ps inside their budget, as 1.2 did.
+Placement runs with scan flops, clock gates, OCV and uncertainty, and is
+read at SS. The figures come from the layout tool's own estimates and
+extraction.
+
+============================================= ========= ============== =================================
+Run                                           Cells     Placed setup   After the tree and repair
+============================================= ========= ============== =================================
+synthesis as released (medium effort)         75,787    -43.8 ps,      not run
+                                                        479 ends
+synthesis at high effort                      73,247    +11.9 ps       -39.6 ps, one end:
+                                                                       ``s_axis_tvalid`` to the input
+                                                                       buffer's clock gate
+high effort with the RTL change below         73,611    -6.2 ps,       +3.9 ps, every end met;
+                                                        8 ends         routed +12.6 ps, hold +7.1 ps
+============================================= ========= ============== =================================
+
+The synthesis's high effort builds each operator at two efforts and keeps
+the better one. It took 48 s against 11 s and gave the lane 55 ps at
+placement. The one end left after the tree is a clock gate's enable. The
+gate that synthesis inferred for the input buffer's beat register takes
+``push``, which is ``s_axis_tvalid`` with the registered ready, and a clock
+gate is checked against its own clock pin, about 100 ps ahead of the
+registers that it clocks, with a setup time of up to 116 ps at SS for the
+large gate that repair chose. No sizing makes up 40 ps at the gate, so the
+RTL changes.
+
+RTL changes
+-----------
+
+Both changes keep every port's behaviour cycle for cycle, and neither adds a
+cycle.
+
+- The input buffer's beat register loads at every edge where the port is
+  open (``s_axis_tready`` high), whether or not a beat is offered, so its
+  load enable comes from two registers and not from ``s_axis_tvalid``. An
+  open port means that the register is empty or that its beat leaves at
+  that edge, which is how ``ready`` is formed, so a load without a beat
+  overwrites nothing, and ``entry_valid`` still follows ``push``. An
+  assertion in the input buffer checks that rule at every edge after the
+  first reset: with the port open and a beat held, the beat leaves.
+- The output FIFO's next level is formed twice from registers, once for a
+  free head and once for a held one, and ``m_axis_tready`` only chooses
+  between them. A free head takes one entry from the array if the level is
+  not 0 and, if a packed beat arrives, that beat goes to the array unless
+  the level and head are both empty. A held head takes nothing and the
+  array gains the packed beat. The ready then passes about three cells
+  instead of about twelve. The pointers and the head's load already took
+  the ready through two or three cells.
+
+The change is a patch, ``grade/rtl.patch``, applied after 1.1's and 1.3's
+patches to a copy of the released RTL. The locked testbench ran unchanged
+on the patched RTL at LANES 1 to 3, with every run passing.
+
+Latency
+-------
+
+The latency of 1.3 is 31 of the 32 cycles allowed, so one cycle at most can
+be added on the pixel's path. The grade adds none. The output side needs no
+register stage, because the ready chooses between candidates within the
+cycle, and the lane's arithmetic closes within its present stages at high
+effort. The one spare cycle is kept for a lane stage, and the output side
+may not take it. A later change that adds a lane stage must show the
+latency again at LANES 1 to 3 and move the classifier table's load request
+of 1.3 with it.
+
+Threshold voltage and sizing
+----------------------------
+
+SLVT is rationed at 28% of the standard-cell instances, without taps,
+fill, decaps or spare cells, and sequential and clock-gating cells stay
+off SLVT as the approved list requires. Synthesis keeps its leakage price
+of 0.1 (the released setting), which keeps the netlist near 15% SLVT, and
+the layout's repair swaps thresholds only after sizing and logic repair.
+The budget goes to the units whose paths need it. In the trial layout the
+share per unit at the end was as below, and the grade's run must stay
+within the budget column.
+
+================================ ====== ====== =========
+Unit                             Cells  SLVT   Budget
+================================ ====== ====== =========
+covariance                       19,276 20.1%  26%
+plane fit                        11,448 17.4%  26%
+classifier                       10,214 16.5%  26%
+cluster and snap                 5,072  15.0%  20%
+ray interpolator                 4,765  28.1%  35%
+back-projection                  1,737  26.8%  35%
+line buffer, output, input,      14,468 1.4%   5%
+register port
+clock tree, hold and repair      17,016 22.3%  30%
+cells at the top
+whole block                      85,043 16.7%  28%
+================================ ====== ====== =========
+
+Leakage counts in the idle ratio. In 1.3 the idle power was 6.0% of the
+standard cells' workload power, at 7.6% SLVT, and most of the idle power
+is the SRAMs' leakage (about 2.1 mW). At 1.45 GHz the clock's idle power
+and the workload power both grow by 7%, and the standard cells' leakage
+at TT grows about threefold from 7.6% to 28% SLVT, from about 0.13 mW to
+about 0.4 mW. The idle ratio is then about 6%, against 15% allowed.
+
+Power settings of 1.2 and 1.3
+-----------------------------
+
+The slack that setup repair gives back to area and power is not given back
+on the grade, because the grade has no slack to spare and 1.3 showed that
+the step leaves repair with less margin after any later change (review row
+59). The other settings of the 1.2 flow were judged at placement and after
+the tree, on the netlist with the RTL change.
+
+=================================================== ============ ====================== ======
+Flow                                                Placed setup After the tree, setup   SLVT
+=================================================== ============ ====================== ======
+released flow                                       -6.2 ps      +3.9 ps                17.0%
+with merged clock gates and power-priced placement  +13.3 ps     +5.7 ps               13.5%
+and placement density 0.80                          +13.7 ps     +8.3 ps               11.9%
+=================================================== ============ ====================== ======
+
+Merged gates, the power price and the denser placement show no loss in
+placed timing, so all three stay.
+
+Floorplan
+---------
+
+The floorplan is the released one. The die, core and pins are those of the
+1.1 final layout, read from a committed copy of its outline and pins
+(``grade/start.def``), which ``scripts/start_outline.py`` writes from that
+layout. The macros are placed by the released floorplan script where the
+data flow puts them, and the grid, rows, channels and placement keep-outs
+are as released. Sign-off's ``frozen`` check holds the grade's final
+layout to the 1.1 final layout's ports, pins, pin order and outline.
+
+Spare cells
+-----------
+
+A metal-only change after tape-out reuses cells that are already on the
+base layers, so the grade carries about 1% of its placed standard cells as
+spares (about 850). Their mix follows what a small logic fix needs: an
+inverted or missing term (inverters, two-input NAND and NOR), a
+redistributed load or a delay on a short path (buffers), a new condition
+(AOI21, OAI21, AOI22, OAI22), a parity or compare bit (XOR2), and a register
+(SDFHx1), all LVT or RVT cells from the approved list. They stand in
+clusters at a regular pitch over the standard-cell band between the macro
+rows, with a finer pitch over the lane and the register port, where most
+logic and most later fixes are.
+
+Every spare's inputs are tied to a tie cell of its cluster and its outputs
+are open. The spare flops are clocked from the core clock like any
+register, so that they are timed, and take no part in the scan chains. The
+spares are created after global placement and are named ``spare_*``. They
+are counted apart from the design's cells in every size figure and in the
+SLVT share, and they are included in power and leakage.
+
+A metal-only change keeps every base and contact layer and M1. It cuts the
+tie connection of the spare inputs that it needs and routes the new nets on
+M2 and above to the spare's pins and to the cells that the fix changes. The
+script for such a change is left for later. The integration notes give the
+spares' kinds, count and cluster map.
+
+Continuous integration
+----------------------
+
+The specification aims CI at 30 minutes, and 1.3's CI took 39.6. The grade's
+function checks and its flow through detailed routing, with the slack and
+equivalence checks of its routed layout, stay in CI. The layouts and
+function runs of 1.0 to 1.3 leave it. Their inputs are locked and ``make``
+rebuilds each layout byte for byte, ``make signoff`` runs the lock and
+rebuilt checks of all four, and ``make signoff-older`` runs their whole
+sign-offs. The grade's flow starts from the committed outline and pins, so
+it needs neither the 1.0 flow nor the 1.1 ECO. The two parts run side by
+side at eight threads each.
+
+=============================================== ======= ===================================
+Part                                            Minutes Holds
+=============================================== ======= ===================================
+function: lock, design, bench, coverage,        8       sign-off's function checks on the
+mutants of the grade                                    grade's RTL
+flow: cell list and its failing cases,          3       
+synthesis, placement, early check,
+floorplan and cell checks
+flow: clock tree, routing, fill, ECO            3
+flow: slack on the routed layout                6       sign-off's slack check
+flow: equivalence of the routed layout          4
+CI in all (the longer part)                     about 16
+=============================================== ======= ===================================
+
+Hazards
+-------
+
+- The depth inputs are held 160 ps inside their budget in every repair of
+  the layout, so that sign-off's extraction leaves 150 ps. The project's
+  depth-input check reads the grade's closure report on sign-off's
+  extraction and fails under 150 ps. A clock gate's enable counts as a
+  register input there, since the timer does not list gates among the
+  registers.
+- The clock tree is built anew, so the clock's mean arrival differs from
+  1.1's. It is not bounded for a new grade, and the integration notes give
+  it per clock and corner with each port class's worst slack.
+- The beat register now also loads when no beat is offered. Every reader
+  of its data, start-of-frame and end-of-line bits qualifies them by
+  ``entry_valid`` (the input stage through ``beat_accept``, the take
+  condition through ``pop``), so the values loaded without a beat are never
+  seen. Equivalence of the final netlist is proved against the grade's RTL.
 
 Reference model
 ===============
