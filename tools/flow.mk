@@ -3,6 +3,9 @@
 # Synthesis: gatesyn with the project's script
 SYNTH_RUN = gatesyn tools/synth.tcl
 
+# Synthesis of the 1.45 GHz grade: the same script at high effort
+GRADE_SYNTH_RUN = gatesyn tools/synth_grade.tcl
+
 # Place and route: laypnr runs the layout scripts under flow/
 LAYOUT_RUN = laypnr -exit
 
