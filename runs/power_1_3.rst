@@ -2,9 +2,11 @@
 Power closure of release 1.3
 ============================
 
-Release 1.3 is the 1.1 RTL with the residual test's threshold table moved
-onto the snapshot's clock, laid out by the 1.2 flow on 1.1's outline and
-pins (plan, section Power closure (release 1.3)). It meets the power goal
+Release 1.3 is the 1.1 RTL with the residual test's threshold table behind
+a clock gate of its own, opened by a per-lane load request (plan, section
+Power closure (release 1.3)). The change is made as an edit on the 1.2
+database after its clock tree, which the 1.2 flow then routes, fills and
+repairs on 1.1's outline and pins. It meets the power goal
 that 1.2 missed by 0.146 mW. This record gives the register census, the
 change and its gain at the clock-tree stage and routed, and the layout's
 timing, clock arrival and interface against 1.1 and 1.2.

@@ -1,6 +1,7 @@
 # Sign-off configuration of release 1.3: the 1.1 RTL with the threshold
-# table on the snapshot's clock, laid out by the 1.2 flow on the 1.1 outline
-# and pins, held to the same limits and the goals of 1.2
+# table behind its own clock gate and a per-lane load request, made as an
+# edit on the 1.2 database after its clock tree and routed by the 1.2 flow,
+# on the 1.1 outline and pins, held to the same limits and the goals of 1.2
 include = ["signoff/teesta_fpf.limits.toml"]
 name = "teesta_fpf_1_3"
 design = "power/design.json"
