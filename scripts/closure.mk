@@ -14,6 +14,7 @@ CLOSURE_SPEF_TYPICAL ?= $(FLOW)/8_eco.spef
 CLOSURE_SPEF_FAST ?= $(FLOW)/8_eco.spef
 endif
 CLOSURE_OUT = $(CHECKS)/closure/$(CLOSURE_PARASITICS)
+CLOSURE_SDC_FOLDER ?= constraints
 CLOSURE_SESSIONS := slow_func slow_shift typical_func fast_func fast_shift
 
 # One session, its name as the argument; its log and time go beside the reports.
@@ -21,7 +22,7 @@ closure_session = corner=$${1%_*}; mode=$${1\#*_}; \
     case $$corner in slow) spef=$(CLOSURE_SPEF_SLOW) ;; typical) spef=$(CLOSURE_SPEF_TYPICAL) ;; \
         *) spef=$(CLOSURE_SPEF_FAST) ;; esac; \
     start=$$(date +%s); \
-    CORNER=$$corner MODE=$$mode SPEF=$$spef OUT=$(CLOSURE_OUT) \
+    CORNER=$$corner MODE=$$mode SPEF=$$spef OUT=$(CLOSURE_OUT) SDC_FOLDER=$(CLOSURE_SDC_FOLDER) \
         $(LAYOUT_RUN) scripts/closure_report.tcl > $(CLOSURE_OUT)/$$1.log 2>&1; status=$$?; \
     echo "$$1: exit $$status, $$(( $$(date +%s) - start )) s, $$spef" > $(CLOSURE_OUT)/$$1.time; \
     exit $$status

@@ -57,11 +57,13 @@ foreach lib [dict get $corner_libs $corner] { read_liberty $lib }
 read_db $build/8_eco.odb
 read_spef $spef
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+# A grade of another period keeps its mode constraints in a folder of its own.
+set sdc_folder [expr {[info exists ::env(SDC_FOLDER)] && $::env(SDC_FOLDER) ne "" ? $::env(SDC_FOLDER) : "constraints"}]
+read_sdc $sdc_folder/$mode.sdc
 set_propagated_clock [all_clocks]
 if {[sta::unit_scale time] != 1e-12} { error "the session's time unit is not 1 ps" }
 report_parasitic_annotation
-note "read the $corner libraries, 8_eco, $spef and constraints/$mode.sdc"
+note "read the $corner libraries, 8_eco, $spef and $sdc_folder/$mode.sdc"
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -74,7 +76,10 @@ proc off_macros {pins} {
     lmap pin $pins { if {[get_full_name [get_property $pin instance]] in $::macro_names} continue; set pin }
 }
 set register_clock_pins [off_macros [all_registers -clock_pins]]
-set register_data_pins [off_macros [all_registers -data_pins]]
+# A clock gate's enable ends a path like a register's data pin, but the
+# timer does not count the gate among the registers.
+set gate_enable_pins [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "lib_pin_name == ENA"]
+set register_data_pins [concat [off_macros [all_registers -data_pins]] $gate_enable_pins]
 set inputs [lmap port [all_inputs -no_clocks] { if {[get_property $port direction] ne "input"} continue; set port }]
 set outputs [all_outputs]
 set stream_inputs [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tuser s_axis_tlast}]
@@ -183,7 +188,7 @@ set classes {
 }
 
 set text [underline "Worst $check paths by class, $corner corner, $mode mode" =]
-lappend text "Run: $run, parasitics $spef, constraints/$mode.sdc, clocks propagated." \
+lappend text "Run: $run, parasitics $spef, $sdc_folder/$mode.sdc, clocks propagated." \
     "Slack in ps. Depth: cell stages on the data path after the startpoint; buf: buffers and inverters among them." \
     "Group: the path group, a clock, or 'path delay' for a set_max_delay bound." \
     "Clock-to-clock paths are in 'between clk and hclk', not in 'register to register'." ""
