@@ -12,7 +12,7 @@ SIM_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(SIM
 SIM_BENCH := tb/models/fakeram_256x64.v \
              $(shell python3 -c 'import json; print(" ".join(json.load(open("$(SIM_DESIGN)"))["bench"]["files"]))')
 SIM_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-SIM_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+SIM_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(SIM_DESIGN)"))["clocks"][0]["period_ns"])')
 
 # The runs are the bench's plusargs entries in design.json, one a line
 SIM_LIST = python3 -c 'import json; print("\n".join(json.load(open("$(SIM_DESIGN)"))["bench"]["plusargs"]))'
