@@ -2,6 +2,7 @@
 """Count the instances of a netlist or DEF that lie outside the approved cell list, and the SLVT share."""
 
 import argparse
+import fnmatch
 import re
 import sys
 from collections import Counter
@@ -49,6 +50,8 @@ def main():
     parser.add_argument("--macro", action="append", default=[], help="macro master that the design may hold")
     parser.add_argument("--slvt-max", type=float, default=28.0, help="largest SLVT share of standard cells, in percent")
     parser.add_argument("--units", action="store_true", help="also count cells by top-level instance")
+    parser.add_argument("--spares", metavar="PATTERN",
+                        help="count instances whose names match this glob apart, as spare cells")
     args = parser.parse_args()
     is_def = args.design.endswith(".def")
 
@@ -74,6 +77,8 @@ def main():
 
     outside = Counter()
     units = Counter()
+    spares = Counter()
+    spare_slvt = 0
     standard = 0
     slvt = 0
     for name, cell in instances:
@@ -85,10 +90,14 @@ def main():
             outside[cell] += 1
         if PHYSICAL.match(cell):
             continue
+        plain = name.lstrip("\\").replace("\\", "")
+        if args.spares and fnmatch.fnmatchcase(plain, args.spares):
+            spares[re.sub(r"_ASAP7_75t_\w+$", "", cell)] += 1
+            spare_slvt += cell.endswith("_ASAP7_75t_SL")
+            continue
         standard += 1
         if cell.endswith("_ASAP7_75t_SL"):
             slvt += 1
-        plain = name.lstrip("\\").replace("\\", "")
         units[plain.split(".")[0] if "." in plain else "(top)"] += 1
 
     share = 100.0 * slvt / standard if standard else 0.0
@@ -96,6 +105,15 @@ def main():
     for cell, count in sorted(outside.items()):
         print(f"  outside: {cell} {count}")
     print(f"SLVT {slvt} of {standard} standard cells ({share:.1f}%, limit {args.slvt_max:g}%)")
+    if args.spares:
+        # Spares are shown with their share of the whole, and only the design
+        # cells are judged against the SLVT limit.
+        total = standard + sum(spares.values())
+        kinds = ", ".join(f"{kind} {count}" for kind, count in sorted(spares.items()))
+        spare_share = 100.0 * sum(spares.values()) / total if total else 0.0
+        whole_slvt = 100.0 * (slvt + spare_slvt) / total if total else 0.0
+        print(f"spares {sum(spares.values())} ({kinds or 'none'}), {spare_share:.2f}% of {total} standard cells "
+              f"with them, SLVT {whole_slvt:.1f}% with them")
     if args.units:
         print("cells by top-level instance:")
         for unit, count in sorted(units.items(), key=lambda item: -item[1]):

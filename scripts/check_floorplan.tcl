@@ -198,10 +198,18 @@ proc next_scan_pins {net} {
     return $found
 }
 
+# Spare flops, whose names match SPARES where it is set, stay out of the chains.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[info exists ::env(SPARES)] && [string match $::env(SPARES) [$inst getName]]} {
+        incr spare_flops
+    } else {
+        incr scan_flops
+    }
 }
+if {[info exists ::env(SPARES)]} { puts "note: $spare_flops spare flops ($::env(SPARES)) left out of the chain count" }
 set plain_flops {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]

@@ -1,0 +1,222 @@
+# Holds the spare cells of a layout to the spare-cell rules
+set here [file dirname [info script]]
+set ::env(FLOW_BUILD) [file dirname $::env(DEF)]
+if {![info exists ::env(KIT_DIR)]} { set ::env(KIT_DIR) build/kit }
+source $here/../flow/settings/common.tcl
+if {[info exists ::env(SPARE_SETTINGS)]} {
+    source $::env(SPARE_SETTINGS)
+} else {
+    source $here/../grade/flow/settings_spares.tcl
+}
+
+set failures 0
+proc verdict {ok text} {
+    puts "[expr {$ok ? "pass" : "FAIL"}]: $text"
+    if {!$ok} { incr ::failures }
+}
+
+proc listed {items} {
+    expr {[llength $items] ? ": [join [lrange $items 0 9] {, }][expr {[llength $items] > 10 ? ", ..." : ""}]" : ""}
+}
+
+foreach lef [list $tech_lef {*}$cell_lefs $macro_lef] { read_lef $lef }
+read_def $::env(DEF)
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+
+# Spares and design cells
+set spares {}
+set design_cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+    if {[string first $spare_prefix [$inst getName]] == 0} {
+        lappend spares $inst
+    } else {
+        incr design_cells
+    }
+}
+set kinds {}
+foreach inst $spares { dict incr kinds [regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] ""] }
+set mix [join [lmap {kind count} $kinds { string cat "$kind $count" }] ", "]
+verdict [expr {[llength $spares] > 0}] [format "%d spare cells%s, %.2f%% of %d design cells" \
+    [llength $spares] [expr {$mix eq "" ? "" : " ($mix)"}] \
+    [expr {100.0 * [llength $spares] / max($design_cells, 1)}] $design_cells]
+
+# Approved list
+set approved {}
+if {[catch {open $::env(KIT_DIR)/approved_cells.txt} file]} {
+    verdict 0 "approved cell list not readable: $file"
+} else {
+    set approved [split [string trim [read $file]] \n]
+    close $file
+    set barred {}
+    foreach inst $spares {
+        if {[[$inst getMaster] getName] ni $approved} { lappend barred "[$inst getName] ([[$inst getMaster] getName])" }
+    }
+    verdict [expr {[llength $approved] > 0 && [llength $barred] == 0}] \
+        "[llength $barred] spare cells outside the approved list[listed $barred]"
+}
+
+# Connections
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+proc is_tie {inst} {
+    string match TIE* [[$inst getMaster] getName]
+}
+
+# The clock port behind a clock pin, through buffers and inverters but no gate
+proc clock_root {iterm} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return "" }
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver [driver_of $net]
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} { return "" }
+        set iterm [$inst findITerm A]
+    }
+    return ""
+}
+
+proc is_spare {inst} {
+    expr {[string first $::spare_prefix [$inst getName]] == 0}
+}
+
+set untied {}
+set unclocked {}
+set loaded {}
+foreach inst $spares {
+    set name [$inst getName]
+    foreach iterm [$inst getITerms] {
+        set pin "$name/[[$iterm getMTerm] getName]"
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal]} {
+            if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+                if {[clock_root $iterm] ne $spare_clock_port} { lappend unclocked $pin }
+                continue
+            }
+            set driver [expr {$net eq "NULL" ? "" : [driver_of $net]}]
+            if {$driver eq "" || [llength [$net getBTerms]] || ![is_tie [$driver getInst]]} { lappend untied $pin }
+        } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+            # A tie cell may drive spare inputs; any other spare output stays open.
+            foreach load [$net getITerms] {
+                if {$load eq $iterm} continue
+                if {![is_tie $inst] || ![is_spare [$load getInst]]} { lappend loaded $pin }
+            }
+            if {[llength [$net getBTerms]]} { lappend loaded $pin }
+        }
+    }
+}
+verdict [expr {[llength $untied] == 0}] "[llength $untied] spare inputs not driven by a tie cell[listed $untied]"
+verdict [expr {[llength $unclocked] == 0}] \
+    "[llength $unclocked] spare clock pins off the ungated $spare_clock_port[listed $unclocked]"
+set loaded [lsort -unique $loaded]
+verdict [expr {[llength $loaded] == 0}] "[llength $loaded] spare outputs with a load[listed $loaded]"
+
+# Scan chains
+# Without a chain list beside the layout or in SCAN_CHAINS, the ties on the
+# spare flops' scan pins are all that keeps them out of the chains.
+set chain_path $::env(FLOW_BUILD)/scan_chains.txt
+if {[info exists ::env(SCAN_CHAINS)]} { set chain_path $::env(SCAN_CHAINS) }
+if {![info exists ::env(SCAN_CHAINS)] && ![file exists $chain_path]} {
+    puts "note: no scan chain list at $chain_path"
+} elseif {[catch {open $chain_path} file]} {
+    verdict 0 "scan chain list not readable: $file"
+} else {
+    set chained {}
+    set chain_count 0
+    foreach line [split [read $file] \n] {
+        if {[string match chain* $line]} { incr chain_count; continue }
+        set name [string trim $line]
+        if {[string first $spare_prefix $name] == 0} { lappend chained $name }
+    }
+    close $file
+    verdict [expr {$chain_count > 0 && [llength $chained] == 0}] \
+        "[llength $chained] spare cells in the $chain_count chains of $chain_path[listed $chained]"
+}
+
+# Coverage
+# Every grid cell of the pitch whose rows cover the set share of it must hold
+# at least one placed spare.
+set core [$block getCoreArea]
+set pitch [expr {round($spare_pitch * $dbu)}]
+set columns [expr {int(ceil(double([$core dx]) / $pitch))}]
+set grid_rows [expr {int(ceil(double([$core dy]) / $pitch))}]
+set row_area {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    for {set column 0} {$column < $columns} {incr column} {
+        set x0 [expr {max([$box xMin], [$core xMin] + $column * $pitch)}]
+        set x1 [expr {min([$box xMax], [$core xMin] + ($column + 1) * $pitch)}]
+        if {$x1 <= $x0} continue
+        set grid_row [expr {([$box yMin] - [$core yMin]) / $pitch}]
+        if {[$box yMax] > [$core yMin] + ($grid_row + 1) * $pitch} continue
+        set area [expr {double($x1 - $x0) * [$box dy]}]
+        if {[dict exists $row_area $column $grid_row]} {
+            set area [expr {$area + [dict get $row_area $column $grid_row]}]
+        }
+        dict set row_area $column $grid_row $area
+    }
+}
+set held {}
+set unplaced {}
+foreach inst $spares {
+    if {![$inst isPlaced]} {
+        lappend unplaced [$inst getName]
+        continue
+    }
+    set box [$inst getBBox]
+    set column [expr {(([$box xMin] + [$box xMax]) / 2 - [$core xMin]) / $pitch}]
+    set grid_row [expr {(([$box yMin] + [$box yMax]) / 2 - [$core yMin]) / $pitch}]
+    dict incr held "$column $grid_row"
+}
+verdict [expr {[llength $unplaced] == 0}] "[llength $unplaced] spare cells not placed[listed $unplaced]"
+set wanted 0
+set empty {}
+dict for {column by_row} $row_area {
+    dict for {grid_row area} $by_row {
+        if {$area < $spare_row_share * $pitch * $pitch} continue
+        incr wanted
+        if {![dict exists $held "$column $grid_row"]} {
+            lappend empty [format "(%.1f, %.1f)" [expr {([$core xMin] + $column * $pitch) / $dbu}] \
+                [expr {([$core yMin] + $grid_row * $pitch) / $dbu}]]
+        }
+    }
+}
+verdict [expr {$wanted > 0 && [llength $empty] == 0}] [format "%d of %d grid cells of %.1f um hold spares%s" \
+    [expr {$wanted - [llength $empty]}] $wanted $spare_pitch [listed $empty]]
+
+# Netlist
+# Spares must reach the netlist that the layout hands on, each as the same cell.
+if {[info exists ::env(NETLIST)]} {
+    if {[catch {open $::env(NETLIST)} file]} {
+        verdict 0 "netlist not readable: $file"
+    } else {
+        set listed_cells {}
+        foreach {all master name} [regexp -all -inline -line {^\s*([A-Za-z][A-Za-z0-9_]*)\s+\\?(\S+)\s*\(} [read $file]] {
+            if {[string first $spare_prefix $name] == 0} { dict set listed_cells $name $master }
+        }
+        close $file
+        set differ {}
+        foreach inst $spares {
+            set name [$inst getName]
+            if {![dict exists $listed_cells $name] || [dict get $listed_cells $name] ne [[$inst getMaster] getName]} {
+                lappend differ $name
+            }
+            dict unset listed_cells $name
+        }
+        lappend differ {*}[dict keys $listed_cells]
+        verdict [expr {[llength $differ] == 0}] \
+            "[llength $differ] spare cells differ between the layout and $::env(NETLIST)[listed $differ]"
+    }
+}
+
+puts [expr {$failures ? "SPARE CHECK FAILED: $failures" : "SPARE CHECK PASSED"}]
+exit [expr {$failures ? 1 : 0}]
