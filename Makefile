@@ -32,10 +32,12 @@ run_layout = $(LAYOUT_RUN) flow/$(1).tcl > $(FLOW)/logs/$(1).log 2>&1 \
              || { tail -30 $(FLOW)/logs/$(1).log; exit 1; }
 
 # Everything from the committed files: the 1.0 layout to GDS, the 1.1 ECO on
-# it, the 1.2 and 1.3 layouts, and the hand-off views of all four
+# it, the 1.2 and 1.3 layouts, the 1.45 GHz grade, and the hand-off views of
+# all five
 .DEFAULT_GOAL := all
 .PHONY: all
-all: finish eco views eco-layout eco-views recovery-layout recovery-views power-layout power-views
+all: finish eco views eco-layout eco-views recovery-layout recovery-views power-layout power-views \
+     grade-layout grade-views
 
 .PHONY: cells synth floorplan place reports early check-floorplan check-cells \
         check-cells-fails check-floorplan-fails picture clean
@@ -130,59 +132,42 @@ include scripts/closure.mk
 include eco/eco.mk
 include recovery/recovery.mk
 include power/power.mk
+include grade/grade.mk
 
-# Continuous integration: the function checks, the model, and the flow at full
-# size through detailed routing with its checks and the equivalence proof, for
-# the released design, the 1.1 ECO on its layout, and the 1.2 and 1.3
-# layouts. The function checks and the flow use 8 threads each and run side
-# by side, and so do the 1.2 and 1.3 layouts once the function checks are
-# done. The patched sources are made first, since both parts read them.
-.PHONY: ci ci-function ci-flow ci-slack ci-eco-slack ci-recovery ci-recovery-slack ci-power ci-power-slack
+# Continuous integration: the function checks of the 1.45 GHz grade, the
+# model, and the grade's flow at full size through detailed routing with its
+# early, floorplan, slack and equivalence checks. The two parts use 8 threads
+# each and run side by side. The grade's flow starts from the committed
+# outline and pins of the 1.1 layout, so the released layouts of 1.0 to 1.3,
+# whose inputs are locked, are left to make and make signoff.
+.PHONY: ci ci-function ci-flow ci-grade-slack grade-early grade-check-placed
 
 ci:
-	$(MAKE) eco-sources power-sources
+	$(MAKE) grade-sources
 	$(MAKE) -j 2 ci-function ci-flow
 
 ci-flow: model
 	bash .ci/flow_part.sh
-	$(MAKE) -j 1 finish
-	$(MAKE) -j 1 eco
-	$(MAKE) -j 1 ci-slack
-	$(MAKE) -j 1 equiv EQUIV_BUDGET=900 || scripts/listed_miss equivalence_layout_rtl
-	$(MAKE) -j 1 eco-layout
-	$(MAKE) -j 1 ci-eco-slack
-	$(MAKE) -j 1 eco-check-equiv EQUIV_BUDGET=900
-	$(MAKE) -j 1 eco-check-views eco-check-views-fails
-	$(MAKE) -j 1 $(POW_SCRIPTS)/scripts.done $(POW_NETLIST) $(REC_FLOW)/5_cts.odb
-	$(MAKE) -j 2 ci-recovery ci-power
-
-ci-recovery:
-	$(MAKE) -j 1 recovery-layout
-	$(MAKE) -j 1 ci-recovery-slack
-	$(MAKE) -j 1 recovery-check-equiv EQUIV_BUDGET=900
-
-ci-power:
-	$(MAKE) -j 1 power-layout
-	$(MAKE) -j 1 ci-power-slack
-	$(MAKE) -j 1 power-check-equiv EQUIV_BUDGET=900
+	$(MAKE) -j 1 grade-layout
+	$(MAKE) -j 1 ci-grade-slack
+	$(MAKE) -j 1 grade-check-equiv EQUIV_BUDGET=900
 
 ci-function:
-	signoff run signoff/teesta_fpf.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
-	signoff run signoff/teesta_fpf_eco.toml --only lock,design,bench,coverage,mutants -j 8 \
-	    --out build/signoff/ci_eco_function
-	signoff run signoff/teesta_fpf_1_3.toml --only design,bench,coverage,mutants -j 8 \
-	    --out build/signoff/ci_power_function
+	signoff run signoff/teesta_fpf_1_4.toml --only lock,design,bench,coverage,mutants -j 8 \
+	    --out build/signoff/ci_grade_function
 
 # Negative slack on the routed design fails unless signoff/pending lists it
-ci-slack: $(FLOW)/8_eco.odb
-	signoff run signoff/teesta_fpf.toml --only slack -j 8 --out build/signoff/ci_slack
+ci-grade-slack: $(GRADE_FLOW)/8_eco.odb
+	signoff run signoff/teesta_fpf_1_4.toml --only slack -j 8 --out build/signoff/ci_grade_slack
 
-ci-eco-slack: $(ECO_FLOW)/8_eco.odb
-	signoff run signoff/teesta_fpf_eco.toml --only slack -j 8 --out build/signoff/ci_eco_slack
+# The grade's placed design: sign-off's early checks, the floorplan and scan
+# targets, and the approved list
+grade-early: $(GRADE_FLOW)/4_place.odb
+	signoff run signoff/teesta_fpf_1_4.toml --early $(GRADE_FLOW)/4_place.def --out build/signoff/teesta_fpf_1_4.early
 
-ci-recovery-slack: $(REC_FLOW)/8_eco.odb
-	signoff run signoff/teesta_fpf_1_2.toml --only slack -j 8 --out build/signoff/ci_recovery_slack
-
-ci-power-slack: $(POW_FLOW)/8_eco.odb
-	signoff run signoff/teesta_fpf_1_3.toml --only slack -j 8 --out build/signoff/ci_power_slack
-
+grade-check-placed: $(GRADE_FLOW)/4_place.odb $(KIT)/approved_cells.txt
+	DEF=$(GRADE_FLOW)/4_place.def NETLIST=$(GRADE_SYNTH)/teesta_fpf.v SPARES='$(GRADE_SPARES)' \
+	    openroad -no_splash -exit scripts/check_floorplan.tcl
+	python3 scripts/check_cell_list.py $(GRADE_FLOW)/4_place.def --macro $(MACRO) --spares '$(GRADE_SPARES)'
+	SCAN_CHAINS=$(GRADE_FLOW)/scan_chains.txt DEF=$(GRADE_FLOW)/4_place.def \
+	    openroad -no_splash -exit scripts/check_spares.tcl

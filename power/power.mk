@@ -224,30 +224,6 @@ power-signoff: $(POW_FLOW)/8_eco.gds $(POW_VIEW_FILES) power-sources
 	done
 	@if [ -s $(POW_CHECKS)/signoff.failed ]; then echo "FAILED 1.3: $$(tr '\n' ' ' < $(POW_CHECKS)/signoff.failed)"; exit 1; fi
 
-# Sign-off of 1.3 whole, with the lock and the rebuilt views of 1.0, 1.1 and
-# 1.2, which take seconds. The older releases' whole sign-offs are a target
-# of their own, one whole run at a time.
-.PHONY: signoff signoff-older
-signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory power-signoff || status=1; \
-	$(MAKE) --no-print-directory views eco-views recovery-views || status=1; \
-	for config in teesta_fpf teesta_fpf_eco teesta_fpf_1_2; do \
-	    signoff run signoff/$$config.toml --only rebuilt,lock --out build/signoff/$${config}_rebuilt \
-	        > build/signoff/$${config}_rebuilt.log 2>&1; \
-	    echo "$$config rebuilt,lock: $$(tail -1 build/signoff/$${config}_rebuilt.log)"; \
-	    tail -1 build/signoff/$${config}_rebuilt.log | grep -q '^SIGNOFF PARTIAL' \
-	        && ! grep -q '^FAIL' build/signoff/$${config}_rebuilt.log || status=1; \
-	done; \
-	exit $$status
-
-signoff-older:
-	@status=0; \
-	$(MAKE) --no-print-directory recovery-signoff || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	$(MAKE) --no-print-directory signoff-released || status=1; \
-	exit $$status
-
 # Picture of the 1.3 routed layout
 .PHONY: power-picture
 power-picture: $(POW_FLOW)/8_eco.odb
