@@ -6,9 +6,8 @@ cd "$(dirname "$0")/.."
 make cells
 make check-cells-fails
 make check-floorplan-fails
-make synth
-make place
-make reports
-make early
-make check-floorplan
-make check-cells
+make check-spares-fails
+make grade-synth
+make grade-place
+make grade-early
+make grade-check-placed
