@@ -19,8 +19,13 @@ Rows 45 to 48 come from a reading of the release 1.2 records, and rows 49 to
 52 from a review of the release 1.3 targets against the RTL and those
 records. Rows 53 and 54 come from the review of the release 1.3 plan and its
 RTL change by a reader who had only the requirements, the plan, the records
-and the change, before the layout was kept. Rows from 55 come from a second
-such review of the final form of the change. Run names refer to the testbench runs in ``tb/README.rst`` and to the flow runs
+and the change, before the layout was kept. Rows 55 to 57 come from a second
+such review of the final form of the change. Rows 58 to 61 come from a
+reading of the release 1.3 records, rows 62 to 66 from a review of the
+release 1.4 targets that recomputed their budgets, and rows 67 to 74 from
+the review of the 1.4 plan and its RTL change by a reader who had only the
+requirements, the plan, the records and the change, before the change was
+kept. Run names refer to the testbench runs in ``tb/README.rst`` and to the flow runs
 in ``runs/``.
 
 .. list-table::
@@ -540,3 +545,134 @@ in ``runs/``.
      - Listed as a weakness of the locked bench, which this release does
        not change.
      - None.
+   * - 58
+     - The header of the 1.3 sign-off configuration and the opening of its
+       power record said that the table moved onto the snapshot's clock and
+       was laid out by the 1.2 flow. The release has the table behind its
+       own gate with a per-lane request, made as an edit on the 1.2 clock
+       tree stage.
+     - minor
+     - Both texts corrected.
+     - None needed.
+   * - 59
+     - Register-to-register setup of 1.3 fell from +14.0 to +9.1 ps,
+       because the step that gives slack back to power rode on the 1.2
+       database into the repair after the edit, and ``hclk``'s mean arrival
+       at SS is +5.0 ps against 1.1, at the drop-in bound. A later change
+       on the 1.3 database has no room on either.
+     - minor
+     - The integration notes and the 1.4 record say so. The grade does not
+       give slack back to power.
+     - Grade flow without that step (plan, Speed grade (release 1.4)).
+   * - 60
+     - CI took 39.6 minutes alone, not broken down by part, against the
+       specification's aim of 30.
+     - moderate
+     - CI keeps the grade's function checks and flow and leaves the locked
+       layouts and function runs of 1.0 to 1.3 to ``make`` and
+       ``make signoff``; the plan gives minutes per part.
+     - CI alone in a fresh clone with an empty home, timed by part.
+   * - 61
+     - No release carries spare cells, so any change after tape-out needs
+       every mask again.
+     - moderate
+     - Spare cells in 1.4, about 1% of the placed cells in clusters.
+     - Spare-cell check of 1.4; integration notes' cluster map.
+   * - 62
+     - A depth-input target scaled to 140 ps gives away 10 ps of what 1.1
+       promised the chip: depth data at 270 + 150 = 420 ps would miss setup
+       by about 9 ps on a layout at +141 ps.
+     - serious
+     - The grade keeps 150 ps, absolute.
+     - Depth-input check on the grade's closure report.
+   * - 63
+     - No check would judge the depth-input target. Sign-off has no figure
+       for one class, and the project's arrival check that held it also
+       judges the 5 ps arrival bound, which the grade lifts.
+     - serious
+     - A depth-input check that reads the grade's closure report on
+       sign-off's extraction, holds the depth inputs to 150 ps and prints
+       the clock's mean arrival without judging it.
+     - ``make grade-check-depth`` in ``make signoff``;
+       ``make grade-check-depth-fails``.
+   * - 64
+     - CI cannot return to 30 minutes by running parts side by side. Two
+       8-thread parts already share 15 cores, and the grade's floorplan
+       would wait for the serial 1.0 flow and 1.1 ECO, about 48 minutes on
+       1.3's precedent.
+     - serious
+     - The grade starts from a committed copy of the 1.1 final layout's
+       outline and pins, written by ``scripts/start_outline.py``, and the
+       older layouts leave CI.
+     - CI alone in a fresh clone, timed by part; ``make grade-check-start``.
+   * - 65
+     - About 860 spare cells in the SLVT share's count would lower it by
+       about 0.3 points.
+     - minor
+     - Spares are counted apart from the share and the size.
+     - The cell-list check's figures with and without them.
+   * - 66
+     - The one spare latency cycle (31 of 32) was open to both a lane stage
+       and an output-side register stage, and both together give 33.
+     - minor
+     - The plan keeps the cycle for a lane stage. The grade uses none, and
+       the output side chooses between precomputed candidates instead of
+       registering the ready.
+     - Locked bench latency at LANES 1 to 3.
+   * - 67
+     - The spare flops hang on the ungated core clock, so the free tree grows
+       from 19 to 62 buffers and 89 flops are clocked in idle, about 0.4 mW
+       more, an idle ratio of about 7.2% against the plan's 6.2%.
+     - minor
+     - The plan counts them in its estimate. They stay on the free clock, so
+       that a spare flop can serve any unit.
+     - Idle-power check of 1.4.
+   * - 68
+     - A spare flop that a metal fix brings into use is outside every chain,
+       and the floorplan check exempts it by name, against full scan.
+     - moderate
+     - The plan says that such a fix must stitch the flop in, changing that
+       chain's length and polarity. The spare-cell check fails a spare
+       whose output has a load, so a used spare cannot pass unnoticed.
+     - ``make check-spares-fails`` (a spare output with a load).
+   * - 69
+     - The plan gave three minutes to a CI row that holds sign-off's early
+       check, which alone took 186 to 347 s in earlier CI logs, and the
+       slack check 253 to 528 s.
+     - minor
+     - The CI table gives the measured minutes of each part.
+     - CI alone in a fresh clone, timed by part.
+   * - 70
+     - The flow settings were judged before routing. Routed, the three trials
+       gave setup +12.6, +10.2 and +6.3 ps and hold +7.1, +9.2 and +4.8 ps,
+       and the kept flow had the least margin.
+     - minor
+     - The denser placement is dropped. Merged gates and the power price
+       stay, with the best routed hold.
+     - Routed trials in the plan; sign-off of 1.4.
+   * - 71
+     - The bench targets of the grade ran at 740.7 ps, because the
+       simulation include read the period from the released design file.
+     - minor
+     - The period comes from the design file under test. All runs pass at
+       689.6 ps.
+     - ``make grade-regress`` at 689.6 ps.
+   * - 72
+     - The budget table's 1.0 column put a depth-input path (+22.1 ps) in
+       the other-input row. 1.0's worst other input is +35.0 ps.
+     - minor
+     - Table corrected.
+     - None needed.
+   * - 73
+     - The SLVT budget rows missed 1,028 cells of the lane outside its four
+       units.
+     - minor
+     - A row for the rest of the lane.
+     - Unit count of the grade's final layout.
+   * - 74
+     - The plan sent a packed beat to the array when the level is 0 and the
+       head is leaving. The RTL passes it to the head and keeps the level at
+       0.
+     - minor
+     - Text corrected.
+     - Equivalence of the output stage with 1.3's at LANES 1 to 3.

@@ -1468,14 +1468,15 @@ Class                       1.3 (ps) 1.0 (ps) grade start Worst path in 1.3
 =========================== ======== ======== =========== ==========================================
 register to register        +9.1     +25.6    about -42   ``u_line_buffer.window_middle`` to the
                                                           covariance's ``overflow_1``
-other input to register     +26.0    +22.1    about -25   ``m_axis_tready`` to ``u_output.level``
+other input to register     +26.0    +35.0    about -25   ``m_axis_tready`` to ``u_output.level``
 register to output          +66.3    +105.4   about +15   ``reset_output`` to ``m_axis_tvalid``
 reset synchronisers         +67.3    +105.4   about +16   ``u_core_reset_clk`` to ``u_input.sample``
-depth input to register     +183.7   (none)   about +133  ``s_axis_tvalid`` to ``u_input_buffer.ready``
+depth input to register     +183.7   +22.1    about +133  ``s_axis_tvalid`` to ``u_input_buffer.ready``
 =========================== ======== ======== =========== ==========================================
 
-The depth inputs need at least 150 ps of setup slack at SS, as 1.1 gave the
-chip. That margin is absolute, because the depth engine's data arrive 270 ps
+In 1.0 the depth inputs ran through the whole acceptance decision, which
+1.1's beat register took off them. They need at least 150 ps of setup slack
+at SS, as 1.1 gave the chip. That margin is absolute, because the depth engine's data arrive 270 ps
 after the clock whatever the period, so the class needs about 17 ps more
 than the table's start.
 
@@ -1532,15 +1533,17 @@ cycle.
 - The output FIFO's next level is formed twice from registers, once for a
   free head and once for a held one, and ``m_axis_tready`` only chooses
   between them. A free head takes one entry from the array if the level is
-  not 0 and, if a packed beat arrives, that beat goes to the array unless
-  the level and head are both empty. A held head takes nothing and the
-  array gains the packed beat. The ready then passes about three cells
+  not 0, and a packed beat then goes to the array. With the level at 0 a
+  free head takes the packed beat itself and the level stays 0. A held head
+  takes nothing and the array gains the packed beat. The ready then passes about three cells
   instead of about twelve. The pointers and the head's load already took
   the ready through two or three cells.
 
 The change is a patch, ``grade/rtl.patch``, applied after 1.1's and 1.3's
 patches to a copy of the released RTL. The locked testbench ran unchanged
-on the patched RTL at LANES 1 to 3, with every run passing.
+on the patched RTL at the grade's period, at LANES 1 to 3 and in four
+states, with every run passing (``make grade-regress`` and
+``make grade-sim-four-state``).
 
 Latency
 -------
@@ -1573,6 +1576,8 @@ covariance                       19,276 20.1%  26%
 plane fit                        11,448 17.4%  26%
 classifier                       10,214 16.5%  26%
 cluster and snap                 5,072  15.0%  20%
+lane, the rest (counts, valid    1,028  5.5%   10%
+bits, the lane's own registers)
 ray interpolator                 4,765  28.1%  35%
 back-projection                  1,737  26.8%  35%
 line buffer, output, input,      14,468 1.4%   5%
@@ -1587,7 +1592,8 @@ standard cells' workload power, at 7.6% SLVT, and most of the idle power
 is the SRAMs' leakage (about 2.1 mW). At 1.45 GHz the clock's idle power
 and the workload power both grow by 7%, and the standard cells' leakage
 at TT grows about threefold from 7.6% to 28% SLVT, from about 0.13 mW to
-about 0.4 mW. The idle ratio is then about 6%, against 15% allowed.
+about 0.4 mW. The idle ratio is then about 6%, against 15% allowed, and about 7% with
+the spare flops on the ungated clock (section Spare cells below).
 
 Power settings of 1.2 and 1.3
 -----------------------------
@@ -1598,16 +1604,22 @@ the step leaves repair with less margin after any later change (review row
 59). The other settings of the 1.2 flow were judged at placement and after
 the tree, on the netlist with the RTL change.
 
-=================================================== ============ ====================== ======
-Flow                                                Placed setup After the tree, setup   SLVT
-=================================================== ============ ====================== ======
-released flow                                       -6.2 ps      +3.9 ps                17.0%
-with merged clock gates and power-priced placement  +13.3 ps     +5.7 ps               13.5%
-and placement density 0.80                          +13.7 ps     +8.3 ps               11.9%
-=================================================== ============ ====================== ======
+================================= ======= ========= ========= ========= ======
+Flow                              Placed  After the Routed    Routed    SLVT
+                                  setup   tree      setup, SS hold, FF
+================================= ======= ========= ========= ========= ======
+released flow                     -6.2    +3.9      +12.6     +7.1      17.0%
+with merged clock gates and       +13.3   +5.7      +10.2     +9.2      13.5%
+power-priced placement
+and placement density 0.80        +13.7   +8.3      +6.3      +4.8      11.9%
+================================= ======= ========= ========= ========= ======
 
-Merged gates, the power price and the denser placement show no loss in
-placed timing, so all three stay.
+Slacks are in ps, from the layout tool's estimate and, routed, its own
+extraction. Merged gates and the power price show no loss at placement and
+after the tree, and routed they trade 2.4 ps of setup for 2.1 ps of hold and
+3.5 points less SLVT, so both stay. The denser placement gains at placement
+but loses 3.9 ps of setup and 4.4 ps of hold once routed, where the hold at
+FF is the thinner margin, so the grade keeps the released density of 0.68.
 
 Floorplan
 ---------
@@ -1635,8 +1647,15 @@ rows, with a finer pitch over the lane and the register port, where most
 logic and most later fixes are.
 
 Every spare's inputs are tied to a tie cell of its cluster and its outputs
-are open. The spare flops are clocked from the core clock like any
-register, so that they are timed, and take no part in the scan chains. The
+are open. The spare flops are clocked from the core clock's root like any
+free register, so that they are timed and can serve any unit, and take no
+part in the scan chains. That costs power: about 150 more clock buffers and
+2 mm of clock wire on the ungated tree, or about 0.4 mW in idle as well as
+under the workload, which raises the idle ratio from about 6.2% to about
+7.2%. A spare flop that a later fix brings into use is outside every chain
+until the fix also stitches it in, which changes that chain's length and
+its polarity at ``scan_out``. The spare-cell check fails a spare whose
+output has a load, so such a fix cannot pass unnoticed. The
 spares are created after global placement and are named ``spare_*``. They
 are counted apart from the design's cells in every size figure and in the
 SLVT share, and they are included in power and leakage.
@@ -1660,19 +1679,24 @@ sign-offs. The grade's flow starts from the committed outline and pins, so
 it needs neither the 1.0 flow nor the 1.1 ECO. The two parts run side by
 side at eight threads each.
 
-=============================================== ======= ===================================
-Part                                            Minutes Holds
-=============================================== ======= ===================================
-function: lock, design, bench, coverage,        8       sign-off's function checks on the
-mutants of the grade                                    grade's RTL
-flow: cell list and its failing cases,          3       
-synthesis, placement, early check,
-floorplan and cell checks
-flow: clock tree, routing, fill, ECO            3
-flow: slack on the routed layout                6       sign-off's slack check
-flow: equivalence of the routed layout          4
-CI in all (the longer part)                     about 16
-=============================================== ======= ===================================
+=================================================== ======== ===============================
+Part                                                Minutes  Holds
+=================================================== ======== ===============================
+function: lock, design, bench, coverage, mutants    8        sign-off's function checks on
+                                                             the grade's RTL
+flow: cell list and the failing cases of its        2
+checks, synthesis, placement
+flow: sign-off's early check of the placed layout   3 to 6
+flow: floorplan, cell and spare checks, placed      1
+flow: clock tree, routing, fill, ECO                3
+flow: sign-off's slack check of the routed layout   5 to 9
+flow: equivalence of the routed layout              2
+CI in all (the flow part, the longer)               16 to 23
+=================================================== ======== ===============================
+
+The minutes of the early and slack checks are the range of the last four
+CI runs of 1.3, and the rest come from the grade's trials. The record of
+the release gives the measured minutes.
 
 Hazards
 -------
