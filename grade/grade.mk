@@ -13,6 +13,7 @@ GRADE_SYNTH := $(GRADE_FLOW)/synth
 GRADE_SCRIPTS := $(GRADE)/scripts
 GRADE_CHECKS := $(GRADE)/checks
 GRADE_START := grade/start.def
+GRADE_SPARES := spare_*
 GRADE_SDC := grade/flow.sdc grade/func.sdc grade/shift.sdc
 GRADE_NEW_SCRIPTS := $(wildcard grade/flow/*.tcl)
 GRADE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("grade/design.json"))["files"]))')
@@ -148,7 +149,8 @@ grade-release-views: $(addprefix $(GRADE_VIEWS)/,teesta_fpf.lef teesta_fpf_slow.
 	cp $(GRADE_VIEWS)/teesta_fpf_fast.lib views/teesta_fpf_1_4_fast.lib
 
 # Project checks of 1.4 on its own layout, with the grade's design
-GRADE_CHECK_ARGS = CHECK_DESIGN=grade/design.json CHECK_FLOW=$(GRADE_FLOW) CHECKS=$(GRADE_CHECKS) FINAL_STAGE=8_eco
+GRADE_CHECK_ARGS = CHECK_DESIGN=grade/design.json CHECK_FLOW=$(GRADE_FLOW) CHECKS=$(GRADE_CHECKS) FINAL_STAGE=8_eco \
+                   SCAN_SPARES='$(GRADE_SPARES)'
 
 .PHONY: grade-check-views grade-check-floorplan grade-check-vt grade-check-spares check-spares-fails \
         grade-closure-report grade-check-depth \
@@ -168,7 +170,6 @@ grade-check-views: $(GRADE_VIEW_FILES) $(call stamp,scripts/check_views.tcl)
 
 # Spare flops stand outside the chains, so the floorplan check leaves them
 # out of its count of scan flops.
-GRADE_SPARES := spare_*
 grade-check-floorplan: $(GRADE_FLOW)/8_eco.odb
 	DEF=$(GRADE_FLOW)/8_eco.def NETLIST=$(GRADE_SYNTH)/teesta_fpf.v SPARES='$(GRADE_SPARES)' \
 	    openroad -no_splash -exit scripts/check_floorplan.tcl

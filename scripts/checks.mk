@@ -43,7 +43,8 @@ $(CHECKS)/models/cells_%.v:
 SCAN := $(CHECKS)/scan
 
 scan-check: $(FINAL_NETLIST) $(GATE_MODELS)
-	python3 scripts/scan_shift.py prepare --netlist $< --out $(SCAN) --chains $(CHECK_FLOW)/scan_chains.txt
+	python3 scripts/scan_shift.py prepare --netlist $< --out $(SCAN) --chains $(CHECK_FLOW)/scan_chains.txt \
+	    $(if $(SCAN_SPARES),--spares '$(SCAN_SPARES)')
 	$(CHECK_GATES) -f $(SCAN)/sources.f $(addprefix -v ,$(GATE_MODELS)) --top scan_shift_harness \
 	    > $(SCAN)/sim.log 2>&1 || { tail -20 $(SCAN)/sim.log; exit 1; }
 	python3 scripts/scan_shift.py judge --out $(SCAN) --log $(SCAN)/sim.log > $(SCAN)/result.txt; \
@@ -52,7 +53,8 @@ scan-check: $(FINAL_NETLIST) $(GATE_MODELS)
 # Chain 5 is opened in the middle of a netlist copy. The check must fail on
 # that chain alone.
 scan-check-fails: $(FINAL_NETLIST) $(GATE_MODELS)
-	python3 scripts/scan_shift.py prepare --netlist $< --out $(SCAN)_cut --chains $(CHECK_FLOW)/scan_chains.txt --cut 5
+	python3 scripts/scan_shift.py prepare --netlist $< --out $(SCAN)_cut --chains $(CHECK_FLOW)/scan_chains.txt --cut 5 \
+	    $(if $(SCAN_SPARES),--spares '$(SCAN_SPARES)')
 	$(CHECK_GATES) -f $(SCAN)_cut/sources.f $(addprefix -v ,$(GATE_MODELS)) --top scan_shift_harness \
 	    > $(SCAN)_cut/sim.log 2>&1 || { tail -20 $(SCAN)_cut/sim.log; exit 1; }
 	! python3 scripts/scan_shift.py judge --out $(SCAN)_cut --log $(SCAN)_cut/sim.log > $(SCAN)_cut/result.txt

@@ -2,6 +2,7 @@
 """Shift a pattern through every scan chain of a netlist in simulation and judge what comes out."""
 
 import argparse
+import fnmatch
 import json
 import random
 import re
@@ -153,7 +154,10 @@ def prepare(args):
         on_chain.update(flops)
         expected.append({"chain": index, "length": len(flops), "invert": inversions % 2, "broken": problem})
     scan_flops = {name for name, cell in netlist.cells.items() if SCAN_FLOP.match(cell)}
-    unchained = sorted(scan_flops - on_chain)
+    # Spare flops for later metal-only changes stay out of the chains by design.
+    spares = {name for name in scan_flops - on_chain
+              if args.spares and fnmatch.fnmatchcase(name.lstrip("\\").replace("\\", ""), args.spares)}
+    unchained = sorted(scan_flops - on_chain - spares)
 
     netlist_path = args.netlist
     victim = None
@@ -177,6 +181,7 @@ def prepare(args):
     reference = chain_list(args.chains) if args.chains else {}
     record = {"netlist": args.netlist, "cut": victim, "cycles": cycles, "expected": expected,
               "scan_flops": len(scan_flops), "unchained": unchained[:20], "unchained_count": len(unchained),
+              "spares": len(spares),
               "reference": {str(key): value for key, value in reference.items()}}
     (out / "expected.json").write_text(json.dumps(record, indent=1))
     print(f"{len(netlist.cells)} cells, {len(scan_flops)} scan flops, {chains} chains, {cycles} shift cycles")
@@ -246,7 +251,8 @@ def judge(args):
         failures += bool(problems)
 
     print(f"scan flops {record['scan_flops']}, on chains {sum(entry['length'] for entry in record['expected'])}, "
-          f"off every chain {record['unchained_count']}")
+          f"off every chain {record['unchained_count']}"
+          + (f", spare flops left out {record['spares']}" if record.get("spares") else ""))
     if record["unchained_count"]:
         print("  off every chain: " + " ".join(record["unchained"]))
         failures += 1
@@ -264,6 +270,7 @@ def main():
     setup.add_argument("--out", required=True)
     setup.add_argument("--chains", help="chain list written at stitching, compared with the netlist")
     setup.add_argument("--cut", type=int, help="open one flop's scan input in this chain, in a copy")
+    setup.add_argument("--spares", help="glob of spare flops that stand outside the chains")
     verdict = commands.add_parser("judge", help="read the simulation log")
     verdict.add_argument("--out", required=True)
     verdict.add_argument("--log", required=True)
