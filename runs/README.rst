@@ -36,14 +36,24 @@ release 1.2         sign-off      +14.1     0         +7.8     0          0     
 1.3, places, cells  sign-off (3)  n/a       n/a       n/a      0          0      n/a       ``power_1_3.rst``
 1.3 layout          sign-off (3)  +9.1      0         +8.1     0          0      n/a       ``power_1_3.rst``
 release 1.3         sign-off      +9.2      0         +8.1     0          0      12,916    ``release_1_3.rst``
+1.4, released synth placement     -43.8     -6,737    n/a      0          n/a    n/a       ``grade_1_4.rst``
+1.4, high effort    routing       -35.2 (2) -35.2     +1.9 (2) 0          0      n/a       ``grade_1_4.rst``
+1.4, RTL change     routing       +12.6 (2) 0         +7.1 (2) 0          0      n/a       ``grade_1_4.rst``
+1.4, merged gates   routing       +10.2 (2) 0         +9.2 (2) 0          0      n/a       ``grade_1_4.rst``
+1.4, density 0.80   routing       +6.3 (2)  0         +4.8 (2) 0          0      n/a       ``grade_1_4.rst``
+1.4, size cap       routing       -0.5 (2)  -0.5      +4.9 (2) 0          0      n/a       ``grade_1_4.rst``
+1.4, spares, 0.80   sign-off (4)  +14.8     0         +2.6     0          0      n/a       ``grade_1_4.rst``
+1.4 layout          sign-off      +11.9     0         +8.3     0          0      13,232    ``grade_1_4.rst``
 =================== ============= ========= ========= ======== ========== ====== ========= =========================
 
 (1) synthesis's own estimate of the layout, by how much it missed the clock.
 (2) the layout tool's timing on the run's own extraction, not sign-off's.
 (3) the closure report on sign-off's extraction, functional mode.
+(4) sign-off's slack check alone (``--only slack,clocks,electrical``).
 
 The 1.3 trials were judged on the clock's arrival and the interface, which
-their record gives.
+their record gives. The 1.4 rows are at the grade's period of 689.6 ps, and
+``routed_1_4.png`` shows the routed layout of 1.4.
 
 ``review_draws.rst`` records other draws of the sign-off command's mutants and
 DRC windows on the layout of the RTL freeze, and the cases that they led to.
