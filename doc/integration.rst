@@ -5,12 +5,154 @@ Integration notes
 ``teesta_fpf`` is a flat hard block on ASAP7 for the perception SoC. The die is
 219.132 x 169.56 um, with the core 2.16 um inside each edge, and it holds 16
 ``fakeram_256x64`` SRAMs among about 85,000 placed cells. The core clock
-``clk`` runs at 740.7 ps and the fabric clock ``hclk`` at 2.5 ns, and the two
-are asynchronous. Ports, registers and resets are specified in the interface
+``clk`` runs at 740.7 ps (689.6 ps in the 1.45 GHz grade of release 1.4) and
+the fabric clock ``hclk`` at 2.5 ns, and the two are asynchronous. Ports, registers and resets are specified in the interface
 specification (Teesta-FPF interface). This page gives what chip integration
 needs beyond it. Unless a table says otherwise, the figures come from the
 release run at commit 0eb55f4, recorded in the run record Release 1.0,
 whose layout is the one that passed sign-off at 8ba4fbc.
+
+Release 1.4
+===========
+
+Release 1.4 is a faster grade of the block: the function of 1.3 with the
+core clock at 1.45 GHz (689.6 ps), laid out anew from a synthesis at that
+period (the plan, section Speed grade (release 1.4)). Ports, pins, pin
+order, outline, supply pins, the fabric and scan clocks and every port
+budget are 1.3's, and sign-off's ``frozen`` check holds the ports, pins,
+pin order and outline to the 1.1 final layout. It is the first release with
+spare cells. The figures in this section come from sign-off's run of 1.4
+at commit a8c7df9 in the working build, and those marked closure report from the grade's closure report on
+sign-off's own extraction.
+
+- ``clk`` is 689.6 ps in the functional mode, 10 ns in shift. ``hclk`` is
+  2.5 ns and 10 ns as before, and the crossings keep their 500 ps bound.
+  The input stream still has 270 ps, the output stream 300 ps, AHB 1.25 ns
+  and scan 3 ns, so a chip that meets them for 1.3 meets them for 1.4.
+- The clock tree is new, so the mean clock arrival at the registers is the
+  grade's own and a chip balances its tree to it (closure report):
+
+  ========= ======== ============ ============
+  Clock     Corner   1.3 (ps)     1.4 (ps)
+  ========= ======== ============ ============
+  ``clk``   SS       240.7        236.8
+  ``clk``   TT       177.6        174.6
+  ``clk``   FF       142.5        140.2
+  ``hclk``  SS       114.6        122.2
+  ``hclk``  TT       83.9         90.0
+  ``hclk``  FF       67.6         72.6
+  ========= ======== ============ ============
+
+  The registers at the ports have a mean of 237.0 ps at SS and 141.8 ps
+  at FF on ``clk``, with 12 ps of skew among them.
+
+- Each port class's worst slack at ``func`` (closure report):
+
+  ========================== ======== ========
+  Class and check            1.3 (ps) 1.4 (ps)
+  ========================== ======== ========
+  depth inputs, setup at SS  183.7    166.2
+  depth inputs, hold at FF   23.2     8.4
+  other inputs, setup at SS  26.0     17.3
+  other inputs, hold at FF   8.1      8.5
+  outputs, setup at SS       66.3     78.0
+  outputs, hold at FF        33.9     36.8
+  ========================== ======== ========
+
+  The other inputs' worst setup is ``m_axis_tready`` into the enables of
+  the output FIFO's clock gates, and the outputs' worst setup is
+  ``m_axis_tvalid`` from the core reset synchroniser. The slacks are
+  against the grade's period, 51.1 ps shorter than 1.3's.
+
+  The depth inputs keep at least 150 ps of setup at SS inside their 270 ps,
+  as 1.1 gave the chip (``make grade-check-depth``).
+- Setup at SS is +11.9 ps and hold +8.3 ps at FF, at sign-off. The timing
+  models have the same pins and arcs as 1.3's, under the same cell and
+  library names, and no arc from an input port to an output port.
+- The block draws 85.25 mW at the workload at 1.45 GHz, 47.71 mW of it in
+  the standard cells and 37.54 mW in the SRAMs, against 78.57, 41.79 and
+  36.78 mW for 1.3 at 1.35 GHz. The workload takes 224,446 ns and
+  19.13 uJ, against 240,283 ns and 18.88 uJ. In idle the block draws 3.20 mW, 6.3% of the standard cells' 51.08 mW
+  under the workload on the idle check's own window. The static drop is
+  0.98%.
+- The scan chains are stitched anew. The table below gives the chains that
+  are delivered inverted in every release, and the 1.4 row comes from the
+  scan shift check of the final netlist. Chain 16 on ``hclk`` has 325 flops
+  and is delivered inverted in every release.
+
+  ======= =============================== ====================================
+  Release Delivered inverted              Delivered as shifted
+  ======= =============================== ====================================
+  1.0     1, 3, 5, 8, 10, 12, 14 (831)    the others on ``clk`` (832)
+  1.1     10, 12, 14 (835)                the others on ``clk`` (836)
+  1.2     2, 8, 13 (835)                  the others on ``clk`` (836)
+  1.3     2, 13 (835)                     the others on ``clk`` (836)
+  1.4     4, 12 (835)                     the others on ``clk`` (836)
+  ======= =============================== ====================================
+
+Spare cells
+-----------
+
+The layout holds 829 spare cells for later metal-only changes, about 1% of
+its 85,169 standard cells, in 53 clusters on a 25 um grid over the
+standard-cell area. Each cluster has a tie-low and a tie-high cell that hold
+every spare input, and the outputs are open. A cluster over the lane or the
+register port (35 of them) holds the larger mix.
+
+========== ======================== ====== ====== =======
+Kind       Cell                     Plain  Dense  Placed
+========== ======================== ====== ====== =======
+inverter   ``INVx2_ASAP7_75t_L``    2      3      141
+buffer     ``BUFx2_ASAP7_75t_L``    1      1      53
+NAND2      ``NAND2x1_ASAP7_75t_L``  2      2      106
+NOR2       ``NOR2x1_ASAP7_75t_L``   2      2      106
+AOI21      ``AOI21x1_ASAP7_75t_L``  1      1      53
+OAI21      ``OAI21x1_ASAP7_75t_L``  1      1      53
+AOI22      ``AOI22x1_ASAP7_75t_L``  0      1      35
+OAI22      ``OAI22x1_ASAP7_75t_L``  0      1      35
+XOR2       ``XOR2x1_ASAP7_75t_L``   1      1      53
+scan flop  ``SDFHx1_ASAP7_75t_L``   1      2      88
+tie low    ``TIELOx1_ASAP7_75t_L``  1      1      53
+tie high   ``TIEHIx1_ASAP7_75t_L``  1      1      53
+all                                               829
+========== ======================== ====== ====== =======
+
+Cluster centres in um, from the south-west die corner, with D for a dense
+cluster and p for a plain one:
+
+::
+
+   north  D( 12,160) p( 39,160)           p( 90,159)           p(138,160)                     D(209,160)
+          D( 13,140) D( 39,140)           p( 89,140)           p(138,140)           D(185,140) D(209,140)
+          D( 15,114) D( 39,115) D( 64,115) D( 89,115) p(114,114) p(139,114) D(165,115) D(189,114) D(208,115)
+          D( 14, 90) D( 39, 90) D( 65, 90) D( 89, 90) D(114, 90) D(140, 90) D(164, 90) D(189, 90) D(209, 89)
+          D( 14, 65) D( 39, 65) D( 64, 65) D( 89, 65) D(114, 64) D(139, 65) D(164, 65) D(189, 65) p(209, 65)
+          D( 14, 45) p( 39, 45) p( 68, 39) D( 89, 45) D(116, 39) D(139, 45) D(165, 39) p(194, 39) p(209, 39)
+   south  p( 20, 15)           p( 68, 15)           p(116, 15)           p(164, 16) p(194, 15) p(209, 15)
+
+The spare flops are clocked from the root of ``clk``, with D, SI and SE
+tied low, and stand outside the scan chains. All spares are named
+``spare_*`` and are counted apart from the design's cells in the size and
+SLVT figures. They draw 0.16 mW at the workload, and their clock tree
+0.4 mW or so more, which the power figure above includes.
+
+A metal-only change keeps every base layer and M1, cuts a spare input from
+its tie net, and routes the new nets on M2 to M7. A spare flop brought
+into use is outside every chain until the change also stitches it in,
+which changes that chain's length and its polarity at ``scan_out``.
+
+What does not change for the chip
+---------------------------------
+
+The pins, their order and layers, the outline, the supply pins on M9, the
+port budgets, the stream and register behaviour, the latency of 31 cycles
+and the reset lengths in cycles of each clock are 1.3's. ``make
+grade-views`` writes the 1.4 views to ``build/grade/flow/views/`` in the
+same way as below, and the LEF and both timing models are committed as
+``views/teesta_fpf_1_4.lef``, ``views/teesta_fpf_1_4_slow.lib`` and
+``views/teesta_fpf_1_4_fast.lib``, so a chip loads one release. Everything
+in the Release 1.1 section holds for 1.4 unless this section or the Release
+1.3 section says otherwise.
 
 Release 1.3
 ===========

@@ -306,3 +306,27 @@ Two weaknesses are new:
 - At LANES 2 and 3 lane 0 always wakes with or after the other lanes in
   these runs, so a request of every lane cleared by lane 0's clock would
   pass. The RTL clears each lane's own.
+
+Release 1.4
+===========
+
+The 1.1 bench runs unchanged on the grade's RTL (``grade/design.json``) at
+the grade's period of 689.6 ps. All eleven runs pass at LANES 1, 2 and 3,
+in two states and in four. The grade changes two things that the bench
+sees only through the ports, and neither changes a port in any cycle: the
+input buffer's beat register also loads when no beat is offered, and the
+output FIFO's next level is chosen by ``m_axis_tready`` from two
+candidates. The patched RTL adds one assertion: with the port open and a
+beat held, the beat leaves at that edge. It was seen to fail on a copy
+whose ready stays high while a start-of-frame or end-of-line beat is held
+(``make grade-assertion-fails``).
+
+In the grade's sign-off run the default mutant draw gave 29 caught, 3 proved
+equivalent and 1 survivor in the whole draw, and 17 caught and 3 survivors
+in the control draw. Three survivors are the ones of 1.1 and 1.3, in RTL
+that the grade does not change. The fourth, mutant 94, is in the new level
+logic: bit 5 of ``level`` held at 0 where the held-head candidate is formed.
+The level never passes 27, because the input stage holds at most 28 beats
+in flight (the head and 27 entries), so bit 5 is 0 in every state that the
+block can reach and the mutant is equivalent there. No test can catch it,
+and the sign-off command's proof did not settle it in its budget.
