@@ -188,7 +188,11 @@ sign-off's own extraction.
   ``hclk``  FF       65.2         67.6         +2.4
   ========= ======== ============ ============ =======
 
-  The ``hclk`` shift at SS is at the bound.
+  The ``hclk`` shift at SS is at the bound, and register-to-register setup
+  fell to +9.1 ps (1.2: +14.0 ps), because 1.2's step that gives slack
+  back to power carried into the repair after the edit. A later change on
+  the 1.3 database has no room left on either, which is one reason why the
+  1.4 grade is laid out anew and gives no slack back.
 - A chip balanced to 1.1 sees each port class's worst slack corrected by
   its clock's shift (closure report, ``make power-check-interface``):
 
