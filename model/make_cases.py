@@ -811,7 +811,11 @@ The other files here are bad inputs that the project's own checks must
 reject, written by hand: ``barred_cell.v`` holds a cell outside the approved
 list, ``slvt_heavy.v`` more SLVT cells than the specification's share, and
 ``bad_floorplan.def`` with ``bad_floorplan.v`` a layout that breaks the
-floorplan rules.
+floorplan rules. ``bad_spares.def`` with ``bad_spares.v`` and
+``bad_spares_chains.txt`` is one spare cluster cut from a placed trial of the
+1.45 GHz grade, with its pins and a load inverter, that breaks six spare-cell
+rules: an SLVT flop that is also in a chain, an open input, a flop on
+``hclk``, an output with a load, and a grid cell without spares.
 """
 
 CASES = [
