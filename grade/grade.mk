@@ -111,7 +111,10 @@ $(GRADE_FLOW)/8_eco.odb: $(GRADE_FLOW)/7_final.odb $(GRADE_FLOW)/7_final.spef
 	$(call grade_run,eco)
 	@! grep -w FAIL $(GRADE_FLOW)/reports/8_eco/checks.txt
 
+# The GDS step logs into the released flow's folder, which a build of the
+# grade alone has not made.
 $(GRADE_FLOW)/8_eco.gds: $(GRADE_FLOW)/8_eco.odb $(call stamp,flow/stream_gds.py)
+	mkdir -p $(FLOW)/logs
 	$(call stream_gds,$(GRADE_FLOW)/8_eco.def,$@)
 
 grade-place: $(GRADE_FLOW)/4_place.odb
