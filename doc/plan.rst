@@ -1682,21 +1682,24 @@ side at eight threads each.
 =================================================== ======== ===============================
 Part                                                Minutes  Holds
 =================================================== ======== ===============================
-function: lock, design, bench, coverage, mutants    8        sign-off's function checks on
+function: lock, design, bench, coverage, mutants    5.2      sign-off's function checks on
                                                              the grade's RTL
-flow: cell list and the failing cases of its        2
-checks, synthesis, placement
-flow: sign-off's early check of the placed layout   3 to 6
-flow: floorplan, cell and spare checks, placed      1
-flow: clock tree, routing, fill, ECO                3
-flow: sign-off's slack check of the routed layout   5 to 9
-flow: equivalence of the routed layout              2
-CI in all (the flow part, the longer)               16 to 23
+flow: reference model check                         1.2
+flow: cell list and the failing cases of the        0.5
+project's checks
+flow: synthesis                                     0.7
+flow: floorplan to placement with spare cells       1.0
+flow: sign-off's early check of the placed layout   4.3
+flow: floorplan, cell and spare checks, placed      1.0
+flow: clock tree, routing, fill, ECO, GDS           2.9
+flow: sign-off's slack check of the routed layout   5.9
+flow: equivalence of the routed layout              1.0
+CI in all (the flow part, the longer)               18.6
 =================================================== ======== ===============================
 
-The minutes of the early and slack checks are the range of the last four
-CI runs of 1.3, and the rest come from the grade's trials. The record of
-the release gives the measured minutes.
+The minutes come from CI alone in a fresh clone with an empty home folder
+at commit ec22808 (the release record of 1.4). Before the work the plan
+estimated 16 to 23 minutes from the logs of 1.3's CI and the trials.
 
 Hazards
 -------
