@@ -133,8 +133,9 @@ cluster and p for a plain one:
 The spare flops are clocked from the root of ``clk``, with D, SI and SE
 tied low, and stand outside the scan chains. All spares are named
 ``spare_*`` and are counted apart from the design's cells in the size and
-SLVT figures. They draw 0.16 mW at the workload, and their clock tree
-0.4 mW or so more, which the power figure above includes.
+SLVT figures. They draw 0.16 mW at the workload, and the clock tree
+that their flops add about 0.4 mW more by an estimate from the trial
+layouts. The power figures above include both.
 
 A metal-only change keeps every base layer and M1, cuts a spare input from
 its tie net, and routes the new nets on M2 to M7. A spare flop brought

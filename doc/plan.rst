@@ -1541,8 +1541,8 @@ cycle.
 
 The change is a patch, ``grade/rtl.patch``, applied after 1.1's and 1.3's
 patches to a copy of the released RTL. The locked testbench ran unchanged
-on the patched RTL at the grade's period, at LANES 1 to 3 and in four
-states, with every run passing (``make grade-regress`` and
+on the patched RTL at the grade's period, at LANES 1 to 3 in two states
+and at one lane in four, with every run passing (``make grade-regress`` and
 ``make grade-sim-four-state``).
 
 Latency

@@ -311,8 +311,8 @@ Release 1.4
 ===========
 
 The 1.1 bench runs unchanged on the grade's RTL (``grade/design.json``) at
-the grade's period of 689.6 ps. All eleven runs pass at LANES 1, 2 and 3,
-in two states and in four. The grade changes two things that the bench
+the grade's period of 689.6 ps. All eleven runs pass at LANES 1, 2 and 3
+in two states, and at one lane in four. The grade changes two things that the bench
 sees only through the ports, and neither changes a port in any cycle: the
 input buffer's beat register also loads when no beat is offered, and the
 output FIFO's next level is chosen by ``m_axis_tready`` from two
