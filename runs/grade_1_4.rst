@@ -283,6 +283,13 @@ final layout:
 
 The integration notes give the cluster map.
 
+Layout
+======
+
+``routed_1_4.png`` (``make grade-picture``) shows the routed grade: the SRAM
+rows along the north and south edges as released, the lane in the band
+between them, and the spare clusters among the cells.
+
 What was not checked
 ====================
 

@@ -18,9 +18,53 @@ functional ECO on the routed layout of release 1.0, which is still built as it
 was released. Release 1.2 lays the 1.1 netlist out anew on the same outline
 and pins for lower power. Release 1.3 adds one RTL change to 1.2 for power,
 a clock gate on each lane's threshold table, made on the 1.2 database after
-its clock tree. The older releases are still built as they were released.
+its clock tree. Release 1.4 is a 1.45 GHz grade of 1.3 (689.6 ps), a new
+synthesis and layout on the same outline and pins, with spare cells for
+later metal-only changes. The older releases are still built as they were
+released.
 
-![Routed layout of release 1.3](runs/routed_1_3.png)
+![Routed layout of release 1.4](runs/routed_1_4.png)
+
+## Release 1.4
+
+Release 1.4 is for a chip that runs the block faster: the same function,
+ports, pins, pin order, outline, supply pins and port budgets as 1.3, with
+the core clock at 1.45 GHz instead of 1.35 GHz. It differs from 1.3 in its
+netlist, layout and clock tree, which are new, so a chip balances its tree
+to the grade's own clock arrival and loads the grade's views. Two RTL
+changes keep every port cycle for cycle and make room at the ports: the
+input buffer's beat register loads whenever the port is open, which takes
+its clock gate off `s_axis_tvalid`, and `m_axis_tready` chooses the output
+FIFO's next level from two candidates (`grade/rtl.patch`). Synthesis runs
+at high effort, the layout keeps 1.2's merged clock gates and power-priced
+placement but not its denser placement or its step that gives slack back,
+and 829 spare cells stand in 53 clusters (`grade/`). The plan is
+`doc/plan.rst`, section Speed grade (release 1.4), the work is recorded in
+`runs/grade_1_4.rst` and the release run in `runs/release_1_4.rst`.
+«STATUS14»
+
+| Target | Limit | 1.4 measured | 1.3 | 1.2 | 1.1 | 1.0 |
+|---|---|---|---|---|---|---|
+| standard-cell power at the workload, typical corner | at most 0.90 x 46.82 = 42.14 mW (1.2 and 1.3) | 47.71 mW at 1.45 GHz, not a goal of the grade (+14.2% on 1.3, 7.4 points of it the clock) | **41.79 mW (-10.7%)** | 42.29 mW (-9.7%), missed | 46.82 mW | 46.55 mW |
+| total power, SRAM power (each SRAM at Liberty plus 1.5 mW) | no higher than 1.1's | 85.25 mW, 37.54 mW, at 1.45 GHz | 78.57 mW, 36.78 mW | 79.07, 36.78 mW | 83.61, 36.79 mW | 83.4 mW |
+| workload run | within 0.5% of 1.1's 240,283 ns | 224,446 ns, 19.1 uJ | 240,283 ns, 18.9 uJ | 240,283 ns, 19.0 uJ | 240,283 ns, 20.1 uJ | |
+| core clock, setup at SS, 22 ps uncertainty, 5% OCV | 740.7 ps (1.4: 689.6 ps), slack >= 0 | **689.6 ps: +11.9 ps** | +9.2 ps | +14.1 ps | +19.1 ps | +22.7 ps |
+| hold at FF and SS, 8 ps uncertainty | slack >= 0 | +8.7 ps (func, FF), +8.3 ps (shift, FF) | +8.1 ps (func, FF), +9.1 ps (shift, FF) | +7.8 ps (func, FF), +9.3 ps (shift, FF) | +6.3, +9.0 ps | +6.3, +8.5 ps |
+| port budgets | from the mean clock arrival | sdc and clocks checks pass, port skew 20 ps | sdc and clocks checks pass, port skew 9 ps | pass, port skew 8 ps | pass, 13 ps | pass, 11 ps |
+| mean clock arrival at the registers, SS / TT / FF | within 5 ps of 1.1's (1.2 and 1.3) | `clk` 236.8 / 174.6 / 140.2 ps, `hclk` 122.2 / 90.0 / 72.6 ps (new tree, printed, not bounded) | `clk` +4.0 / +2.3 / +1.2 ps, `hclk` +5.0 / +3.3 / +2.4 ps | `clk` +4.4 / +2.4 / +1.2 ps, `hclk` +4.3 / +3.0 / +2.2 ps | 236.7 / 175.3 / 141.3 ps | |
+| port slack as a chip balanced to 1.1 sees it | each class >= 0, output hold at FF >= 32.3 ps | not judged: a new tree | all met, output hold 35.1 ps | output hold 35.8 ps | 37.3 ps | |
+| depth input to register, func SS | at least 150 ps | +166.2 ps | +183.7 ps | +189.5 ps | +167.4 ps | +22.1 ps |
+| arc from an input port to an output port | none | none in the timing models | none in the timing models | none | none | one |
+| throughput, latency | 310,000 cycles, 32 cycles | 308,364 cycles, 31 | 308,364 cycles, 31 | same | same | 307,868, 26 |
+| pins, pin order, outline | 1.1's | held by `frozen` | held by `frozen` | held by `frozen` | (start) | |
+| static IR drop per rail | 3% | 0.98% | 0.89% | 0.95% | 0.86% | 0.86% |
+| SLVT share | at most 1.1's 10.4% (1.4: 28%) | 11.4% (limit 28%), 11.3% with the spares | 7.6% | 7.6% | 10.4% | 10.1% |
+| cells outside the approved list | 0 | 0 | 0 | 0 | 0 | 0 |
+| idle power against workload standard-cell power | 15% | 6.3% | 6.0% | 5.9% | 5.5% | 5.5% |
+| cells placed | about 80,000 | 85,169 and 829 spare cells | 85,684 | 85,684 | 85,807 | 85,023 |
+| router and DRC markers | 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 |
+| coverage, mutants | 90%, 85% and 70% | 99.9% lines, 98.2% branches, 96.7% and 85% (1.1's bench on the 1.4 RTL) | 99.9% lines, 98.2% branches, 96.7% and 90% (1.1's bench on the 1.3 RTL) | 99.9% lines, 98.1% branches, 96.7% and 90% (1.1's bench and RTL) | same | |
+| equivalence of the final netlist with the RTL | proved | proved (layout to synthesis and synthesis to RTL) | proved (layout to synthesis and synthesis to RTL) | proved | proved | proved |
 
 ## Release 1.3
 
@@ -34,32 +78,10 @@ made on the 1.2 database after its clock tree (`power/`), because the 1.2
 flow run anew moved the clock's mean arrival by up to 17.9 ps. The plan is
 `doc/plan.rst`, section Power closure (release 1.3), the work is recorded
 in `runs/power_1_3.rst` and the release run in `runs/release_1_3.rst`.
-Figures are from sign-off's release run of 1.3 at commit 53f27fd in a clean
-checkout and from the closure report of the same layout; power and drop that touch the SRAMs
-rest on their typical-only view and are estimates.
-
-| Target | Limit | 1.3 measured | 1.2 | 1.1 | 1.0 |
-|---|---|---|---|---|---|
-| standard-cell power at the workload, typical corner | at most 0.90 x 46.82 = 42.14 mW | **41.79 mW (-10.7%)** | 42.29 mW (-9.7%), missed | 46.82 mW | 46.55 mW |
-| total power, SRAM power (each SRAM at Liberty plus 1.5 mW) | no higher than 1.1's | 78.57 mW, 36.78 mW | 79.07, 36.78 mW | 83.61, 36.79 mW | 83.4 mW |
-| workload run | within 0.5% of 1.1's 240,283 ns | 240,283 ns, 18.9 uJ | 240,283 ns, 19.0 uJ | 240,283 ns, 20.1 uJ | |
-| core clock, setup at SS, 22 ps uncertainty, 5% OCV | 740.7 ps, slack >= 0 | +9.2 ps | +14.1 ps | +19.1 ps | +22.7 ps |
-| hold at FF and SS, 8 ps uncertainty | slack >= 0 | +8.1 ps (func, FF), +9.1 ps (shift, FF) | +7.8 ps (func, FF), +9.3 ps (shift, FF) | +6.3, +9.0 ps | +6.3, +8.5 ps |
-| port budgets | from the mean clock arrival | sdc and clocks checks pass, port skew 9 ps | pass, port skew 8 ps | pass, 13 ps | pass, 11 ps |
-| mean clock arrival at the registers, SS / TT / FF | within 5 ps of 1.1's | `clk` +4.0 / +2.3 / +1.2 ps, `hclk` +5.0 / +3.3 / +2.4 ps | `clk` +4.4 / +2.4 / +1.2 ps, `hclk` +4.3 / +3.0 / +2.2 ps | 236.7 / 175.3 / 141.3 ps | |
-| port slack as a chip balanced to 1.1 sees it | each class >= 0, output hold at FF >= 32.3 ps | all met, output hold 35.1 ps | output hold 35.8 ps | 37.3 ps | |
-| depth input to register, func SS | at least 150 ps | +183.7 ps | +189.5 ps | +167.4 ps | +22.1 ps |
-| arc from an input port to an output port | none | none in the timing models | none | none | one |
-| throughput, latency | 310,000 cycles, 32 cycles | 308,364 cycles, 31 | same | same | 307,868, 26 |
-| pins, pin order, outline | 1.1's | held by `frozen` | held by `frozen` | (start) | |
-| static IR drop per rail | 3% | 0.89% | 0.95% | 0.86% | 0.86% |
-| SLVT share | at most 1.1's 10.4% | 7.6% | 7.6% | 10.4% | 10.1% |
-| cells outside the approved list | 0 | 0 | 0 | 0 | 0 |
-| idle power against workload standard-cell power | 15% | 6.0% | 5.9% | 5.5% | 5.5% |
-| cells placed | about 80,000 | 85,684 | 85,684 | 85,807 | 85,023 |
-| router and DRC markers | 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 |
-| coverage, mutants | 90%, 85% and 70% | 99.9% lines, 98.2% branches, 96.7% and 90% (1.1's bench on the 1.3 RTL) | 99.9% lines, 98.1% branches, 96.7% and 90% (1.1's bench and RTL) | same | |
-| equivalence of the final netlist with the RTL | proved | proved (layout to synthesis and synthesis to RTL) | proved | proved | proved |
+Its figures, in the 1.3 column above, are from sign-off's release run of
+1.3 at commit 53f27fd in a clean checkout and from the closure report of the
+same layout; power and drop that touch the SRAMs rest on their typical-only
+view and are estimates.
 
 
 ## Release 1.2
@@ -133,6 +155,8 @@ explain it.
 
 ## What is closed and what is open
 
+«CLOSED14»
+
 Release 1.3 **passes sign-off**. Its release run, the sign-off command whole
 on `signoff/teesta_fpf_1_3.toml` with `--release` at commit 53f27fd in a
 clean checkout, ended SIGNOFF PASS with 31 checks passed and none pending,
@@ -202,33 +226,39 @@ named them, after which it passed (`runs/release_1_1.rst`).
 | `doc/integration.rst` | what chip integration receives: views, pins, supply pins and the chip's grid, clocks and budgets, resets, scan, power, and what was not checked |
 | `doc/design_review.rst` | the review findings, their fixes and the runs that cover them |
 | `tb/README.rst` | the testbench runs and what each checks |
-| `eco/bench.rst` | what the 1.1 testbench patch changes and adds, and the bench on the 1.3 RTL |
+| `eco/bench.rst` | what the 1.1 testbench patch changes and adds, and the bench on the 1.3 and 1.4 RTL |
 | `runs/recovery_1_2.rst` | the power recovery of 1.2: baseline, each change and its gain, what was dropped, paths and clock arrival |
 | `runs/power_1_3.rst` | the power closure of 1.3: register census, the change and its gain, the layouts that were dropped, paths, clock arrival and interface |
+| `runs/grade_1_4.rst` | the 1.45 GHz grade: budget by class, each change and its gain, what was dropped, SLVT by unit, paths, clock tree, power against 1.3, spare cells |
 | `runs/README.rst` | the table of flow runs and a record of each run that decided something |
 | `tools/README.rst` | the tools that run each step, with their versions |
 
 ## Building and testing
 
 The test command is `bash .ci/run`, which installs what it needs and runs
-`make ci`. That runs two parts side by side, on 8 threads each. One is the
-testbench with its coverage and mutants through the sign-off command, for
-1.0 and then for the patched RTL of 1.1 and of 1.3. The other is the reference model
-check, synthesis, floorplan and placement with their checks, the early
-sign-off run, the clock tree, routing and final database, the slack check on
-the routed layout and the equivalence proof of the final netlist against the
-RTL, then the 1.1 ECO on that database with its own slack check, equivalence
-proof and view checks, then the 1.2 and 1.3 layouts side by side, each with
-its slack check and equivalence proof. In a fresh clone with an empty home
-folder, alone on the machine, it passed in 39.6 minutes at commit 53f27fd,
-against 31 minutes at af4fd08 before the 1.3 parts were added. That is over
-the aim of about 35 minutes. The run was not timed by part; the 1.3 parts
-wait for the 1.2 clock tree stage and add a layout, a slack check and an
-equivalence proof on the flow side, which is the longer one.
+`make ci`. That runs two parts side by side, on 8 threads each, both on the
+1.45 GHz grade of release 1.4. One is the testbench with its coverage and
+mutants through the sign-off command, on the grade's RTL. The other is the
+reference model check, the failing cases of the project's cell, floorplan
+and spare checks, synthesis, floorplan and placement with sign-off's early
+run and the floorplan, cell and spare checks, then the clock tree, routing
+and final database, the slack check on the routed layout and the
+equivalence proof of the final netlist against the RTL. The grade starts
+from a committed copy of the 1.1 outline and pins (`grade/start.def`), so
+CI needs neither the 1.0 flow nor the 1.1 ECO.
+
+CI leaves the released layouts of 1.0 to 1.3 and the function runs of
+their RTL to `make`, which rebuilds each layout byte for byte from locked
+inputs, and to `make signoff`, which runs the lock and rebuilt checks of all
+four; `make signoff-older` runs their whole sign-offs. In a fresh clone with an empty home folder, alone on the
+machine, CI passed in 18.6 minutes at commit ec22808, against the aim of 30
+(1.3's CI took 39.6). The function part took 5.2 minutes and the flow part
+18.6, of which sign-off's early check took 4.3 and its slack check 5.9;
+the plan, section Speed grade (release 1.4), gives every part.
 
 | Target | What it does |
 |---|---|
-| `make` | every result: synthesis, the 1.0 layout through its ECO stage, the 1.1 ECO on it, the 1.2 layout, the 1.3 edit on it, the GDS and the hand-off views of all four |
+| `make` | every result: synthesis, the 1.0 layout through its ECO stage, the 1.1 ECO on it, the 1.2 layout, the 1.3 edit on it, the 1.4 grade, the GDS and the hand-off views of all five |
 | `make model` | regenerates the test cases from the reference model and compares them with `tests/cases` |
 | `make sim`, `make sim-four-state`, `make regress` | the testbench in two states, in four states, and at LANES 1, 2 and 3 |
 | `make synth place` | approved cell list, synthesis, floorplan, grid, scan and placement |
@@ -250,8 +280,13 @@ equivalence proof on the flow side, which is the longer one.
 | `make power-layout`, `make power-views` | the 1.3 netlist, the edit on the 1.2 clock tree stage, routing to GDS, and its hand-off views |
 | `make power-check-arrival`, `make power-check-interface` | the clock's arrival and the interface held to 1.1's, from both closure reports |
 | `make power-signoff` | the whole sign-off run of 1.3 with the project's own checks on its layout |
-| `make signoff` | `make power-signoff`, then the lock and rebuilt views of 1.0, 1.1 and 1.2 |
-| `make signoff-older` | the whole sign-off runs of 1.2, 1.1 and 1.0 with their own checks, one at a time |
+| `make grade-sources`, `make grade-sim`, `make grade-regress`, `make grade-sim-four-state` | the 1.4 RTL patch applied after 1.1's and 1.3's to copies under `build/grade/src`, and the testbench on it at 689.6 ps |
+| `make grade-synth`, `make grade-layout`, `make grade-views` | the grade's synthesis, layout with spare cells on the 1.1 outline and pins, GDS, and its hand-off views |
+| `make grade-check-depth`, `make grade-check-spares` | the depth inputs' setup held to 150 ps on the grade's closure report, with the clock's arrival printed; the spare-cell check |
+| `make grade-check-start`, `make grade-start` | the committed outline and pins held to the 1.1 final layout, and their rewrite from it |
+| `make grade-signoff` | the whole sign-off run of 1.4 with the project's own checks on its layout |
+| `make signoff` | `make grade-signoff`, then the lock and rebuilt views of 1.0, 1.1, 1.2 and 1.3 |
+| `make signoff-older` | the whole sign-off runs of 1.3, 1.2, 1.1 and 1.0 with their own checks, one at a time |
 
 The project needs the machine's `signoff` command, which is its sign-off:
 only SIGNOFF PASS is signed off. The synthesis, layout, simulation and
