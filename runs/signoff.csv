@@ -55,6 +55,24 @@ teesta_fpf_1_3,standard_cell_power_mw,41.7902
 teesta_fpf_1_3,synth_cells,77257
 teesta_fpf_1_3,timed_endpoints,57546
 teesta_fpf_1_3,wire_length_um,496271
+teesta_fpf_1_4,bench_frame_cycles,308364
+teesta_fpf_1_4,bench_lanes,1
+teesta_fpf_1_4,bench_latency_max,31
+teesta_fpf_1_4,cell_area_um2,13231.9
+teesta_fpf_1_4,core_area_um2,35495.5
+teesta_fpf_1_4,die_area_um2,37156
+teesta_fpf_1_4,die_aspect,1.29236
+teesta_fpf_1_4,excepted_endpoints,1542
+teesta_fpf_1_4,exceptions,16
+teesta_fpf_1_4,frame_lane_cycles,308364
+teesta_fpf_1_4,hold_slack_ns,0.0083
+teesta_fpf_1_4,max_delays_ns,7.5
+teesta_fpf_1_4,period_ns,0.6896
+teesta_fpf_1_4,power_mw,85.248
+teesta_fpf_1_4,setup_slack_ns,0.011866
+teesta_fpf_1_4,synth_cells,73595
+teesta_fpf_1_4,timed_endpoints,57546
+teesta_fpf_1_4,wire_length_um,529676
 teesta_fpf_eco,bench_frame_cycles,308364
 teesta_fpf_eco,bench_lanes,1
 teesta_fpf_eco,bench_latency_max,31
