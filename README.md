@@ -41,7 +41,11 @@ placement but not its denser placement or its step that gives slack back,
 and 829 spare cells stand in 53 clusters (`grade/`). The plan is
 `doc/plan.rst`, section Speed grade (release 1.4), the work is recorded in
 `runs/grade_1_4.rst` and the release run in `runs/release_1_4.rst`.
-«STATUS14»
+Its figures, in the 1.4 column below, are from sign-off's release run of
+1.4 at commit c059925 in a clean checkout and from the grade's closure
+report of the same layout, commit ec22808 of the recording run; the idle
+ratio is from the project's idle check in that run. Power and drop that
+touch the SRAMs rest on their typical-only view and are estimates.
 
 | Target | Limit | 1.4 measured | 1.3 | 1.2 | 1.1 | 1.0 |
 |---|---|---|---|---|---|---|
@@ -155,7 +159,18 @@ explain it.
 
 ## What is closed and what is open
 
-«CLOSED14»
+Release 1.4 **passes sign-off**. Its release run, the sign-off command whole
+on `signoff/teesta_fpf_1_4.toml` with `--release` at commit c059925 in a
+clean checkout, ended SIGNOFF PASS with 31 checks passed and none pending,
+the lock, rebuilt, frozen, goals and record checks among them. The
+project's own checks (approved list and Vt share, floorplan, spare cells,
+views and arcs, scan shift, equivalence, idle power, four-state reset,
+depth inputs, outline and pins) passed on the same layout in the recording
+run at ec22808 (`runs/release_1_4.rst`). Setup is +11.9 ps at 689.6 ps and
+hold +8.3 ps; the depth inputs keep +166.2 ps. One mutant of the control
+draw survives in the grade's new level logic, equivalent in every
+reachable state but not proved so by the sign-off command
+(`eco/bench.rst`). The older releases stay as they were handed off.
 
 Release 1.3 **passes sign-off**. Its release run, the sign-off command whole
 on `signoff/teesta_fpf_1_3.toml` with `--release` at commit 53f27fd in a
@@ -207,12 +222,14 @@ Release 1.0 is commit 0eb55f4 (tag v1.0, RTL frozen at f09866f), signed off
 by its release run (`runs/release_1_0.rst`). Its RTL, bench, constraints,
 flow, design file, views and synthesis script are unchanged, so `make` still
 builds its database and GDS byte for byte, and the 1.1 ECO starts from that
-database. `make signoff-older` runs the sign-off command whole on both older
-configurations, `signoff/teesta_fpf.toml` for 1.0 and
-`signoff/teesta_fpf_eco.toml` for 1.1, and of 1.2 (`signoff/teesta_fpf_1_2.toml`),
-with the project's own checks on each layout; `make signoff` runs their lock
-and rebuilt checks beside the whole run of 1.3. Both layouts are built byte for byte in the clean checkout of the
-1.2 release (`runs/release_1_2.rst`). The 1.0 part ran again in the clean
+database. `make signoff-older` runs the sign-off command whole on the older
+configurations, `signoff/teesta_fpf.toml` for 1.0,
+`signoff/teesta_fpf_eco.toml` for 1.1, `signoff/teesta_fpf_1_2.toml` and
+`signoff/teesta_fpf_1_3.toml`, with the project's own checks on each layout;
+`make signoff` runs their lock and rebuilt checks beside the whole run of
+1.4. The 1.0 to 1.3 layouts were built byte for byte in the clean checkout
+of the 1.4 release (`runs/release_1_4.rst`), and the 1.0 and 1.1 layouts
+before that in the clean checkout of the 1.2 release (`runs/release_1_2.rst`). The 1.0 part ran again in the clean
 checkout of the 1.1 release: every check passed but `rebuilt`, whose pattern
 for the 1.0 timing models also matched those of 1.1 until the configuration
 named them, after which it passed (`runs/release_1_1.rst`).
