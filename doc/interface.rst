@@ -130,6 +130,12 @@ Output beats come in raster order, four samples each. ``m_axis_tuser`` bit 0 is
 line, and bits 2k+2:2k+1 give the class of sample k (0 kept, 1 snapped, 2
 invalidated, 3 not classified).
 
+An invalidated sample carries depth 0, except in flag-only mode. When the
+frame's snapshot holds MIN_SUPPORT 15, no pixel is snapped, and a flagged
+pixel leaves with its input depth and class 2, so that the SoC can take the
+flags and repair the depths itself. Every other class is the same at every
+MIN_SUPPORT value.
+
 Line y is sent while line y+1 arrives. The last line is sent after the frame's
 last input beat, at up to one beat a cycle. Backpressure is absorbed by a
 FIFO of 28 beats, and the input is held back so that the FIFO never overflows.
@@ -165,7 +171,7 @@ Address Name           Access Fields                                        Rese
 0x004   FRAME_SIZE     RW     WIDTH in 10:0, HEIGHT in 25:16                640, 480
 0x008   COS2           RW     cos^2 of the grazing limit, Q0.16, in 15:0    1976
 0x00C   TAU            RW     residual threshold, squared point units, 15:0 64
-0x010   MIN_SUPPORT    RW     cluster support in 3:0                        2
+0x010   MIN_SUPPORT    RW     cluster support in 3:0; 15 selects flag only  2
 0x014   STATUS         RW1C   0 SHORT_LINE, 1 LONG_LINE, 2 SHORT_FRAME,     0
                               3 LONG_FRAME (sticky); 8 FRAME_ACTIVE
                               read only
@@ -174,6 +180,7 @@ Address Name           Access Fields                                        Rese
 0x01C   FRAME_ERRORS   R, W   short frames in 15:0, long frames in 31:16;   0
                               a write clears both
 0x020   FRAME_COUNT    R, W   frames started, 15:0, wraps; a write clears   0
+0x024   REVISION       R      major in 15:8, minor in 7:0                   0x00000105
 0x030   GRID_INDEX     RW     gx in 5:0, gy in 12:8                         0
 0x034   GRID_XY        RW     rx in 15:0, ry in 31:16                       0
 0x038   GRID_Z         RW     rz in 15:0; a write loads the grid            0
@@ -327,4 +334,41 @@ differences, and nothing else changes at the ports or registers.
    * - ``hresetn`` alone with beats in the buffer
      - (no buffer)
      - the beats stay; a held start of frame waits for the repeated snapshot
+
+Changes at release 1.5
+======================
+
+Release 1.5 is a metal-only change of release 1.4 and adds two items. A user
+of 1.4 sees these differences, and nothing else changes at the ports or
+registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - 1.4
+     - 1.5
+   * - MIN_SUPPORT 15 in the frame's snapshot
+     - no cluster has support (as at 9 to 14), so every flagged pixel leaves
+       with depth 0 and class 2
+     - flag only: a flagged pixel leaves with its input depth and class 2
+   * - MIN_SUPPORT 0 to 14
+     - as specified
+     - unchanged
+   * - read of 0x024 (REVISION)
+     - 0
+     - 0x00000105 (major 1, minor 5)
+   * - write of 0x024
+     - no effect, OKAY
+     - no effect, OKAY
+
+MIN_SUPPORT keeps its four bits, so any write whose bits 3:0 are all ones
+selects flag only. A write of 0xFFFF_FFFF, which 1.4 took as "no cluster
+ever has support", now turns the repair off. Software that used such a value
+to invalidate every flagged pixel must write 9 instead.
+
+REVISION is a constant. It follows the rules of every other register: a
+transfer other than a word ends with ERROR, an address that is not word
+aligned reads 0, and a write has no effect.
 

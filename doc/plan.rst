@@ -51,7 +51,7 @@ Class Name           Output depth
 ===== ============== ==========================================
 0     kept           input depth
 1     snapped        mean of the chosen cluster
-2     invalidated    0
+2     invalidated    0, or the input depth in flag-only mode
 3     not classified input depth (border, or centre depth 0)
 ===== ============== ==========================================
 
@@ -210,6 +210,11 @@ the centre depth d_c, the distance to a cluster is ``abs(d_c - mean)``. The
 pixel snaps to the mean of the nearer supported cluster (the foreground on a
 tie) and leaves with class 1. When neither cluster has support the pixel leaves
 with depth 0 and class 2.
+
+MIN_SUPPORT 15 selects flag-only mode (release 1.5). No cluster can have 15
+points, so no pixel is snapped, and a flagged pixel leaves with its own input
+depth and class 2. The SoC then reads the flags from the class bits and
+repairs the depths itself.
 
 Example: neighbours 1500, 1502, 1498, 8500, 8510, 8490, 0, 0 and a centre of
 5000. lo = 1498, hi = 8510, mid = 5004. The foreground has three points with
@@ -1789,10 +1794,11 @@ intended.
 Case       Frames Input beats  Output beats  Kept    Snapped Invalidated Not classified
 ========== ====== ============ ============= ======= ======= =========== ==============
 workload   1      76,800       76,800        289,621 8,054   0           9,525
-geometry   9      2,304        2,304         1,845   2,140   559         4,672
+geometry   16     4,096        4,096         2,578   3,871   758         9,177
 framing    7      129          144           48      163     0           365
 b2b        11     7,716        7,716         14,999  4,854   17          10,994
 limits     4      197,388      197,388       765,916 8,727   0           14,909
+flag_only  15     3,840        3,840         2,277   654     3,863       8,566
 small      1      32           32            38      46      0           44
 ========== ====== ============ ============= ======= ======= =========== ==============
 
@@ -1819,6 +1825,8 @@ cluster example of the block plan        lo 1498, hi 8510, mid 5004, means 1500 
                                          8500, a tie at 3500, snapped to 1500
 frontal plane, 9 and 6 valid points      class 0
 isolated return at MIN_SUPPORT 2         N = 1, class 2, depth 0
+isolated return and the plane at 85      class 2 with the centre's own depth
+degrees at MIN_SUPPORT 15
 plane at 85 degrees to the ray           grazing test fails, residual test passes,
                                          class 1
 plane at 60 degrees to the ray           class 0
@@ -1846,9 +1854,190 @@ model takes these readings:
   the beats after each frame's last line, until the next start of frame.
 - The FRAME_SIZE fields are masked to their widths (WIDTH 11 bits, HEIGHT 10
   bits, MIN_SUPPORT 4 bits) before clamping. The case files hold no value
-  wider than its field.
+  wider than its field, except one MIN_SUPPORT of 0xFFFF in the flag_only
+  case, which stands for a write whose bits 3:0 are all ones.
 - The k-th start of frame in a case takes the k-th line of ``cfg.hex``.
 - A pixel with no valid neighbour has empty clusters and is invalidated,
-  whatever MIN_SUPPORT is.
+  whatever MIN_SUPPORT is. In flag-only mode it keeps its depth, as every
+  flagged pixel does.
 - The largest diagonal of a is found in the order x, y, z, and a tie keeps the
   earlier axis.
+
+Metal-only change (release 1.5)
+===============================
+
+Release 1.5 is the first metal-only change of the block. It changes the
+specification in two small ways (flag-only mode at MIN_SUPPORT 15, and a
+REVISION register at 0x024) and builds both from the spare cells of the 1.4
+layout, with every base layer of 1.4 kept, so that only metal and via masks
+change. Releases 1.0 to 1.4 stay as they were handed off.
+
+RTL
+---
+
+``metal/rtl.patch`` applies to a copy after the patches of 1.1, 1.3 and 1.4.
+
+- The lane compares its configuration copy of MIN_SUPPORT with 15 and hands
+  the result to the classifier, whose last stage then gives a flagged pixel
+  without a supported cluster its own depth instead of 0. The class logic is
+  untouched. At 15 no cluster can have support, so in that mode every
+  flagged pixel takes this branch.
+- The register port's read multiplexer gets an entry for index 9 with the
+  constant 0x00000105. Index 9 is address bits 5:2 of 0x024, and the data
+  phase's ``dp_read`` already requires a word transfer at an aligned address,
+  so the unaligned and byte-size accesses at 0x024 still read 0 (or end with
+  ERROR, for a size other than word).
+
+Neither change adds a register, so both fit spare logic alone. A new bit of
+MIN_SUPPORT was not an option: the register has flops for bits 3:0 only, and
+every spare flop is on ``clk``, none on ``hclk``.
+
+Where the change lands
+----------------------
+
+The figures in this section come from the 1.4 final netlist and from a timing
+run on the 1.4 final database with sign-off's SS extraction at ``func``.
+
+Flag only. Synthesis built each ``out_depth`` bit of the lane's classifier as
+one OAI22 (OAI21 for bit 3) that takes ``_09385_``, the output of the AND2
+``_19087_``. That net is 1 for a pixel that is classified and flagged, and it
+then selects ``snap_found & snap_depth``, which is the forced 0 when no
+cluster was found. ``_19087_`` reads ``unclassified_pipe[5]`` inverted on
+pin A and the flag on pin B. The flag's path is the critical one (87.7 ps of
+setup slack at ``out_depth[0]``), while pin A has 446.6 ps. So the change
+goes on pin A alone: it takes "not unclassified, and not (flag only and no
+cluster found)". With that select low, each bit's gate passes the centre
+depth, and when a cluster was found nothing changes. One gate serves all 16
+bits.
+
+The lane's cluster stage already reads all four MIN_SUPPORT bits about 20 um
+from the output stage (buffered copies of the QN of bits 1 to 3, and the
+lane's support bit 0, which equals bit 0 whenever bits 1 to 3 are set). The
+comparison with 15 is made there, so no wire crosses the die from the
+register port.
+
+REVISION. The read data leave through output buffers. Bits 0, 2 and 8 must
+read 1. Bits 0 and 2 are the inverses of AO32 outputs ``_2129_`` and
+``_2127_``, and bit 8 is the AOI21 output ``net2165``. The index decode
+``_1646_`` (index bit 0 set and bit 1 clear) exists, so index 9 needs two
+more gates, and each bit then takes one OAI21 that ORs a read of index 9
+into it. The old inverters of bits 0 and 2 lose their load and stay, unused.
+
+Change list
+-----------
+
+``metal/change_list.txt`` holds the change twice: as the function at
+registers and ports, and as spare gates with their nets. Eleven spares are
+used.
+
+=============== ======== ========= ============================================ =================
+Gate            Spare    Cluster   Function                                     Output
+=============== ======== ========= ============================================ =================
+flag_low        NOR2     (8, 3)    support bit 0 and MIN_SUPPORT bit 1          metal_flag_low
+flag_high       NOR2     (8, 3)    bits 2 and 3                                 metal_flag_high
+flag_only_n     NAND2    (8, 3)    not (MIN_SUPPORT == 15)                      metal_flag_only_n
+flag_only       INV      (8, 3)    MIN_SUPPORT == 15                            metal_flag_only
+depth_select    AOI21    (8, 3)    not unclassified and not (flag only and no   ``_19087_`` pin A
+                                   cluster found)
+index_9_high    NOR2     (0, 0)    index bits 3 and 0 set, bit 1 clear          metal_index_9_high
+not_index_9     NAND2    (0, 0)    index is not 9                               metal_not_index_9
+read_data_0     OAI21    (0, 1)    bit 0, or a read of index 9                  ``output7146``
+read_data_2     OAI21    (0, 0)    bit 2, or a read of index 9                  ``output7168``
+read_data_8_n   INV      (1, 1)    bit 8 inverted                               metal_read_data_8_n
+read_data_8     OAI21    (1, 1)    bit 8, or a read of index 9                  ``output7176``
+=============== ======== ========= ============================================ =================
+
+Clusters are named by their column and row on the 25 um grid. Cluster (8, 3)
+is a dense cluster at (209, 90) um, 8 to 10 um from the output stage's
+AND2 and flops and about 24 um from the cluster stage's copies of MIN_SUPPORT.
+The register port's clusters stand at (21, 15), (14, 45) and (39, 45) um, and
+the port's decode and output buffers lie between them, so no new wire is
+longer than about 45 um. Each spare was taken from the nearest cluster that
+still had one of its kind. The cluster beside the register port holds only
+one OAI21, which is why the three bits take three clusters.
+
+Timing budget
+-------------
+
+=================================== ============ ===============================================
+Path                                1.4 slack    After the change (estimate)
+=================================== ============ ===============================================
+flag into ``out_depth``             +87.7 ps     unchanged; the gate on pin B is not touched
+``unclassified_pipe[5]`` into       +446.6 ps    about +400 ps: an inverter and the AOI21 added
+``out_depth``
+MIN_SUPPORT copy into ``out_depth`` (not timed)  about +120 ps: the copies reach the lane at
+                                                 562 ps, then four gates, 24 um of wire, the AND2
+                                                 and the OAI22 against a required time of 872 ps
+MIN_SUPPORT copies into the         +134.9 ps    a few ps less: one more gate input and wire on
+cluster stage                                    each copy
+``dp_index`` into ``ahb_hrdata``    +487.4 ps    about +400 ps: three gates and up to 90 um of
+                                                 wire on ``hclk``
+=================================== ============ ===============================================
+
+The estimates take 20 to 30 ps for each gate at SS and allow about 10 ps for
+each 25 um of wire. Hold is not at risk: every new path starts at a register
+and passes at least three gates more than the path that it joins, and the
+hold slack through ``_19087_`` was 104 ps at FF. Were a hold miss to appear,
+it would be mended with spare buffers and inverter pairs from the nearest
+clusters, never with a new cell. The MIN_SUPPORT copies change only between
+frames, but they are timed as ordinary single-cycle paths, so no exception is
+needed.
+
+Layout stage
+------------
+
+``metal/flow/change.tcl`` applies the list to the 1.4 final database. It
+lifts ``dont_touch`` from the used spares and from the tie nets of their
+clusters, releases each used input from its tie net, removes the tie nets'
+wires, makes the new connections and moves the listed pins, gives the new
+nets and the moved pins' nets M2 to M5 alone, and routes those nets and the
+touched tie nets. Then it sets ``dont_touch`` back on the tie nets and the
+unused spares. It adds, removes, resizes and moves no cell; the stage fails
+if the cell count or any cell's master or place differs afterwards. Antenna
+faults are mended with metal alone. The database, DEF and GDS are written
+after the stage, and the extraction and views follow as for 1.4.
+
+Masks expected to change
+------------------------
+
+The new wires run on M2 to M5 with vias V1 to V4, so those eight masks
+change. The base layers, M1 (cell pins and rails), M6, M7, the supply layers
+M8 and M9 and vias V5 to V8 are expected to stay as in 1.4. Sign-off's
+frozen check holds the base layers, clock tree, ports, pins, pin order and
+outline, and the layers M8, M9, V7 and V8; M1, M6, M7, V5 and V6 join that
+list if the routed change holds them. Sign-off counts vias only as a total,
+so ``scripts/gds_layers.py`` compares the 1.4 and 1.5 GDS layer by layer and
+names the masks that changed.
+
+Proofs
+------
+
+- The 1.5 synthesis netlist is 1.4's with the function section of the change
+  list added at the named registers and ports (``metal/synth_netlist.py``).
+  It is the configuration's ``files.synth`` and is proved against the 1.5 RTL
+  with 1.4's hints.
+- The 1.5 layout netlist is proved against that netlist in full, and by
+  sign-off's ``equiv`` and ``rtl``.
+- The 1.5 layout is proved equal to the 1.4 layout, register by register,
+  wherever ``u_regs.config_min_support`` is not 15 and the data phase is not
+  a read of index 9 (``!(u_regs.dp_read && u_regs.dp_index == 9)``), and
+  with nothing wider. This shows that the change touches nothing else.
+- Each proof is seen failing once on a change list with one wrong
+  connection.
+
+Checks and CI
+-------------
+
+The spare-cell check reads the change list: a spare that the list uses may
+be connected as the list says, and every other spare stays tied, unloaded and
+out of the chains. The other checks of 1.4 run on 1.5 unchanged (scan shift,
+four-state reset, cell list and Vt share, idle power, floorplan, views with
+the arc check, depth inputs), and the arrival and interface checks compare
+1.5 with 1.4's closure report.
+
+In CI the 1.5 checks replace 1.4's: the 1.5 function checks, and the grade's
+flow through routing with the change stage, its slack check and its proofs.
+By 1.4's parts (CI alone 18.6 minutes) that comes to about 28 minutes:
+function 5.2, model and cell-list checks 1.7, synthesis 0.7, placement 1.0,
+early check 4.3, placed checks 1.0, layout and GDS 2.9, change stage about 3,
+slack 5.9, and proofs about 2.5.

@@ -91,12 +91,18 @@ def check_examples():
     trace = model.inspect_window(depths, window_at(rays, 320, 240, depths), config)
     check(trace["N"] == 1 and trace["flagged"], "isolated return is flagged")
     check((trace["depth"], trace["cls"]) == (0, model.INVALIDATED), "isolated return is invalidated")
+    flag_only = config._replace(min_support=model.FLAG_ONLY)
+    trace = model.inspect_window(depths, window_at(rays, 320, 240, depths), flag_only)
+    check((trace["depth"], trace["cls"]) == (5000, model.INVALIDATED), "isolated return keeps its depth in flag-only mode")
 
     # grazing plane, 85 and 60 degrees from the ray
     depths = plane_at(rays, 320, 240, 0.087156, 3000)
     trace = model.inspect_window(depths, window_at(rays, 320, 240, depths), config)
     check(trace["grazing"] and not trace["residual"], "plane at 85 degrees fails the grazing test only")
     check(trace["cls"] == model.SNAPPED, "plane at 85 degrees is snapped")
+    trace = model.inspect_window(depths, window_at(rays, 320, 240, depths), flag_only)
+    check((trace["depth"], trace["cls"]) == (depths[model.CENTRE], model.INVALIDATED),
+          "plane at 85 degrees keeps its depth in flag-only mode")
     depths = plane_at(rays, 320, 240, 0.5, 3000)
     trace = model.inspect_window(depths, window_at(rays, 320, 240, depths), config)
     check(not trace["flagged"], "plane at 60 degrees is kept")

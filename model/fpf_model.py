@@ -15,6 +15,9 @@ MAX_HEIGHT = 768
 KEPT = 0
 SNAPPED = 1
 INVALIDATED = 2
+
+# MIN_SUPPORT value that turns the repair off (release 1.5)
+FLAG_ONLY = 15
 NOT_CLASSIFIED = 3
 
 OFFSET_MIN = -2048
@@ -258,6 +261,8 @@ def evaluate_window(depths, points, config, trace=None):
         result = (fore_mean, SNAPPED)
     elif back_supported:
         result = (back_mean, SNAPPED)
+    elif config.min_support == FLAG_ONLY:
+        result = (centre_depth, INVALIDATED)
     else:
         result = (0, INVALIDATED)
 

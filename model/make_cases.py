@@ -722,6 +722,25 @@ def workload_case(rng):
     return grid, beats, configs
 
 
+def flag_only_case(rng):
+    grid = pinhole_grid(GEOMETRY_FOCAL, *GEOMETRY_CENTRE)
+    rays = model.RayTable(grid)
+    walls = grazing_walls(rays)
+    patches = residual_patches(rays)
+    special = special_windows(rays, rng)
+    frames = []
+    for min_support in (15, 14, 15, 7, 11, 13, 8, 9, 1, 0, 15):
+        frames.append((special, config(64, 16, min_support=min_support)))
+    frames += [
+        (walls, config(64, 16, min_support=15)),
+        (walls, config(64, 16, cos2=1100, min_support=14)),
+        (patches, config(64, 16, tau=100, min_support=15)),
+        (patches, config(64, 16, tau=100, min_support=0xFFFF)),
+    ]
+    beats, configs = plain_stream(frames)
+    return grid, beats, configs
+
+
 def small_case(rng):
     grid = pinhole_grid(CAMERA_FOCAL, *CAMERA_CENTRE)
     depths = room_scene().render(16, 8, rng)
@@ -842,11 +861,17 @@ CASES = [
     ("limits", limits_case,
      "8 x 3, 1024 x 768, then FRAME_SIZE writes of 1031 x 1 and 7 x 0 that are "
      "clamped to 1024 x 3 and 8 x 3"),
+    ("flag_only", flag_only_case,
+     "fifteen 64 x 16 frames for the flag-only setting (release 1.5): the cluster, "
+     "degenerate, offset and few-point windows at MIN_SUPPORT 15, 14, 15, 7, 11, "
+     "13, 8, 9, 1, 0 and 15 in turn, grazing walls at 15 and at 14, and planar "
+     "patches flagged on their residual at 15 and after a write of 0xFFFF, whose "
+     "bits 3:0 select flag only too"),
     ("small", small_case, "one 16 x 8 frame of the room's top-left corner with a depth edge, "
      "for quick runs"),
 ]
 
-SEEDS = dict(workload=11, geometry=12, framing=13, b2b=14, limits=15, small=16)
+SEEDS = dict(workload=11, geometry=12, framing=13, b2b=14, limits=15, small=16, flag_only=17)
 
 
 def error_summary(errors):
