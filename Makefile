@@ -133,6 +133,7 @@ include eco/eco.mk
 include recovery/recovery.mk
 include power/power.mk
 include grade/grade.mk
+include metal/metal.mk
 
 # Continuous integration: the function checks of the 1.45 GHz grade, the
 # model, and the grade's flow at full size through detailed routing with its
