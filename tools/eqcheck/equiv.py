@@ -62,16 +62,45 @@ def run_job(folder):
     return status, seconds, verdict
 
 
+def compare_layouts(args):
+    """One layout netlist against another, register by register."""
+    top = json.loads(Path(args.design).read_text())["top"]
+    platform = Path(os.environ["FLOW_HOME"]) / "platforms" / "asap7"
+    fields = {"top": top, "liberty": ", ".join(f"'{library}'" for library in liberty_files(platform)),
+              "threads": args.threads, "budget": args.budget}
+    work = Path(os.path.realpath(args.work))
+    if work.exists():
+        shutil.rmtree(work)
+    (work / "in").mkdir(parents=True)
+    (work / "in" / "synth.v").write_text(without_scan_out(Path(args.golden).read_text()))
+    (work / "in" / "net.v").write_text(without_scan_out(Path(args.netlist).read_text()))
+    write_job(work, "layout_job.yaml", fields)
+    status, seconds, verdict = run_job(work)
+    line = f"layouts exit {status} after {seconds:.0f} s  {verdict}"
+    print(line)
+    (work / "summary.txt").write_text(line + "\n")
+    if status:
+        print("EQUIVALENCE NOT PROVED")
+        sys.exit(1)
+    print("EQUIVALENCE PROVED")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True, help="layout netlist with stitched scan chains")
-    parser.add_argument("--synthesis", required=True, help="output folder of the synthesis run")
+    parser.add_argument("--synthesis", help="output folder of the synthesis run; needed without --golden")
     parser.add_argument("--work", required=True, help="run folder; it is emptied first")
     parser.add_argument("--lanes", required=True)
     parser.add_argument("--threads", default="4")
     parser.add_argument("--budget", default="3600", help="wall-clock budget of each job in seconds")
     parser.add_argument("--design", default="design.json", help="design file that names the RTL")
+    parser.add_argument("--golden", help="another layout netlist: prove --netlist against it alone, register by register")
     args = parser.parse_args()
+    if args.golden:
+        compare_layouts(args)
+        return
+    if not args.synthesis:
+        parser.error("--synthesis is needed without --golden")
 
     design = json.loads(Path(args.design).read_text())
     top = design["top"]
