@@ -263,28 +263,3 @@ grade-picture: $(GRADE_FLOW)/8_eco.odb
 	DEF=$(GRADE_FLOW)/8_eco.def PNG=$(GRADE_CHECKS)/routed_1_4.png SHOW_ROUTING=1 RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -exit scripts/picture.tcl
 	convert $(GRADE_CHECKS)/routed_1_4.png -resize 640x -colors 64 runs/routed_1_4.png
-
-# Sign-off of 1.4 whole, with the lock and the rebuilt views of 1.0 to 1.3,
-# which take seconds. The older releases' whole sign-offs are a target of
-# their own, one whole run at a time.
-.PHONY: signoff signoff-older
-signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory grade-signoff || status=1; \
-	$(MAKE) --no-print-directory views eco-views recovery-views power-views || status=1; \
-	for config in teesta_fpf teesta_fpf_eco teesta_fpf_1_2 teesta_fpf_1_3; do \
-	    signoff run signoff/$$config.toml --only rebuilt,lock --out build/signoff/$${config}_rebuilt \
-	        > build/signoff/$${config}_rebuilt.log 2>&1; \
-	    echo "$$config rebuilt,lock: $$(tail -1 build/signoff/$${config}_rebuilt.log)"; \
-	    tail -1 build/signoff/$${config}_rebuilt.log | grep -q '^SIGNOFF PARTIAL' \
-	        && ! grep -q '^FAIL' build/signoff/$${config}_rebuilt.log || status=1; \
-	done; \
-	exit $$status
-
-signoff-older:
-	@status=0; \
-	$(MAKE) --no-print-directory power-signoff || status=1; \
-	$(MAKE) --no-print-directory recovery-signoff || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	$(MAKE) --no-print-directory signoff-released || status=1; \
-	exit $$status
