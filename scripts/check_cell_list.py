@@ -52,7 +52,18 @@ def main():
     parser.add_argument("--units", action="store_true", help="also count cells by top-level instance")
     parser.add_argument("--spares", metavar="PATTERN",
                         help="count instances whose names match this glob apart, as spare cells")
+    parser.add_argument("--used", metavar="CHANGE_LIST",
+                        help="change list whose spare gates count as design cells")
     args = parser.parse_args()
+    used = set()
+    if args.used:
+        try:
+            with open(args.used) as handle:
+                used = {line.split()[2] for line in handle if line.split()[:1] == ["gate"]}
+        except (OSError, IndexError) as error:
+            sys.exit(f"error: change list not readable: {error}")
+        if not used:
+            sys.exit(f"error: no spare gates in {args.used}")
     is_def = args.design.endswith(".def")
 
     try:
@@ -78,6 +89,7 @@ def main():
     outside = Counter()
     units = Counter()
     spares = Counter()
+    found_used = set(used)
     spare_slvt = 0
     standard = 0
     slvt = 0
@@ -91,11 +103,12 @@ def main():
         if PHYSICAL.match(cell):
             continue
         plain = name.lstrip("\\").replace("\\", "")
-        if args.spares and fnmatch.fnmatchcase(plain, args.spares):
+        if args.spares and fnmatch.fnmatchcase(plain, args.spares) and plain not in used:
             spares[re.sub(r"_ASAP7_75t_\w+$", "", cell)] += 1
             spare_slvt += cell.endswith("_ASAP7_75t_SL")
             continue
         standard += 1
+        found_used.discard(plain)
         if cell.endswith("_ASAP7_75t_SL"):
             slvt += 1
         units[plain.split(".")[0] if "." in plain else "(top)"] += 1
@@ -112,6 +125,8 @@ def main():
         kinds = ", ".join(f"{kind} {count}" for kind, count in sorted(spares.items()))
         spare_share = 100.0 * sum(spares.values()) / total if total else 0.0
         whole_slvt = 100.0 * (slvt + spare_slvt) / total if total else 0.0
+        if used:
+            print(f"spares used by the change list, counted as design cells: {len(used)}")
         print(f"spares {sum(spares.values())} ({kinds or 'none'}), {spare_share:.2f}% of {total} standard cells "
               f"with them, SLVT {whole_slvt:.1f}% with them")
     if args.units:
@@ -120,6 +135,9 @@ def main():
             print(f"  {unit:32s} {count:7d}")
 
     failed = False
+    if found_used:
+        print(f"FAIL: spares of the change list not in the design: {', '.join(sorted(found_used))}")
+        failed = True
     if outside:
         print("FAIL: instances outside the approved cell list")
         failed = True

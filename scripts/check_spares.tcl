@@ -24,17 +24,65 @@ read_def $::env(DEF)
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
+# Spares used by a change list (CHANGE_LIST), with the nets on their pins
+set used {}
+if {[info exists ::env(CHANGE_LIST)]} {
+    if {[catch {open $::env(CHANGE_LIST)} file]} {
+        verdict 0 "change list not readable: $file"
+    } else {
+        foreach line [split [read $file] \n] {
+            set words [regexp -all -inline {\S+} $line]
+            if {[lindex $words 0] ne "gate"} continue
+            foreach connection [lrange $words 3 end] {
+                regexp {^(\w+)=(\S+)$} $connection -> pin net
+                dict set used [lindex $words 2] $pin $net
+            }
+        }
+        close $file
+        verdict [expr {[dict size $used] > 0}] "[dict size $used] spares used by $::env(CHANGE_LIST)"
+    }
+}
+
 # Spares and design cells
+# A used spare is a design cell, held to its connections in the change list.
 set spares {}
 set design_cells 0
+set used_found {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
-    if {[string first $spare_prefix [$inst getName]] == 0} {
+    if {[dict exists $used [$inst getName]]} {
+        lappend used_found $inst
+        incr design_cells
+    } elseif {[string first $spare_prefix [$inst getName]] == 0} {
         lappend spares $inst
     } else {
         incr design_cells
     }
+}
+if {[dict size $used]} {
+    set wrong {}
+    foreach inst $used_found {
+        set name [$inst getName]
+        dict for {pin net} [dict get $used $name] {
+            set iterm [$inst findITerm $pin]
+            set actual [expr {$iterm eq "NULL" || [$iterm getNet] eq "NULL" ? "none" : [string map {\\ ""} [[$iterm getNet] getName]]}]
+            if {$actual ne $net} { lappend wrong "$name/$pin on $actual, listed $net" }
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+                set pin [[$iterm getMTerm] getName]
+                if {![dict exists $used $name $pin] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+                    lappend wrong "$name/$pin on [[$iterm getNet] getName], not listed"
+                }
+            }
+        }
+    }
+    foreach name [dict keys $used] {
+        if {[lsearch -exact [lmap inst $used_found { $inst getName }] $name] < 0} { lappend wrong "$name not in the layout" }
+    }
+    verdict [expr {[llength $wrong] == 0}] \
+        "[llength $wrong] connections of used spares that the change list does not hold[listed $wrong]"
 }
 set kinds {}
 foreach inst $spares { dict incr kinds [regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] ""] }
@@ -212,6 +260,7 @@ if {[info exists ::env(NETLIST)]} {
             }
             dict unset listed_cells $name
         }
+        foreach name [dict keys $used] { dict unset listed_cells $name }
         lappend differ {*}[dict keys $listed_cells]
         verdict [expr {[llength $differ] == 0}] \
             "[llength $differ] spare cells differ between the layout and $::env(NETLIST)[listed $differ]"
