@@ -6,6 +6,11 @@ SYNTH_RUN = gatesyn tools/synth.tcl
 # Synthesis of the 1.45 GHz grade: the same script at high effort
 GRADE_SYNTH_RUN = gatesyn tools/synth_grade.tcl
 
+# The grade's synthesis recording its operator choices, and a synthesis that
+# builds every operator as those choices say (the 1.5 proof's bridge)
+CHOICES_SYNTH_RUN = gatesyn tools/synth_choices.tcl
+LIKE_SYNTH_RUN = gatesyn tools/synth_like.tcl
+
 # Place and route: laypnr runs the layout scripts under flow/
 LAYOUT_RUN = laypnr -exit
 

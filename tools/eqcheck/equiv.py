@@ -87,7 +87,8 @@ def compare_layouts(args):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--netlist", required=True, help="layout netlist with stitched scan chains")
+    parser.add_argument("--netlist", help="layout netlist with stitched scan chains; without it, only the "
+                                          "synthesis netlist against the RTL")
     parser.add_argument("--synthesis", help="output folder of the synthesis run; needed without --golden")
     parser.add_argument("--work", required=True, help="run folder; it is emptied first")
     parser.add_argument("--lanes", required=True)
@@ -97,6 +98,8 @@ def main():
     parser.add_argument("--golden", help="another layout netlist: prove --netlist against it alone, register by register")
     args = parser.parse_args()
     if args.golden:
+        if not args.netlist:
+            parser.error("--golden needs --netlist")
         compare_layouts(args)
         return
     if not args.synthesis:
@@ -137,12 +140,15 @@ def main():
     write_job(rtl, "rtl_job.yaml", fields, rtl / "in" / "stages")
 
     # Synthesis netlist against the layout, register by register
-    (layout / "in" / "synth.v").write_text(synthesized)
-    (layout / "in" / "net.v").write_text(without_scan_out(Path(args.netlist).read_text()))
-    write_job(layout, "layout_job.yaml", fields)
+    jobs = [("rtl", rtl)]
+    if args.netlist:
+        (layout / "in" / "synth.v").write_text(synthesized)
+        (layout / "in" / "net.v").write_text(without_scan_out(Path(args.netlist).read_text()))
+        write_job(layout, "layout_job.yaml", fields)
+        jobs.insert(0, ("layout", layout))
 
     results = []
-    for name, folder in (("layout", layout), ("rtl", rtl)):
+    for name, folder in jobs:
         status, seconds, verdict = run_job(folder)
         results.append(status)
         line = f"{name:7s} exit {status} after {seconds:.0f} s  {verdict}"
