@@ -100,13 +100,52 @@ metal-release-views: $(addprefix $(METAL_VIEWS)/,teesta_fpf.lef teesta_fpf_slow.
 	cp $(METAL_VIEWS)/teesta_fpf_slow.lib views/teesta_fpf_1_5_slow.lib
 	cp $(METAL_VIEWS)/teesta_fpf_fast.lib views/teesta_fpf_1_5_fast.lib
 
+# Bridge of the proof against the RTL. 1.4's hints carry 1.4's function at
+# exactly the points that the change moves, so they leave those points
+# undecided. The grade's synthesis is run once more to record how it built
+# each operator (its netlist must come out as 1.4's), and the 1.5 RTL is
+# synthesised with every operator built the same way. That netlist is proved
+# against the RTL with its own hints and against the 1.5 synthesis netlist
+# register by register; it is used nowhere else.
+METAL_CHOICES := $(METAL)/choices
+METAL_BRIDGE := $(METAL)/bridge
+
+$(METAL_CHOICES)/choices.txt: $(GRADE_SYNTH)/teesta_fpf.v | $(GRADE_SRC)/sources.done
+	rm -rf $(METAL_CHOICES) && mkdir -p $(METAL_CHOICES)
+	SYNTH_DIR=$(METAL_CHOICES) LANES=$(LANES) SDC=grade/flow.sdc RTL_FILES="$(GRADE_RTL)" \
+	    $(CHOICES_SYNTH_RUN) > $(METAL_CHOICES)/synth.log 2>&1 || { tail -30 $(METAL_CHOICES)/synth.log; exit 1; }
+	cmp $(METAL_CHOICES)/teesta_fpf.v $(GRADE_SYNTH)/teesta_fpf.v
+
+$(METAL_BRIDGE)/teesta_fpf.v: $(METAL_CHOICES)/choices.txt $(METAL_SRC)/sources.done
+	rm -rf $(METAL_BRIDGE) && mkdir -p $(METAL_BRIDGE)
+	LIKE=$(METAL_CHOICES)/choices.txt SYNTH_DIR=$(METAL_BRIDGE) LANES=$(LANES) SDC=grade/flow.sdc \
+	    RTL_FILES="$(METAL_RTL)" $(LIKE_SYNTH_RUN) > $(METAL_BRIDGE)/synth.log 2>&1 \
+	    || { tail -30 $(METAL_BRIDGE)/synth.log; exit 1; }
+	grep -E 'FLOW-063\] ([0-9]+) of \1 operators' $(METAL_BRIDGE)/synth.log
+
+# The layout against the 1.5 synthesis netlist, that netlist against the
+# bridge, and the bridge against the 1.5 RTL
+METAL_EQUIV := $(METAL_CHECKS)/equiv
+metal-check-equiv: metal-sources $(METAL_SYNTH)/teesta_fpf.v $(METAL_BRIDGE)/teesta_fpf.v
+	$(MAKE) --no-print-directory $(METAL_CHECKS)/netlist/8_eco.v $(METAL_CHECK_ARGS)
+	rm -rf $(METAL_EQUIV) && mkdir -p $(METAL_EQUIV)
+	$(CHECK_EQUIV) --golden $(METAL_SYNTH)/teesta_fpf.v --netlist $(METAL_CHECKS)/netlist/8_eco.v \
+	    --work $(METAL_EQUIV)/layout --lanes $(LANES) --design metal/design.json --threads $(CHECK_THREADS) \
+	    --budget $(EQUIV_BUDGET)
+	$(CHECK_EQUIV) --golden $(METAL_SYNTH)/teesta_fpf.v --netlist $(METAL_BRIDGE)/teesta_fpf.v \
+	    --work $(METAL_EQUIV)/bridge --lanes $(LANES) --design metal/design.json --threads $(CHECK_THREADS) \
+	    --budget $(EQUIV_BUDGET)
+	$(CHECK_EQUIV) --synthesis $(METAL_BRIDGE) --work $(METAL_EQUIV)/rtl --lanes $(LANES) --design metal/design.json \
+	    --threads $(CHECK_THREADS) --budget $(EQUIV_BUDGET)
+	@echo "EQUIVALENCE PROVED: 1.5 layout, 1.5 synthesis netlist, bridge and 1.5 RTL"
+
 # Project checks of 1.5 on its own layout, with its design
 METAL_CHECK_ARGS = CHECK_DESIGN=metal/design.json CHECK_FLOW=$(METAL_FLOW) CHECKS=$(METAL_CHECKS) FINAL_STAGE=8_eco \
                    SCAN_SPARES='$(GRADE_SPARES)'
 $(foreach file,metal/clear_netlist.py scripts/gds_layers.py scripts/gds_move_shape.py, \
     $(shell scripts/stamp $(file) $(call stamp,$(file))))
 
-.PHONY: metal-check-views metal-check-floorplan metal-check-vt metal-check-spares metal-check-spares-fails \
+.PHONY: metal-check-equiv metal-check-views metal-check-floorplan metal-check-vt metal-check-spares metal-check-spares-fails \
         metal-closure-report metal-check-depth metal-check-arrival metal-check-interface metal-check-layers \
         metal-check-layers-fails metal-check-layouts metal-equiv-fails metal-signoff metal-picture
 
