@@ -157,7 +157,7 @@ Register port
 
 The register port is an AHB-Lite slave on ``hclk``. Only word transfers are
 accepted. A transfer of another size ends with a two-cycle ERROR response and
-has no effect. Addresses that are not in the table read 0 and ignore writes,
+has no effect, at any address, word-aligned or not. Addresses that are not in the table read 0 and ignore writes,
 with an OKAY response. Every transfer but a grid write completes with no wait
 state.
 

@@ -330,3 +330,247 @@ The level never passes 27, because the input stage holds at most 28 beats
 in flight (the head and 27 entries), so bit 5 is 0 in every state that the
 block can reach and the mutant is equivalent there. No test can catch it,
 and the sign-off command's proof did not settle it in its budget.
+
+Release 1.5
+===========
+
+Release 1.5 is a metal-only change of the grade. MIN_SUPPORT 15 now selects
+flag only, in which a flagged pixel leaves with its input depth and class 2,
+and a read-only REVISION register at 0x024 reads 0x0000_0105 (Teesta-FPF
+interface, section Changes at release 1.5). The bench of 1.5 is the 1.1 bench
+with a second patch, ``metal/tb.patch``, which make applies after the RTL
+patch of 1.5. Its runs are the plusargs of ``metal/design.json`` at the
+grade's period of 689.6 ps.
+
+The 1.1 bench on the 1.5 RTL
+----------------------------
+
+The eleven runs of the 1.1 bench were run unchanged on the 1.5 RTL at LANES
+1, 2 and 3 in Verilator. Ten pass at every lane count. The registers run
+fails at every lane count, on one check only:
+
+::
+
+    [156.837 ns] ERROR read of 0x024 gives 00000105, expected 00000000
+
+The registers run writes 0xFFFF_FFFF to each unmapped address and reads 0
+back, and 0x024 was one of them. It is REVISION now, so this is the change
+of the specification and not a fault.
+
+Nothing in the 1.1 bench sees flag only. The cases of 1.4 have frames at
+MIN_SUPPORT 0, 1, 2, 3 and 9 only, and the registers run writes all ones to
+MIN_SUPPORT only in its pattern loop, where the next pattern writes zeros
+before any frame runs. The 1.1 bench would pass a 1.5 RTL with flag only
+broken or missing, which the copies below confirm.
+
+What the patch changes
+----------------------
+
+Only one expectation of 1.1 is invalidated: 0x024 leaves the list of
+unmapped addresses (0x028, 0x02C, 0x03C, 0x400 and 0xFFC stay). Everything
+else is added. The bench master gets a mode for back-to-back reads, in
+which each address phase is driven in the data phase of the transfer
+before, with no idle cycle. A twelfth run, ``+test=flag_only +seed=12``,
+plays the new case. Twelve runs is the most that sign-off takes, so later
+checks will have to go into the runs that exist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 25 20
+
+   * - Check
+     - Interface section
+     - Runs
+   * - REVISION reads 0x0000_0105, and still does after a write of
+       0xFFFF_FFFF, which ends OKAY.
+     - Register port
+     - registers
+   * - A read of REVISION with size 0, 1 or 3, and a write with size 0, ends
+       with ERROR in exactly two cycles (one wait state).
+     - Register port
+     - registers
+   * - Writes to 0x025, 0x026 and 0x027 end OKAY and reads there return 0.
+       The reset values of every register are read after these writes and
+       the REVISION write, so a write that lands elsewhere is seen.
+     - Register port
+     - registers
+   * - FRAME_COUNT, REVISION and FRAME_COUNT read back to back return 7,
+       0x105 and 7 with no wait state.
+     - Register port
+     - registers
+   * - After ``hresetn`` alone and after both resets, the first transfer
+       (still in reset) is in turn a read of ID, a write of TAU or a read of
+       REVISION, and a read returns 0. REVISION is then read as 0x105 with
+       the other reset values. After ``rst_n`` alone every second first
+       access is a read of REVISION (0x105), with the read of TAU right
+       after it. A run with resets fails if one of the three kinds never
+       had REVISION as its first access.
+     - Resets
+     - all (initial reset), resets, crossings
+   * - The flag_only case comes out as ``out.hex`` gives it.
+     - Depth stream out
+     - flag_only
+   * - Every sample of class 2 carries its input depth in a frame at
+       MIN_SUPPORT 15 and 0 in any other frame, and no sample is class 1 at
+       15. This rule comes from the interface and not from the model.
+     - Depth stream out
+     - flag_only
+   * - A MIN_SUPPORT write in the middle of a frame is taken by the next
+       frame and never by the frame in progress, in both directions between
+       15 and the other values.
+     - Configuration snapshot
+     - flag_only
+   * - A write of 0xFFFF_FFFF reads back as 15 and selects flag only for the
+       next frame.
+     - Changes at release 1.5
+     - flag_only
+   * - The case has frames at 0, 1, 7, 8, 9, 11, 13, 14 and 15, goes from 14
+       to 15 and back, holds a write of 0xFFFF and no framing error. The
+       frames at 15 give kept, invalidated and unclassified samples, and the
+       others snapped and invalidated ones.
+     - (case contents)
+     - flag_only
+
+The flag_only run
+-----------------
+
+The run plays the flag_only case twice. The first pass is played as the
+geometry run plays its case: no gaps or stalls, and each frame's registers
+written once FRAME_COUNT has counted the frame before. The bench writes them
+as soon as the count moves, so this pass already changes MIN_SUPPORT during
+the first lines of the frame before.
+
+The second pass holds each frame's registers back until the source has sent
+a quarter, three eighths or half of the frame before (chosen by frame
+number). The run fails unless the writes have ended with at least two lines
+of that frame still to come, so the frame in progress classifies rows after
+the write. In the runs the writes ended between lines 4 and 8 of 16 at three
+lanes. Three of these writes go into flag only (from 14, 0 and 14) and three
+out of it (to 14, 7 and 14). In this pass a value whose bits 3:0 are all
+ones is written as 0xFFFF_FFFF, five writes in all, each read back as 15.
+
+The case was made so that every cause of a flag occurs at 15. The counts
+below come from the reference model's trace of each pixel, not from the
+bench, which sees only the class. A pixel can have several causes.
+
+=============== ===================== ==========================================
+Frames          MIN_SUPPORT           Flagged pixels in each frame
+=============== ===================== ==========================================
+0 to 10,        15, 14, 15, 7, 11,    325 (few points 26, offset overflow 200,
+special windows 13, 8, 9, 1, 0, 15    degenerate normal 27, grazing 145,
+                                      residual 188). None snaps at 9 and above,
+                                      4 snap at 7, 2 at 8 and 324 at 1 and 0.
+11 and 12,      15, and 14 at COS2    501 and 331, grazing in all of them
+grazing walls   1100
+13 and 14,      15, and a write of    55, residual alone
+planar patches  0xFFFF
+=============== ===================== ==========================================
+
+Each frame of special windows also has 55 pixels that are not flagged, 156
+border pixels and 488 centres of depth 0. Over both passes the run sees, at
+15, 2,600 kept, 3,172 invalidated and 6,516 unclassified samples and none
+snapped.
+
+Results
+-------
+
+All twelve runs pass with the patch at LANES 1, 2 and 3 in Verilator (``make
+metal-regress``) and at one lane in the four-state simulator (``make
+metal-sim-four-state``). The twelve runs take 16.6 s together in Verilator
+at one lane, of which the flag_only run takes 0.4 s. The table gives
+``FIGURE latency_max`` in cycles.
+
+=============== ========= ========= ========= ===================
+Run             LANES 1   LANES 2   LANES 3   four-state, LANES 1
+=============== ========= ========= ========= ===================
+workload        31        27        25        31
+geometry        31        27        25        31
+framing         28        28        28        28
+b2b             31        27        25        31
+backpressure    28        28        29        28
+limits          31        27        25        31
+registers       31        27        25        31
+grid            31        27        25        31
+resets, seed 9  27        24        24        28
+crossings       31        27        25        31
+resets, seed 11 31        27        25        31
+flag_only       31        27        25        31
+=============== ========= ========= ========= ===================
+
+The workload run gives ``FIGURE frame_cycles`` of 308,364 at one lane,
+154,444 at two and 103,457 at three, as with the 1.1 bench. Three latency figures
+differ from those of the 1.1 bench on the same RTL, which gave 29 for
+backpressure at one lane, and 26 and 23 for resets seed 9 at two and three
+lanes. The read of REVISION added after the first reset moves all later
+traffic by a few ``hclk`` cycles against ``clk``.
+
+In the resets runs REVISION was the first access after ``rst_n`` alone three
+times, after ``hresetn`` alone once and after both resets three times. The
+crossings run gives 32, 31 and 32.
+
+Copies of the RTL
+-----------------
+
+Each new check was seen to fail on a copy of the 1.5 RTL with one fault, at
+one lane with all twelve runs. No copy is kept in the project.
+
+============================================== ===============================================
+Copy                                           Runs that fail, and the check
+============================================== ===============================================
+flag only compared with 14                     flag_only at frame 0 (depth 0 where 1500 was
+                                               expected), by the scoreboard and the class-2
+                                               rule
+flag only ignores bit 3 (7 selects it)         flag_only at frame 3, MIN_SUPPORT 7
+flag only from the live register, not the      flag_only in its first pass. With the first
+snapshot                                       pass taken out of a copy of the bench, the
+                                               second fails from line 5 of frame 0.
+a cluster of one is support enough at 15       flag_only, snapped at MIN_SUPPORT 15
+REVISION reads 0x104                           all twelve, by the REVISION read after the
+                                               first reset, and registers
+REVISION at index 8, ahead of FRAME_COUNT      all twelve (0x024 reads 0 and FRAME_COUNT
+                                               0x105)
+REVISION decoded from the address on the bus   registers, by the back-to-back reads alone
+in the data phase
+a read of REVISION takes a wait state          registers, by the back-to-back reads alone
+REVISION read at any byte of its word          registers, at 0x025 to 0x027
+REVISION takes any size                        registers, by the four size errors
+REVISION as a register reset to 0x105          registers, by the read after the write
+an ERROR of three cycles                       registers, by the two-cycle check
+REVISION decoded from address-phase registers  both resets runs and crossings, by the first
+that ignore the fabric reset                   access after ``hresetn`` alone and both
+REVISION reads 0 while the core reset crosses  both resets runs and crossings, by the first
+                                               access after ``rst_n`` alone
+the 1.4 RTL                                    all twelve (REVISION), and flag_only at
+                                               frame 0
+============================================== ===============================================
+
+The bench's own checks on the case and on itself were seen to fail on bad
+input. With the geometry case in place of flag_only, the run reports the
+missing settings, no late write into or out of flag only, no write of all
+ones and no sample at 15. With the framing case there, it reports the
+framing errors and no sample at any value. With the late writes moved to
+15/16 of the frame, every one is reported as not in the middle of the
+frame. With the count of REVISION first accesses taken out, the resets run
+reports all three kinds.
+
+Weaknesses
+----------
+
+- The ports do not show why a pixel was flagged. The causes at 15 are
+  covered by the making of the case, and the counts above come from the
+  model.
+- The class-2 rule is checked only in the flag_only run, whose input and
+  output beats pair one to one.
+- In each resets run REVISION is the first access after ``hresetn`` alone
+  only once. The crossings run covers the three kinds about thirty times
+  each.
+- The back-to-back transfers are reads, and only in the registers run.
+- Only REVISION's size errors are held to two cycles. Other size errors keep
+  the 1.1 check, which asks only for the ERROR's first cycle.
+- A MIN_SUPPORT write between the acceptance of a start of frame and its
+  count, where the interface leaves the order free, is not tried.
+- The interface does not say which rule holds for a transfer of another size
+  at an address that is not word aligned. The RTL ends it with ERROR, and
+  the bench does not try it.
+- Not run: sign-off's mutant draw, gate-level runs and the four-state
+  simulator at LANES 2 and 3.

@@ -65,7 +65,8 @@
       "+test=grid +seed=8",
       "+test=resets +gaps=20 +stalls=20 +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
       "+test=crossings +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
-      "+test=resets +seed=11 +verilator+rand+reset+2 +verilator+seed+11"
+      "+test=resets +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=flag_only +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

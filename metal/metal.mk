@@ -1,16 +1,16 @@
 # Release 1.5: a metal-only change of release 1.4
-# The 1.4 RTL with metal/rtl.patch, laid out by metal/flow/change.tcl on the
+# The 1.4 RTL with eco/metal_rtl.patch, laid out by metal/flow/change.tcl on the
 # 1.4 final database with the spare cells of metal/change_list.txt. The
 # released RTL, patches and scripts stay as they are.
 
 METAL := build/metal
 METAL_SRC := $(METAL)/src
-METAL_PATCHES := $(GRADE_PATCHES) eco/metal_rtl.patch $(wildcard eco/metal_tb.patch metal/tb.patch)
+METAL_PATCHES := $(GRADE_PATCHES) eco/metal_rtl.patch eco/metal_tb.patch
 METAL_FLOW := $(METAL)/flow
 METAL_CHECKS := $(METAL)/checks
 METAL_CHANGES := metal/change_list.txt
 METAL_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("metal/design.json"))["files"]))')
-$(foreach file,eco/metal_rtl.patch $(wildcard eco/metal_tb.patch metal/tb.patch) metal/design.json $(METAL_CHANGES), \
+$(foreach file,eco/metal_rtl.patch eco/metal_tb.patch metal/design.json $(METAL_CHANGES), \
     $(shell scripts/stamp $(file) $(call stamp,$(file))))
 
 .PHONY: metal-sources metal-sim metal-regress metal-sim-four-state
@@ -42,6 +42,8 @@ $(METAL_SCRIPTS)/scripts.done: $(GRADE_SCRIPTS)/scripts.done $(call stamp,$(META
 	rm -rf $(METAL_SCRIPTS) && mkdir -p $(METAL_SCRIPTS)
 	cp -r $(GRADE_SCRIPTS)/. $(METAL_SCRIPTS)/
 	cp $(METAL_NEW_SCRIPTS) $(METAL_SCRIPTS)/
+	sed -i "s/'make grade-views'/'make metal-views'/" $(METAL_SCRIPTS)/views.tcl
+	grep -q "'make metal-views'" $(METAL_SCRIPTS)/views.tcl
 	touch $@
 
 # Synthesis netlist of 1.5: 1.4's with the change list's function, and 1.4's
