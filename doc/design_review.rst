@@ -25,7 +25,11 @@ reading of the release 1.3 records, rows 62 to 66 from a review of the
 release 1.4 targets that recomputed their budgets, and rows 67 to 74 from
 the review of the 1.4 plan and its RTL change by a reader who had only the
 requirements, the plan, the records and the change, before the change was
-kept. Run names refer to the testbench runs in ``tb/README.rst`` and to the flow runs
+kept. Rows 75 to 79 come from a reading of the release 1.4 records, rows
+80 to 85 from a review of the release 1.5 targets, and rows 86 to 91 from
+the review of the 1.5 plan, its change list and its RTL change by a reader
+who had only the requirements, the plan, the records, the change and the
+1.4 netlists, before the layout change was kept. Run names refer to the testbench runs in ``tb/README.rst`` and to the flow runs
 in ``runs/``.
 
 .. list-table::
@@ -676,3 +680,131 @@ in ``runs/``.
      - minor
      - Text corrected.
      - Equivalence of the output stage with 1.3's at LANES 1 to 3.
+   * - 75
+     - All 88 spare flops are on ``clk`` and none on ``hclk``, so a change of the
+       register port that needs a flop cannot be made in metal. That is why
+       flag only takes an unused value of MIN_SUPPORT.
+     - minor
+     - The integration notes say so. The next new layout puts a share of its
+       spare flops on ``hclk`` beside the register port.
+     - Integration notes, Release 1.5.
+   * - 76
+     - ``runs/routed_1_4.png`` is a routing view in which neither the units
+       nor the spare clusters can be told apart, though the run record says
+       that it shows the clusters.
+     - minor
+     - A placement picture with the units and the spare clusters marked, for
+       1.4 and 1.5.
+     - Run record of the metal-only change.
+   * - 77
+     - The README's paragraph on what is not checked dates from 1.1 and stands
+       below five releases.
+     - minor
+     - It says which releases each point covers.
+     - README.
+   * - 78
+     - The spare flops' clock costs about 0.4 mW by the integration notes'
+       estimate, on a clock that they need only once a change uses them.
+     - minor
+     - Recorded for the next new layout (spare flops behind a spare clock gate
+       tied closed, which a metal change opens). Nothing in 1.5.
+     - None in 1.5.
+   * - 79
+     - Mutant 94 (bit 5 of the output FIFO's level held at 0) is called
+       equivalent in every reachable state without a proof.
+     - minor
+     - The bench notes keep it as not proved.
+     - Testbench notes, Release 1.4.
+   * - 80
+     - The change stage would stop at its first disconnect: 1.4 marks the
+       combinational spares, the tie cells and both tie nets ``dont_touch``,
+       and a released pin that keeps the tie net's wire would short to the
+       new net.
+     - serious
+     - The stage lifts ``dont_touch`` from the used spares and their tie nets,
+       releases the pins, takes the whole wire off each net that lost a pin,
+       connects, routes and sets ``dont_touch`` back on the tie nets.
+     - Change stage log; sign-off's layout check with no short or open.
+   * - 81
+     - No synthesis netlist of 1.5: with 1.4's as ``files.synth`` the changed
+       outputs differ, and a fresh synthesis rebuilds the lane's arithmetic,
+       so ``equiv`` is left with undecided points.
+     - serious
+     - ``metal/synth_netlist.py`` writes the 1.5 synthesis netlist from 1.4's
+       and the change list's function section.
+     - Sign-off's ``equiv`` and ``rtl`` on 1.5; the project's proof of that
+       netlist against the 1.5 RTL.
+   * - 82
+     - A proof that nothing else changed would constrain the wrong signals: the
+       ``hclk`` register field can still be 15 while the core's copy is not,
+       the address can still select index 9 while the data phase is not a
+       read, and a constraint on ``dp_index`` alone drops the unaligned and
+       byte-size accesses at 0x024.
+     - serious
+     - The constraints are ``u_regs.config_min_support`` not 15 and
+       ``!(u_regs.dp_read && u_regs.dp_index == 9)``, and nothing wider.
+     - The 1.5-against-1.4 proof and its failing case.
+   * - 83
+     - CI would reach about 28 minutes with 1.4's and 1.5's routed checks both
+       in it.
+     - minor
+     - 1.5's routed checks replace 1.4's.
+     - CI timed by part.
+   * - 84
+     - The masks that change cannot be read from sign-off's figures, which
+       count vias only as a total, and M1 was left out of the layers held.
+     - minor
+     - ``scripts/gds_layers.py`` compares the 1.4 and 1.5 GDS layer by layer,
+       with a failing case; M1 is among the layers aimed at.
+     - Its table in the run record of the metal-only change.
+   * - 85
+     - Any write with bits 3:0 all ones now selects flag only, and a decode
+       that drops one bit would pass tests at 0, 1, 8, 9 and 14.
+     - minor
+     - Integration warning; bench cases at 7, 11, 13 and 0xFFFF_FFFF.
+     - Testbench runs of 1.5.
+   * - 86
+     - No bench change yet: the locked ``registers`` run reads 0x00000105 at
+       0x024 where it expects the 0 of an unused address, at every lane
+       count.
+     - serious
+     - A 1.5 bench patch takes 0x024 off the unused addresses and checks
+       REVISION.
+     - Testbench runs of 1.5 at LANES 1 to 3.
+   * - 87
+     - Flag only is never simulated: no run plays the flag_only case, so the
+       bench passes with the classifier's new input tied to 0, or with the
+       select gate's pin left on its old net.
+     - serious
+     - A run of the flag_only case, and register writes of 15 and back in
+       mid-frame.
+     - Testbench runs of 1.5; gate-level runs of the layout.
+   * - 88
+     - The 1.5-against-1.4 proof applies its constraints at every register,
+       so a wrong edit that acts only at MIN_SUPPORT 15 elsewhere in the
+       design would pass it.
+     - minor
+     - None in that proof, whose constraints are the specified ones. Such an
+       edit fails the proofs of the layout against the 1.5 synthesis netlist
+       and of that netlist against the 1.5 RTL, which are not constrained.
+     - The three proofs of 1.5 and their failing cases.
+   * - 89
+     - The plan's hold argument was wrong: with one gate per read data bit the
+       path from ``dp_read`` to ``ahb_hrdata`` would have two cells where it
+       had four, and the output's minimum delay is 0.
+     - minor
+     - The argument is dropped. Hold is read at FF from the layout, ports
+       included.
+     - Sign-off timing of 1.5 at FF in both modes.
+   * - 90
+     - Two figures were wrong: bits 3 and 12 of ``out_depth`` use an OAI21,
+       and the index-9 net spans about 58 um.
+     - minor
+     - Text corrected, and the REVISION gates moved (see the plan).
+     - Run record of the metal-only change.
+   * - 91
+     - The requirements put an ECO's RTL and test changes in ``eco/``, while
+       this change kept them under its own folder.
+     - minor
+     - The 1.5 RTL and bench patches stand in ``eco/``.
+     - ``make metal-sources``.

@@ -1899,7 +1899,7 @@ The figures in this section come from the 1.4 final netlist and from a timing
 run on the 1.4 final database with sign-off's SS extraction at ``func``.
 
 Flag only. Synthesis built each ``out_depth`` bit of the lane's classifier as
-one OAI22 (OAI21 for bit 3) that takes ``_09385_``, the output of the AND2
+one OAI22 (OAI21 for bits 3 and 12) that takes ``_09385_``, the output of the AND2
 ``_19087_``. That net is 1 for a pixel that is classified and flagged, and it
 then selects ``snap_found & snap_depth``, which is the forced 0 when no
 cluster was found. ``_19087_`` reads ``unclassified_pipe[5]`` inverted on
@@ -1917,17 +1917,19 @@ comparison with 15 is made there, so no wire crosses the die from the
 register port.
 
 REVISION. The read data leave through output buffers. Bits 0, 2 and 8 must
-read 1. Bits 0 and 2 are the inverses of AO32 outputs ``_2129_`` and
-``_2127_``, and bit 8 is the AOI21 output ``net2165``. The index decode
-``_1646_`` (index bit 0 set and bit 1 clear) exists, so index 9 needs two
-more gates, and each bit then takes one OAI21 that ORs a read of index 9
-into it. The old inverters of bits 0 and 2 lose their load and stay, unused.
+read 1. The index decode ``_1646_`` (index bit 0 set and bit 1 clear)
+exists, so a read of index 9 takes three more gates. Each of the three bits
+is then taken from the net ahead of its output buffer (``net2200``,
+``net2204`` and ``net2165``) through a NOR2 with the read of index 9 and an
+inverter. A single OAI21 on each bit's AO32 output would have saved a gate,
+but those nets run on M6 and M7, and their new branches took M6 in a trial
+(see the layout stage below).
 
 Change list
 -----------
 
 ``metal/change_list.txt`` holds the change twice: as the function at
-registers and ports, and as spare gates with their nets. Eleven spares are
+registers and ports, and as spare gates with their nets. Fourteen spares are
 used.
 
 =============== ======== ========= ============================================ =================
@@ -1939,22 +1941,25 @@ flag_only_n     NAND2    (8, 3)    not (MIN_SUPPORT == 15)                      
 flag_only       INV      (8, 3)    MIN_SUPPORT == 15                            metal_flag_only
 depth_select    AOI21    (8, 3)    not unclassified and not (flag only and no   ``_19087_`` pin A
                                    cluster found)
-index_9_high    NOR2     (0, 0)    index bits 3 and 0 set, bit 1 clear          metal_index_9_high
-not_index_9     NAND2    (0, 0)    index is not 9                               metal_not_index_9
-read_data_0     OAI21    (0, 1)    bit 0, or a read of index 9                  ``output7146``
-read_data_2     OAI21    (0, 0)    bit 2, or a read of index 9                  ``output7168``
-read_data_8_n   INV      (1, 1)    bit 8 inverted                               metal_read_data_8_n
-read_data_8     OAI21    (1, 1)    bit 8, or a read of index 9                  ``output7176``
+index_9_high    NOR2     (1, 1)    index bits 3 and 0 set, bit 1 clear          metal_index_9_high
+not_index_9     NAND2    (1, 1)    index is not 9                               metal_not_index_9
+revision_read   NOR2     (1, 1)    a read of index 9                            metal_revision_read
+read_data_0_n   NOR2     (0, 0)    neither bit 0 nor a read of index 9          metal_read_data_0_n
+read_data_0     INV      (0, 0)    bit 0 or a read of index 9                   ``output7146``
+read_data_2_n   NOR2     (0, 0)    the same for bit 2                           metal_read_data_2_n
+read_data_2     INV      (0, 0)    bit 2 or a read of index 9                   ``output7168``
+read_data_8_n   NOR2     (0, 1)    the same for bit 8                           metal_read_data_8_n
+read_data_8     INV      (0, 1)    bit 8 or a read of index 9                   ``output7176``
 =============== ======== ========= ============================================ =================
 
 Clusters are named by their column and row on the 25 um grid. Cluster (8, 3)
 is a dense cluster at (209, 90) um, 8 to 10 um from the output stage's
 AND2 and flops and about 24 um from the cluster stage's copies of MIN_SUPPORT.
-The register port's clusters stand at (21, 15), (14, 45) and (39, 45) um, and
-the port's decode and output buffers lie between them, so no new wire is
-longer than about 45 um. Each spare was taken from the nearest cluster that
-still had one of its kind. The cluster beside the register port holds only
-one OAI21, which is why the three bits take three clusters.
+The register port's clusters stand at (39, 45), (21, 15) and (14, 45) um,
+and the port's decode and output buffers lie between them. The decode goes
+to the cluster nearest its inputs, and each bit's pair to the cluster nearest
+its output buffer that still has a NOR2 and an inverter. The read of index 9
+then runs about 60 um to the far bits, on ``hclk``, where time is plentiful.
 
 Timing budget
 -------------
@@ -1970,15 +1975,17 @@ MIN_SUPPORT copy into ``out_depth`` (not timed)  about +120 ps: the copies reach
                                                  and the OAI22 against a required time of 872 ps
 MIN_SUPPORT copies into the         +134.9 ps    a few ps less: one more gate input and wire on
 cluster stage                                    each copy
-``dp_index`` into ``ahb_hrdata``    +487.4 ps    about +400 ps: three gates and up to 90 um of
+``dp_index`` into ``ahb_hrdata``    +487.4 ps    about +400 ps: four gates and up to 100 um of
                                                  wire on ``hclk``
 =================================== ============ ===============================================
 
 The estimates take 20 to 30 ps for each gate at SS and allow about 10 ps for
-each 25 um of wire. Hold is not at risk: every new path starts at a register
-and passes at least three gates more than the path that it joins, and the
-hold slack through ``_19087_`` was 104 ps at FF. Were a hold miss to appear,
-it would be mended with spare buffers and inverter pairs from the nearest
+each 25 um of wire. Hold is read at FF from the routed change, ports
+included, and not argued from gate counts. A new path from a register into
+``out_depth`` passes the added gates and the old AND2 and OAI22, and the
+paths into ``ahb_hrdata`` pass a NOR2, an inverter and the output buffer
+after the decode, so no path loses a cell. Were a hold miss to appear, it
+would be mended with spare buffers and inverter pairs from the nearest
 clusters, never with a new cell. The MIN_SUPPORT copies change only between
 frames, but they are timed as ordinary single-cycle paths, so no exception is
 needed.
@@ -1988,42 +1995,70 @@ Layout stage
 
 ``metal/flow/change.tcl`` applies the list to the 1.4 final database. It
 lifts ``dont_touch`` from the used spares and from the tie nets of their
-clusters, releases each used input from its tie net, removes the tie nets'
-wires, makes the new connections and moves the listed pins, gives the new
-nets and the moved pins' nets M2 to M5 alone, and routes those nets and the
-touched tie nets. Then it sets ``dont_touch`` back on the tie nets and the
-unused spares. It adds, removes, resizes and moves no cell; the stage fails
-if the cell count or any cell's master or place differs afterwards. Antenna
-faults are mended with metal alone. The database, DEF and GDS are written
-after the stage, and the extraction and views follow as for 1.4.
+clusters, releases each used input from its tie net, makes the new
+connections and moves the listed pins. A net that lost a pin (the tie nets,
+and the nets that the moved pins leave) loses its whole wire, because a wire
+left on a released pin would short it to its new net. New nets and those
+rerouted nets keep to M2 to M5. A net that only gained a pin keeps its wire
+and gets a branch. The branches are joined after the incremental global
+route, which would otherwise take the wire off the whole net: in a first
+trial it rerouted eleven such nets and moved wire off M7. A gained net whose
+wire lies on M2 to M5 keeps to them, and one with wire on M6 or M7 leaves the
+branch's layers to the router. In the trials the lane's four such nets kept
+every M6 and M7 shape, while the register port's AO32 outputs took M6 for
+their branches, which is why the REVISION bits are taken ahead of their
+output buffers instead.
+
+The stage then sets ``dont_touch`` back on the tie nets. It adds, removes,
+resizes, moves and turns no cell, and fails if any cell's master, place or
+orientation differs afterwards. The router mends antenna faults with metal
+alone. The stage checks the wiring for opens, writes the database, DEF,
+netlist and extraction, and the GDS and views follow as for 1.4.
 
 Masks expected to change
 ------------------------
 
 The new wires run on M2 to M5 with vias V1 to V4, so those eight masks
 change. The base layers, M1 (cell pins and rails), M6, M7, the supply layers
-M8 and M9 and vias V5 to V8 are expected to stay as in 1.4. Sign-off's
-frozen check holds the base layers, clock tree, ports, pins, pin order and
-outline, and the layers M8, M9, V7 and V8; M1, M6, M7, V5 and V6 join that
-list if the routed change holds them. Sign-off counts vias only as a total,
-so ``scripts/gds_layers.py`` compares the 1.4 and 1.5 GDS layer by layer and
-names the masks that changed.
+M8 and M9 and vias V5 to V8 are expected to stay as in 1.4. Each new via
+onto a spare's pin puts its M1 pad inside the pin, so the M1 mask keeps its
+shape although the top cell's M1 shapes change.
+
+Sign-off's frozen check holds the base layers, clock tree, ports, pins, pin
+order and outline, and the layers M6 to M9 and V5 to V8. It counts every new
+via onto M1 as an M1 change, so M1 is left out of its list and held by the
+project's own mask comparison instead. Sign-off also counts vias only as a
+total, so ``scripts/gds_layers.py`` compares the 1.4 and 1.5 GDS layer by
+layer, first shape by shape and then, for each layer whose shapes differ, as
+flattened and merged masks, and names the masks that changed.
 
 Proofs
 ------
 
 - The 1.5 synthesis netlist is 1.4's with the function section of the change
   list added at the named registers and ports (``metal/synth_netlist.py``).
-  It is the configuration's ``files.synth`` and is proved against the 1.5 RTL
-  with 1.4's hints.
-- The 1.5 layout netlist is proved against that netlist in full, and by
-  sign-off's ``equiv`` and ``rtl``.
+  It is the configuration's ``files.synth``.
+- It is proved against the 1.5 RTL by way of a bridge. With 1.4's hints the
+  proof left exactly the 19 changed points undecided (the three read data
+  bits and the 16 ``out_depth`` bits), because the hints' stages carry 1.4's
+  function there, and then spent its budget searching for a register
+  relation without them. The bridge is a synthesis of the 1.5 RTL that
+  builds every operator as 1.4's synthesis did (289 of 289), recorded from a
+  second run of the grade's synthesis whose netlist is 1.4's byte for byte.
+  The bridge is proved against the 1.5 RTL with its own hints and against the
+  1.5 synthesis netlist register by register, and is used for nothing else.
+- The 1.5 layout netlist is proved against the 1.5 synthesis netlist
+  register by register, and sign-off's ``equiv`` and ``rtl`` judge it too.
 - The 1.5 layout is proved equal to the 1.4 layout, register by register,
   wherever ``u_regs.config_min_support`` is not 15 and the data phase is not
   a read of index 9 (``!(u_regs.dp_read && u_regs.dp_index == 9)``), and
-  with nothing wider. This shows that the change touches nothing else.
-- Each proof is seen failing once on a change list with one wrong
-  connection.
+  with nothing wider. Both layout netlists get the same two registers read
+  as 0 where their condition holds (``metal/clear_netlist.py``), which
+  leaves every other state as it is. This shows that the change touches
+  nothing else.
+- A change list whose depth select takes ``unclassified_pipe[5]`` inverted
+  instead of true must fail both the proof against the 1.5 synthesis netlist
+  and the proof against 1.4 (``make metal-equiv-fails``).
 
 Checks and CI
 -------------

@@ -285,10 +285,12 @@ metal-check-layers-fails: $(GRADE_FLOW)/8_eco.gds $(METAL_FLOW)/8_eco.gds
 
 # Pictures of 1.5: the placement with its units and spare clusters, and the
 # changed regions with the new nets
-METAL_PICTURE = $(PYTHON_EXE) scripts/unit_picture.py --def $(METAL_FLOW)/8_eco.def \
-                $(foreach tag,$(CELL_TAGS),--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
-                --lef $(PLATFORM_DIR)/lef/$(MACRO).lef --used $(METAL_CHANGES)
-metal-picture: $(METAL_FLOW)/8_eco.odb $(call stamp,scripts/unit_picture.py)
+UNIT_PICTURE = $(PYTHON_EXE) scripts/unit_picture.py \
+               $(foreach tag,$(CELL_TAGS),--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+               --lef $(PLATFORM_DIR)/lef/$(MACRO).lef
+METAL_PICTURE = $(UNIT_PICTURE) --def $(METAL_FLOW)/8_eco.def --used $(METAL_CHANGES)
+metal-picture: $(METAL_FLOW)/8_eco.odb $(GRADE_FLOW)/8_eco.odb $(call stamp,scripts/unit_picture.py)
+	$(UNIT_PICTURE) --def $(GRADE_FLOW)/8_eco.def --png runs/placed_1_4.png --width 640
 	$(METAL_PICTURE) --png runs/placed_1_5.png --width 640
 	$(METAL_PICTURE) --png runs/changed_1_5_lane.png --nets metal_ --area 185,75,225,115 --width 480
 	$(METAL_PICTURE) --png runs/changed_1_5_registers.png --nets metal_ --area 5,5,50,55 --width 480

@@ -44,12 +44,24 @@ release 1.3         sign-off      +9.2      0         +8.1     0          0     
 1.4, size cap       routing       -0.5 (2)  -0.5      +4.9 (2) 0          0      n/a       ``grade_1_4.rst``
 1.4, spares, 0.80   sign-off (4)  +14.8     0         +2.6     0          0      n/a       ``grade_1_4.rst``
 1.4 layout          sign-off      +11.9     0         +8.3     0          0      13,232    ``grade_1_4.rst``
+1.5, in the session metal change  n/a       n/a       n/a      0          0      13,232    ``metal_1_5.rst``
+1.5, branches after metal change  n/a       n/a       n/a      0          0      13,232    ``metal_1_5.rst``
+1.5, all on M2-M5   metal change  n/a       n/a       n/a      0          0      13,232    ``metal_1_5.rst``
+1.5, OAI21 bits     metal change  n/a       n/a       n/a      0          0      13,232    ``metal_1_5.rst``
+1.5 layout          sign-off (5)  +11.9     0         +8.0     0          0      13,232    ``metal_1_5.rst``
 =================== ============= ========= ========= ======== ========== ====== ========= =========================
 
 (1) synthesis's own estimate of the layout, by how much it missed the clock.
 (2) the layout tool's timing on the run's own extraction, not sign-off's.
 (3) the closure report on sign-off's extraction, functional mode.
 (4) sign-off's slack check alone (``--only slack,clocks,electrical``).
+(5) sign-off's layout, frozen and timing groups, ahead of the whole run.
+
+The 1.5 trials were judged on the masks that they changed; each routed
+with no router marker and no wiring fault, and only the kept stage was
+timed. ``placed_1_4.png`` and ``placed_1_5.png`` show the two placements
+with their units and spare clusters, and ``changed_1_5_lane.png`` and
+``changed_1_5_registers.png`` the two regions that the change rewires.
 
 The 1.3 trials were judged on the clock's arrival and the interface, which
 their record gives. The 1.4 rows are at the grade's period of 689.6 ps, and

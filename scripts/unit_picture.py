@@ -88,6 +88,11 @@ def main():
             layer = "SRAM"
         else:
             layer = next((unit for unit, prefixes, _ in UNITS if name.startswith(prefixes)), "other")
+        # Spares are drawn larger, so that their clusters show at the die's scale.
+        if layer == "used spare":
+            box = box.enlarged(600, 600)
+        elif layer == "spare":
+            box = box.enlarged(250, 250)
         top.shapes(layers[layer]).insert(box)
         placed += 1
     if not placed:
