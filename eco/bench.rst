@@ -338,7 +338,7 @@ Release 1.5 is a metal-only change of the grade. MIN_SUPPORT 15 now selects
 flag only, in which a flagged pixel leaves with its input depth and class 2,
 and a read-only REVISION register at 0x024 reads 0x0000_0105 (Teesta-FPF
 interface, section Changes at release 1.5). The bench of 1.5 is the 1.1 bench
-with a second patch, ``metal/tb.patch``, which make applies after the RTL
+with a second patch, ``eco/metal_tb.patch``, which make applies after the RTL
 patch of 1.5. Its runs are the plusargs of ``metal/design.json`` at the
 grade's period of 689.6 ps.
 
