@@ -73,6 +73,24 @@ teesta_fpf_1_4,setup_slack_ns,0.011866
 teesta_fpf_1_4,synth_cells,73595
 teesta_fpf_1_4,timed_endpoints,57546
 teesta_fpf_1_4,wire_length_um,529676
+teesta_fpf_1_5,bench_frame_cycles,308364
+teesta_fpf_1_5,bench_lanes,1
+teesta_fpf_1_5,bench_latency_max,31
+teesta_fpf_1_5,cell_area_um2,13231.9
+teesta_fpf_1_5,core_area_um2,35495.5
+teesta_fpf_1_5,die_area_um2,37156
+teesta_fpf_1_5,die_aspect,1.29236
+teesta_fpf_1_5,excepted_endpoints,1542
+teesta_fpf_1_5,exceptions,16
+teesta_fpf_1_5,frame_lane_cycles,308364
+teesta_fpf_1_5,hold_slack_ns,0.00803
+teesta_fpf_1_5,max_delays_ns,7.5
+teesta_fpf_1_5,period_ns,0.6896
+teesta_fpf_1_5,power_mw,85.2465
+teesta_fpf_1_5,setup_slack_ns,0.011925
+teesta_fpf_1_5,synth_cells,73646
+teesta_fpf_1_5,timed_endpoints,57546
+teesta_fpf_1_5,wire_length_um,530034
 teesta_fpf_eco,bench_frame_cycles,308364
 teesta_fpf_eco,bench_lanes,1
 teesta_fpf_eco,bench_latency_max,31
