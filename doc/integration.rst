@@ -12,6 +12,68 @@ needs beyond it. Unless a table says otherwise, the figures come from the
 release run at commit 0eb55f4, recorded in the run record Release 1.0,
 whose layout is the one that passed sign-off at 8ba4fbc.
 
+Release 1.5
+===========
+
+Release 1.5 is a metal-only change of release 1.4: the same base layers,
+cells, clock tree, pins and outline, with new wiring on M2 to M5 that
+connects 14 of its spare cells (the plan, section Metal-only change
+(release 1.5)). It adds two items to the specification, and a chip that
+works with 1.4 sees nothing else change.
+
+- MIN_SUPPORT 15 selects flag-only mode. A flagged pixel then leaves with
+  its input depth and class 2, so that the SoC can take the flags from the
+  class bits and repair the depths itself. At 0 to 14 every pixel leaves as
+  in 1.4. The value is taken from the frame's configuration snapshot like
+  every other setting.
+- REVISION at 0x024 reads 0x00000105 (major 1 in 15:8, minor 5 in 7:0), is
+  read only, and ends a write with OKAY and no effect. Releases before 1.5
+  read 0 there, so software can tell them apart.
+
+Warning: MIN_SUPPORT keeps its four bits, and any write whose bits 3:0 are
+all ones selects flag only. A write of 0xFFFF_FFFF, which invalidated every
+flagged pixel in 1.4 (no cluster can have 15 points), now turns the repair
+off. Software that wants the 1.4 behaviour writes 9 instead.
+
+The masks that change are M2, M3, M4, M5, V1, V2, V3 and V4. Every base
+layer, M1, M6, M7, the supply layers M8 and M9, and V5 to V8 are as in 1.4
+(``make metal-check-layers``, on the merged masks of the two GDS files).
+
+What does not change for the chip
+---------------------------------
+
+The pins, their order and layers, the outline, the supply pins, the port
+budgets, the latency and the reset lengths are 1.4's, and so is the LEF
+abstract apart from its header line. The clock tree is 1.4's cell for cell,
+and each mean clock arrival at the registers is within 0.1 ps of 1.4's at
+SS, TT and FF, so a chip balanced to 1.4 stays balanced. Each port class's
+slack, corrected by that shift, meets 1.4's budgets (closure reports of both
+releases on sign-off's extraction). The scan chains are 1.4's: chains 4 and
+12 (835 flops) are delivered inverted, the others on ``clk`` as shifted, and
+chain 16 on ``hclk`` inverted. The timing models keep 1.4's pins and arcs,
+with no arc from an input port to an output port, and are committed as
+``views/teesta_fpf_1_5.lef``, ``views/teesta_fpf_1_5_slow.lib`` and
+``views/teesta_fpf_1_5_fast.lib``.
+
+The block draws 85.25 mW at the workload, 47.71 mW of it in the standard
+cells, as 1.4 within 0.002 mW. In idle it draws 3.20 mW, 6.3% of the
+standard cells' 51.08 mW under the workload on the idle check's own window.
+The static drop is 0.98%. These figures come from sign-off's run of 1.5 at
+commit e6feb3b in the working build and the idle check of the same run.
+
+Spare cells after 1.5
+---------------------
+
+815 spares are left, all tied and unloaded as 1.4 placed them. Clusters
+(8, 3) beside the classifier's output stage, (1, 1), (0, 0) and (0, 1)
+beside the register port gave 5, 3, 4 and 2 cells. Every spare flop is on
+``clk``, none on ``hclk``, so a change of the register port that needs a
+flop cannot be made in metal, which is why flag-only mode takes an unused
+value of MIN_SUPPORT instead of a new bit. The next new layout should put a
+share of its spare flops on ``hclk`` beside the register port, and hang the
+spare flops behind a spare clock gate tied closed, which a metal change
+opens, to save their clock power (about 0.4 mW by 1.4's estimate).
+
 Release 1.4
 ===========
 

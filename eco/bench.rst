@@ -572,5 +572,13 @@ Weaknesses
 - The interface does not say which rule holds for a transfer of another size
   at an address that is not word aligned. The RTL ends it with ERROR, and
   the bench does not try it.
-- Not run: sign-off's mutant draw, gate-level runs and the four-state
-  simulator at LANES 2 and 3.
+- The four-state simulator was not run at LANES 2 and 3.
+
+In the sign-off run of 1.5 the bench passed on the RTL and in the gate-level
+runs, with coverage of 99.9% of lines and 98.2% of branches. The default
+mutant draw gave 29 of 30 caught (3 more proved equivalent) and 17 of 20
+in the control draw. The four survivors are those of 1.4, all in RTL that
+1.5 does not change: the line buffer's busy term (31), ``snap_req_q`` in
+the input stage's busy term (91), bit 5 of the output FIFO's level (94) and
+an event counter's saturation (100). No drawn mutant falls in the logic
+that 1.5 adds.
