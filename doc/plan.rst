@@ -2071,8 +2071,29 @@ the arc check, depth inputs), and the arrival and interface checks compare
 1.5 with 1.4's closure report.
 
 In CI the 1.5 checks replace 1.4's: the 1.5 function checks, and the grade's
-flow through routing with the change stage, its slack check and its proofs.
-By 1.4's parts (CI alone 18.6 minutes) that comes to about 28 minutes:
-function 5.2, model and cell-list checks 1.7, synthesis 0.7, placement 1.0,
-early check 4.3, placed checks 1.0, layout and GDS 2.9, change stage about 3,
-slack 5.9, and proofs about 2.5.
+flow through routing with the change stage, its slack, spare-cell and
+equivalence checks. By 1.4's parts (CI alone 18.6 minutes) that was
+estimated at about 28 minutes. CI alone in a fresh clone with an empty home
+took 21.6 minutes at commit e8fddf1:
+
+============================================ =======
+Part                                         Minutes
+============================================ =======
+function checks (beside the flow part)       5.1
+model check                                  1.0
+cell list and failing cases                  0.4
+synthesis of the grade                       0.7
+placement                                    1.2
+sign-off's early check                       4.7
+placed checks                                0.7
+clock tree, routing, final stages and GDS    2.9
+change stage and GDS of 1.5                  0.5
+sign-off's slack check of 1.5                6.0
+spare-cell check                             0.3
+proofs of 1.5 with the bridge synthesis      2.4
+1.5 against 1.4                              0.6
+flow part in all                             21.5
+============================================ =======
+
+CI leaves 1.4's own slack check and proof, the released layouts of 1.0 to
+1.3 and the whole sign-offs to ``make`` and ``make signoff``.
