@@ -49,6 +49,7 @@ release 1.3         sign-off      +9.2      0         +8.1     0          0     
 1.5, all on M2-M5   metal change  n/a       n/a       n/a      0          0      13,232    ``metal_1_5.rst``
 1.5, OAI21 bits     metal change  n/a       n/a       n/a      0          0      13,232    ``metal_1_5.rst``
 1.5 layout          sign-off (5)  +11.9     0         +8.0     0          0      13,232    ``metal_1_5.rst``
+release 1.5         sign-off      +11.9     0         +8.0     0          0      13,232    ``release_1_5.rst``
 =================== ============= ========= ========= ======== ========== ====== ========= =========================
 
 (1) synthesis's own estimate of the layout, by how much it missed the clock.

@@ -20,10 +20,56 @@ and pins for lower power. Release 1.3 adds one RTL change to 1.2 for power,
 a clock gate on each lane's threshold table, made on the 1.2 database after
 its clock tree. Release 1.4 is a 1.45 GHz grade of 1.3 (689.6 ps), a new
 synthesis and layout on the same outline and pins, with spare cells for
-later metal-only changes. The older releases are still built as they were
-released.
+later metal-only changes. Release 1.5 is the first metal-only change of
+1.4: MIN_SUPPORT 15 selects flag-only mode and a REVISION register reads
+0x105, both wired from 1.4's spare cells with every base layer kept. The
+older releases are still built as they were released.
 
-![Routed layout of release 1.4](runs/routed_1_4.png)
+![Placement of release 1.5: units in colour, spare cells black, the spares that 1.5 uses red](runs/placed_1_5.png)
+
+## Release 1.5
+
+Release 1.5 is a metal-only change of 1.4 for a chip whose SoC repairs
+flagged depths itself. MIN_SUPPORT 15 selects flag-only mode, in which a
+flagged pixel leaves with its input depth and class 2, and a read-only
+REVISION register at 0x024 reads 0x00000105. Both are wired from 14 of
+1.4's spare cells by a scripted stage on the 1.4 final database
+(`metal/flow/change.tcl`, with the change list `metal/change_list.txt`), so
+only the masks M2 to M5 and V1 to V4 change; cells, clock tree, pins and
+outline are 1.4's. Note that any MIN_SUPPORT write with bits 3:0 all ones,
+0xFFFF_FFFF among them, now turns the repair off (`doc/integration.rst`).
+The RTL and bench patches are `eco/metal_rtl.patch` and
+`eco/metal_tb.patch`. The plan is `doc/plan.rst`, section Metal-only change
+(release 1.5), the work is recorded in `runs/metal_1_5.rst` and the release
+run in `runs/release_1_5.rst`. The 1.5 figures below are from sign-off's
+whole run of 1.5 with `--record` at commit e6feb3b in the working build, and
+from the closure reports of 1.4 and 1.5 and the project's idle check in the
+same `make metal-signoff` run. Power and drop that touch the SRAMs rest on
+their typical-only view and are estimates.
+
+| Target | Limit | 1.5 measured | 1.4 | 1.3 | 1.2 | 1.1 | 1.0 |
+|---|---|---|---|---|---|---|---|
+| masks that change (metal only) | no base layer | M2 to M5 and V1 to V4; base layers, M1, M6 to M9 and V5 to V8 as 1.4 | (new layout) | | | | |
+| standard-cell power at the workload, typical corner | at most 0.90 x 46.82 = 42.14 mW (1.2 and 1.3) | 47.71 mW, as 1.4 (-0.001 mW) | 47.71 mW at 1.45 GHz, not a goal of the grade (+14.2% on 1.3, 7.4 points of it the clock) | **41.79 mW (-10.7%)** | 42.29 mW (-9.7%), missed | 46.82 mW | 46.55 mW |
+| total power, SRAM power (each SRAM at Liberty plus 1.5 mW) | no higher than 1.1's | 85.25 mW, 37.54 mW | 85.25 mW, 37.54 mW, at 1.45 GHz | 78.57 mW, 36.78 mW | 79.07, 36.78 mW | 83.61, 36.79 mW | 83.4 mW |
+| workload run | within 0.5% of 1.1's 240,283 ns | 224,453 ns, 19.1 uJ | 224,446 ns, 19.1 uJ | 240,283 ns, 18.9 uJ | 240,283 ns, 19.0 uJ | 240,283 ns, 20.1 uJ | |
+| core clock, setup at SS, 22 ps uncertainty, 5% OCV | 740.7 ps (1.4 and 1.5: 689.6 ps), slack >= 0 | **689.6 ps: +11.9 ps** | **689.6 ps: +11.9 ps** | +9.2 ps | +14.1 ps | +19.1 ps | +22.7 ps |
+| hold at FF and SS, 8 ps uncertainty | slack >= 0 | +8.5 ps (func, FF), +8.0 ps (shift, FF) | +8.7 ps (func, FF), +8.3 ps (shift, FF) | +8.1 ps (func, FF), +9.1 ps (shift, FF) | +7.8 ps (func, FF), +9.3 ps (shift, FF) | +6.3, +9.0 ps | +6.3, +8.5 ps |
+| port budgets | from the mean clock arrival | sdc and clocks checks pass, port skew 20 ps | sdc and clocks checks pass, port skew 20 ps | sdc and clocks checks pass, port skew 9 ps | pass, port skew 8 ps | pass, 13 ps | pass, 11 ps |
+| mean clock arrival at the registers, SS / TT / FF | within 5 ps of 1.1's (1.2 and 1.3), 1 ps of 1.4's (1.5) | within 0.1 ps of 1.4's at each corner (bound 1 ps) | `clk` 236.8 / 174.6 / 140.2 ps, `hclk` 122.2 / 90.0 / 72.6 ps (new tree, printed, not bounded) | `clk` +4.0 / +2.3 / +1.2 ps, `hclk` +5.0 / +3.3 / +2.4 ps | `clk` +4.4 / +2.4 / +1.2 ps, `hclk` +4.3 / +3.0 / +2.2 ps | 236.7 / 175.3 / 141.3 ps | |
+| port slack as a chip balanced to 1.1 sees it | each class >= 0, output hold at FF >= 32.3 ps (1.5: 31.8 ps) | as a chip balanced to 1.4 sees it: all met, output hold 37.2 ps (at least 31.8) | not judged: a new tree | all met, output hold 35.1 ps | output hold 35.8 ps | 37.3 ps | |
+| depth input to register, func SS | at least 150 ps | +165.2 ps | +166.2 ps | +183.7 ps | +189.5 ps | +167.4 ps | +22.1 ps |
+| arc from an input port to an output port | none | none in the timing models | none in the timing models | none in the timing models | none | none | one |
+| throughput, latency | 310,000 cycles, 32 cycles | 308,364 cycles, 31 | 308,364 cycles, 31 | 308,364 cycles, 31 | same | same | 307,868, 26 |
+| pins, pin order, outline | 1.1's | held by `frozen` to 1.4, with the base layers and clock tree | held by `frozen` | held by `frozen` | held by `frozen` | (start) | |
+| static IR drop per rail | 3% | 0.98% | 0.98% | 0.89% | 0.95% | 0.86% | 0.86% |
+| SLVT share | at most 1.1's 10.4% (1.4 and 1.5: 28%) | 11.4% (limit 28%), 11.3% with the unused spares | 11.4% (limit 28%), 11.3% with the spares | 7.6% | 7.6% | 10.4% | 10.1% |
+| cells outside the approved list | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
+| idle power against workload standard-cell power | 15% | 6.3% | 6.3% | 6.0% | 5.9% | 5.5% | 5.5% |
+| cells placed | about 80,000 | 85,183 (14 of them former spares) and 815 spare cells | 85,169 and 829 spare cells | 85,684 | 85,684 | 85,807 | 85,023 |
+| router and DRC markers | 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 |
+| coverage, mutants | 90%, 85% and 70% | 99.9% lines, 98.2% branches, 96.7% and 85% (the 1.5 bench on the 1.5 RTL) | 99.9% lines, 98.2% branches, 96.7% and 85% (1.1's bench on the 1.4 RTL) | 99.9% lines, 98.2% branches, 96.7% and 90% (1.1's bench on the 1.3 RTL) | 99.9% lines, 98.1% branches, 96.7% and 90% (1.1's bench and RTL) | same | |
+| equivalence of the final netlist with the RTL | proved | proved (layout to synthesis netlist to bridge to RTL), and equal to 1.4 where MIN_SUPPORT is not 15 and no read of 0x024 is under way | proved (layout to synthesis and synthesis to RTL) | proved (layout to synthesis and synthesis to RTL) | proved | proved | proved |
 
 ## Release 1.4
 
@@ -41,34 +87,13 @@ placement but not its denser placement or its step that gives slack back,
 and 829 spare cells stand in 53 clusters (`grade/`). The plan is
 `doc/plan.rst`, section Speed grade (release 1.4), the work is recorded in
 `runs/grade_1_4.rst` and the release run in `runs/release_1_4.rst`.
-Its figures, in the 1.4 column below, are from sign-off's release run of
+Its figures, in the 1.4 column of the table above, are from sign-off's release run of
 1.4 at commit c059925 in a clean checkout and from the grade's closure
 report of the same layout, commit ec22808 of the recording run; the idle
 ratio is from the project's idle check in that run. Power and drop that
 touch the SRAMs rest on their typical-only view and are estimates.
 
-| Target | Limit | 1.4 measured | 1.3 | 1.2 | 1.1 | 1.0 |
-|---|---|---|---|---|---|---|
-| standard-cell power at the workload, typical corner | at most 0.90 x 46.82 = 42.14 mW (1.2 and 1.3) | 47.71 mW at 1.45 GHz, not a goal of the grade (+14.2% on 1.3, 7.4 points of it the clock) | **41.79 mW (-10.7%)** | 42.29 mW (-9.7%), missed | 46.82 mW | 46.55 mW |
-| total power, SRAM power (each SRAM at Liberty plus 1.5 mW) | no higher than 1.1's | 85.25 mW, 37.54 mW, at 1.45 GHz | 78.57 mW, 36.78 mW | 79.07, 36.78 mW | 83.61, 36.79 mW | 83.4 mW |
-| workload run | within 0.5% of 1.1's 240,283 ns | 224,446 ns, 19.1 uJ | 240,283 ns, 18.9 uJ | 240,283 ns, 19.0 uJ | 240,283 ns, 20.1 uJ | |
-| core clock, setup at SS, 22 ps uncertainty, 5% OCV | 740.7 ps (1.4: 689.6 ps), slack >= 0 | **689.6 ps: +11.9 ps** | +9.2 ps | +14.1 ps | +19.1 ps | +22.7 ps |
-| hold at FF and SS, 8 ps uncertainty | slack >= 0 | +8.7 ps (func, FF), +8.3 ps (shift, FF) | +8.1 ps (func, FF), +9.1 ps (shift, FF) | +7.8 ps (func, FF), +9.3 ps (shift, FF) | +6.3, +9.0 ps | +6.3, +8.5 ps |
-| port budgets | from the mean clock arrival | sdc and clocks checks pass, port skew 20 ps | sdc and clocks checks pass, port skew 9 ps | pass, port skew 8 ps | pass, 13 ps | pass, 11 ps |
-| mean clock arrival at the registers, SS / TT / FF | within 5 ps of 1.1's (1.2 and 1.3) | `clk` 236.8 / 174.6 / 140.2 ps, `hclk` 122.2 / 90.0 / 72.6 ps (new tree, printed, not bounded) | `clk` +4.0 / +2.3 / +1.2 ps, `hclk` +5.0 / +3.3 / +2.4 ps | `clk` +4.4 / +2.4 / +1.2 ps, `hclk` +4.3 / +3.0 / +2.2 ps | 236.7 / 175.3 / 141.3 ps | |
-| port slack as a chip balanced to 1.1 sees it | each class >= 0, output hold at FF >= 32.3 ps | not judged: a new tree | all met, output hold 35.1 ps | output hold 35.8 ps | 37.3 ps | |
-| depth input to register, func SS | at least 150 ps | +166.2 ps | +183.7 ps | +189.5 ps | +167.4 ps | +22.1 ps |
-| arc from an input port to an output port | none | none in the timing models | none in the timing models | none | none | one |
-| throughput, latency | 310,000 cycles, 32 cycles | 308,364 cycles, 31 | 308,364 cycles, 31 | same | same | 307,868, 26 |
-| pins, pin order, outline | 1.1's | held by `frozen` | held by `frozen` | held by `frozen` | (start) | |
-| static IR drop per rail | 3% | 0.98% | 0.89% | 0.95% | 0.86% | 0.86% |
-| SLVT share | at most 1.1's 10.4% (1.4: 28%) | 11.4% (limit 28%), 11.3% with the spares | 7.6% | 7.6% | 10.4% | 10.1% |
-| cells outside the approved list | 0 | 0 | 0 | 0 | 0 | 0 |
-| idle power against workload standard-cell power | 15% | 6.3% | 6.0% | 5.9% | 5.5% | 5.5% |
-| cells placed | about 80,000 | 85,169 and 829 spare cells | 85,684 | 85,684 | 85,807 | 85,023 |
-| router and DRC markers | 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 |
-| coverage, mutants | 90%, 85% and 70% | 99.9% lines, 98.2% branches, 96.7% and 85% (1.1's bench on the 1.4 RTL) | 99.9% lines, 98.2% branches, 96.7% and 90% (1.1's bench on the 1.3 RTL) | 99.9% lines, 98.1% branches, 96.7% and 90% (1.1's bench and RTL) | same | |
-| equivalence of the final netlist with the RTL | proved | proved (layout to synthesis and synthesis to RTL) | proved (layout to synthesis and synthesis to RTL) | proved | proved | proved |
+
 
 ## Release 1.3
 
@@ -159,6 +184,27 @@ explain it.
 
 ## What is closed and what is open
 
+Release 1.5 **passes sign-off**. Its release run, the sign-off command whole
+on `signoff/teesta_fpf_1_5.toml` with `--release` at commit edc56bb in a
+clean checkout, ended SIGNOFF PASS with 31 checks passed and none pending,
+the lock, rebuilt, frozen, goals and record checks among them
+(`runs/release_1_5.rst`). The project's own checks (approved list and Vt
+share with the used spares as design cells, floorplan, spare cells against
+the change list, views and arcs, scan shift, the proofs of the layout, its
+synthesis netlist and the RTL, the proof against 1.4 under the two state
+conditions, idle power, four-state reset, depth inputs, clock arrival
+within 1 ps of 1.4's, interface, and the masks layer by layer) passed on the
+same layout in the clean checkout's recording run at c0deebd and in the
+working build's at e6feb3b, with sign-off SIGNOFF PASS in both
+(`runs/metal_1_5.rst`). Eight masks change (M2 to M5, V1 to V4),
+and 0 cells were added, removed, resized or moved. M1 is held by the
+project's mask comparison and not by sign-off's frozen check, which counts
+each new via onto a cell pin as an M1 change although the merged M1 mask is
+unchanged. The project's proof of the 1.5 synthesis netlist against the RTL
+goes through a bridge synthesis built like 1.4's, because 1.4's hints alone
+left the 19 changed points undecided (`tools/README.rst`). No drawn mutant falls in
+the new logic; the four survivors are those of 1.4.
+
 Release 1.4 **passes sign-off**. Its release run, the sign-off command whole
 on `signoff/teesta_fpf_1_4.toml` with `--release` at commit c059925 in a
 clean checkout, ended SIGNOFF PASS with 31 checks passed and none pending,
@@ -205,16 +251,22 @@ that a lane path reads, and that path's slack fell from 50 to 14 ps on the
 flow's extraction; the worst setup slack of the block is +19.1 ps at
 sign-off (`runs/eco_1_1.rst`).
 
-What is not checked, for both releases: the sign-off command's DRC deck
-samples 75 of the die's 374 windows a run. The kit has no LVS deck and no
-antenna rules, and the SRAMs are black boxes with a typical view only, so
-their paths, power and drop are estimates. The 1.1 bench leaves three
-survivors in the default mutant draw, one of them in the changed input stage,
-and its notes (`eco/bench.rst`) give the reason for each and the bench's
-weaknesses; `tb/README.rst` does the same for 1.0. At three lanes the 1.1
-input buffer costs one cycle a line, so a 640 x 480 frame takes 310,371
-cycles times lanes there, 0.1% over the goal that the built one-lane block
-meets. `doc/integration.rst` lists the rest, such as dynamic drop.
+What is not checked, by release. For every release, the sign-off
+command's DRC deck samples 75 of the die's 374 windows a run, the kit has no
+LVS deck and no antenna rules, and the SRAMs are black boxes with a typical
+view only, so their paths, power and drop are estimates; dynamic drop and
+glitch power are not counted (`doc/integration.rst`). For 1.0 the bench
+notes (`tb/README.rst`) give its weaknesses. From 1.1 on, the 1.1 bench
+leaves three survivors in the default mutant draw, one of them in the
+changed input stage (`eco/bench.rst` gives the reason for each), and at
+three lanes the input buffer costs one cycle a line, so a 640 x 480 frame
+takes 310,371 cycles times lanes there, 0.1% over the goal that the built
+one-lane block meets. In 1.4 and 1.5 mutant 94 of the output FIFO's level
+is equivalent in every reachable state but not proved so, and the spare
+flops' clock tree is an estimate. In 1.5 only one lane is laid out, as
+before, so the new logic of lanes 2 and 3 is checked in RTL alone, and the
+bench sees a flagged pixel's class but not the cause of its flag
+(`eco/bench.rst`, Release 1.5).
 
 ## Release 1.0
 
@@ -243,39 +295,44 @@ named them, after which it passed (`runs/release_1_1.rst`).
 | `doc/integration.rst` | what chip integration receives: views, pins, supply pins and the chip's grid, clocks and budgets, resets, scan, power, and what was not checked |
 | `doc/design_review.rst` | the review findings, their fixes and the runs that cover them |
 | `tb/README.rst` | the testbench runs and what each checks |
-| `eco/bench.rst` | what the 1.1 testbench patch changes and adds, and the bench on the 1.3 and 1.4 RTL |
+| `eco/bench.rst` | what the 1.1 testbench patch changes and adds, the bench on the 1.3 and 1.4 RTL, and the 1.5 bench patch |
 | `runs/recovery_1_2.rst` | the power recovery of 1.2: baseline, each change and its gain, what was dropped, paths and clock arrival |
 | `runs/power_1_3.rst` | the power closure of 1.3: register census, the change and its gain, the layouts that were dropped, paths, clock arrival and interface |
 | `runs/grade_1_4.rst` | the 1.45 GHz grade: budget by class, each change and its gain, what was dropped, SLVT by unit, paths, clock tree, power against 1.3, spare cells |
+| `runs/metal_1_5.rst` | the metal-only change of 1.5: change list, spares used and left, trials of the change stage, masks, timing, clock arrival and power against 1.4, proofs, pictures |
 | `runs/README.rst` | the table of flow runs and a record of each run that decided something |
 | `tools/README.rst` | the tools that run each step, with their versions |
 
 ## Building and testing
 
 The test command is `bash .ci/run`, which installs what it needs and runs
-`make ci`. That runs two parts side by side, on 8 threads each, both on the
-1.45 GHz grade of release 1.4. One is the testbench with its coverage and
-mutants through the sign-off command, on the grade's RTL. The other is the
-reference model check, the failing cases of the project's cell, floorplan
-and spare checks, synthesis, floorplan and placement with sign-off's early
-run and the floorplan, cell and spare checks, then the clock tree, routing
-and final database, the slack check on the routed layout and the
-equivalence proof of the final netlist against the RTL. The grade starts
-from a committed copy of the 1.1 outline and pins (`grade/start.def`), so
-CI needs neither the 1.0 flow nor the 1.1 ECO.
+`make ci`. That runs two parts side by side, on 8 threads each, both on
+release 1.5. One is the testbench with its coverage and mutants through the
+sign-off command, on the 1.5 RTL. The other is the reference model check,
+the failing cases of the project's cell, floorplan and spare checks,
+synthesis, floorplan and placement of the 1.45 GHz grade with sign-off's
+early run and the floorplan, cell and spare checks, then the clock tree,
+routing and final database, the 1.5 change stage on it, the slack check on
+the 1.5 layout, the spare-cell check against the change list, the proofs of
+the 1.5 layout, its synthesis netlist and the RTL, and the proof of 1.5
+against 1.4 under the two state conditions. The grade starts from a
+committed copy of the 1.1 outline and pins (`grade/start.def`), so CI needs
+neither the 1.0 flow nor the 1.1 ECO.
 
-CI leaves the released layouts of 1.0 to 1.3 and the function runs of
-their RTL to `make`, which rebuilds each layout byte for byte from locked
-inputs, and to `make signoff`, which runs the lock and rebuilt checks of all
-four; `make signoff-older` runs their whole sign-offs. In a fresh clone with an empty home folder, alone on the
-machine, CI passed in 18.6 minutes at commit ec22808, against the aim of 30
-(1.3's CI took 39.6). The function part took 5.2 minutes and the flow part
-18.6, of which sign-off's early check took 4.3 and its slack check 5.9;
-the plan, section Speed grade (release 1.4), gives every part.
+CI leaves the released layouts of 1.0 to 1.3, 1.4's own slack check and
+proof, and the function runs of the older RTL to `make`, which rebuilds each
+layout byte for byte from locked inputs, and to `make signoff`, which runs
+the lock and rebuilt checks of all five older releases; `make signoff-older`
+runs their whole sign-offs. In a fresh clone with an empty home folder,
+alone on the machine, CI passed in 21.6 minutes at commit e8fddf1, against
+the aim of 30 (1.4's CI took 18.6). The function part took 5.1 minutes and
+the flow part 21.5, of which sign-off's early check took 4.7 and its slack
+check 6.0; the plan, section Metal-only change (release 1.5), gives every
+part.
 
 | Target | What it does |
 |---|---|
-| `make` | every result: synthesis, the 1.0 layout through its ECO stage, the 1.1 ECO on it, the 1.2 layout, the 1.3 edit on it, the 1.4 grade, the GDS and the hand-off views of all five |
+| `make` | every result: synthesis, the 1.0 layout through its ECO stage, the 1.1 ECO on it, the 1.2 layout, the 1.3 edit on it, the 1.4 grade, the 1.5 change on it, the GDS and the hand-off views of all six |
 | `make model` | regenerates the test cases from the reference model and compares them with `tests/cases` |
 | `make sim`, `make sim-four-state`, `make regress` | the testbench in two states, in four states, and at LANES 1, 2 and 3 |
 | `make synth place` | approved cell list, synthesis, floorplan, grid, scan and placement |
@@ -302,8 +359,15 @@ the plan, section Speed grade (release 1.4), gives every part.
 | `make grade-check-depth`, `make grade-check-spares` | the depth inputs' setup held to 150 ps on the grade's closure report, with the clock's arrival printed; the spare-cell check |
 | `make grade-check-start`, `make grade-start` | the committed outline and pins held to the 1.1 final layout, and their rewrite from it |
 | `make grade-signoff` | the whole sign-off run of 1.4 with the project's own checks on its layout |
-| `make signoff` | `make grade-signoff`, then the lock and rebuilt views of 1.0, 1.1, 1.2 and 1.3 |
-| `make signoff-older` | the whole sign-off runs of 1.3, 1.2, 1.1 and 1.0 with their own checks, one at a time |
+| `make metal-sources`, `make metal-sim`, `make metal-regress`, `make metal-sim-four-state` | the 1.5 RTL and bench patches applied after the older ones to copies under `build/metal/src`, and the testbench on them |
+| `make metal-synth`, `make metal-layout`, `make metal-views` | the 1.5 synthesis netlist from 1.4's and the change list, the change stage on the 1.4 final database, GDS, and the hand-off views |
+| `make metal-check-equiv`, `make metal-check-layouts`, `make metal-equiv-fails` | the proofs of the 1.5 layout, its synthesis netlist and the RTL; 1.5 against 1.4 under the two state conditions; both refusing a wrong change list |
+| `make metal-check-layers`, `make metal-check-spares` | the masks of 1.4 and 1.5 compared layer by layer; the spares held to the change list |
+| `make metal-check-arrival`, `make metal-check-interface`, `make metal-check-depth` | the clock arrival within 1 ps of 1.4's, the interface held to 1.4's, and the depth inputs, from both closure reports |
+| `make metal-picture` | the placement pictures of 1.4 and 1.5 and the two changed regions |
+| `make metal-signoff` | the whole sign-off run of 1.5 with the project's own checks on its layout |
+| `make signoff` | `make metal-signoff`, then the lock and rebuilt views of 1.0, 1.1, 1.2, 1.3 and 1.4 |
+| `make signoff-older` | the whole sign-off runs of 1.4, 1.3, 1.2, 1.1 and 1.0 with their own checks, one at a time |
 
 The project needs the machine's `signoff` command, which is its sign-off:
 only SIGNOFF PASS is signed off. The synthesis, layout, simulation and
