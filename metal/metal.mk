@@ -147,7 +147,7 @@ METAL_CHECK_ARGS = CHECK_DESIGN=metal/design.json CHECK_FLOW=$(METAL_FLOW) CHECK
 $(foreach file,metal/clear_netlist.py scripts/gds_layers.py scripts/gds_move_shape.py, \
     $(shell scripts/stamp $(file) $(call stamp,$(file))))
 
-.PHONY: metal-check-equiv metal-check-views metal-check-floorplan metal-check-vt metal-check-spares metal-check-spares-fails \
+.PHONY: metal-check-equiv metal-check-vt-fails metal-check-views metal-check-floorplan metal-check-vt metal-check-spares metal-check-spares-fails \
         metal-closure-report metal-check-depth metal-check-arrival metal-check-interface metal-check-layers \
         metal-check-layers-fails metal-check-layouts metal-equiv-fails metal-signoff metal-picture
 
@@ -171,6 +171,14 @@ metal-check-floorplan: $(METAL_FLOW)/8_eco.odb
 metal-check-vt: $(METAL_FLOW)/8_eco.odb $(KIT)/approved_cells.txt
 	python3 scripts/check_cell_list.py $(METAL_FLOW)/8_eco.def --macro $(MACRO) --slvt-max $(GRADE_SLVT_MAX) \
 	    --spares '$(GRADE_SPARES)' --used $(METAL_CHANGES)
+
+# A change list that names a spare the layout lacks must fail.
+metal-check-vt-fails: $(METAL_FLOW)/8_eco.odb $(KIT)/approved_cells.txt
+	mkdir -p $(METAL_CHECKS)
+	sed 's/ spare_c08_03_aoi21_1 / spare_c99_99_aoi21_1 /' $(METAL_CHANGES) > $(METAL_CHECKS)/vt_bad_list.txt
+	! python3 scripts/check_cell_list.py $(METAL_FLOW)/8_eco.def --macro $(MACRO) --slvt-max $(GRADE_SLVT_MAX) \
+	    --spares '$(GRADE_SPARES)' --used $(METAL_CHECKS)/vt_bad_list.txt > $(METAL_CHECKS)/vt_bad.out
+	grep -q "FAIL: spares of the change list not in the design: spare_c99_99_aoi21_1" $(METAL_CHECKS)/vt_bad.out
 
 # Used spares as the change list connects them, every other spare as 1.4 left it
 metal-check-spares: $(METAL_FLOW)/8_eco.odb $(KIT)/approved_cells.txt $(call stamp,scripts/check_spares.tcl)

@@ -362,7 +362,7 @@ part.
 | `make metal-sources`, `make metal-sim`, `make metal-regress`, `make metal-sim-four-state` | the 1.5 RTL and bench patches applied after the older ones to copies under `build/metal/src`, and the testbench on them |
 | `make metal-synth`, `make metal-layout`, `make metal-views` | the 1.5 synthesis netlist from 1.4's and the change list, the change stage on the 1.4 final database, GDS, and the hand-off views |
 | `make metal-check-equiv`, `make metal-check-layouts`, `make metal-equiv-fails` | the proofs of the 1.5 layout, its synthesis netlist and the RTL; 1.5 against 1.4 under the two state conditions; both refusing a wrong change list |
-| `make metal-check-layers`, `make metal-check-spares` | the masks of 1.4 and 1.5 compared layer by layer; the spares held to the change list |
+| `make metal-check-layers`, `make metal-check-spares`, `make metal-check-vt` | the masks of 1.4 and 1.5 compared layer by layer; the spares held to the change list; the approved list and SLVT share with the used spares as design cells; each has a failing case (`make metal-check-layers-fails`, `metal-check-spares-fails`, `metal-check-vt-fails`) |
 | `make metal-check-arrival`, `make metal-check-interface`, `make metal-check-depth` | the clock arrival within 1 ps of 1.4's, the interface held to 1.4's, and the depth inputs, from both closure reports |
 | `make metal-picture` | the placement pictures of 1.4 and 1.5 and the two changed regions |
 | `make metal-signoff` | the whole sign-off run of 1.5 with the project's own checks on its layout |
