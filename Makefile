@@ -134,6 +134,7 @@ include recovery/recovery.mk
 include power/power.mk
 include grade/grade.mk
 include metal/metal.mk
+include portrait/portrait.mk
 
 # Continuous integration: the function checks of release 1.5, the model, and
 # the grade's flow at full size through detailed routing with its early and
