@@ -142,3 +142,4 @@ portrait-release-views: $(addprefix $(PORTRAIT_VIEWS)/,teesta_fpf.lef teesta_fpf
 	cp $(PORTRAIT_VIEWS)/teesta_fpf.lef views/teesta_fpf_1_6.lef
 	cp $(PORTRAIT_VIEWS)/teesta_fpf_slow.lib views/teesta_fpf_1_6_slow.lib
 	cp $(PORTRAIT_VIEWS)/teesta_fpf_fast.lib views/teesta_fpf_1_6_fast.lib
+include portrait/bench.mk

@@ -98,26 +98,36 @@ proc place_pair {inst_west inst_east side y} {
     place_macro -macro_name [$inst_east getName] -location [list $x_east $y] -orientation R0 -exact
 }
 
-set north_upper [snap [expr {$core_y1 - $macro_height}] 0.048 down]
-set north_lower [format %.3f [expr {$north_upper - $macro_height - $pair_gap}]]
-set south_lower [snap $core_y0 0.048 up]
-set south_upper [format %.3f [expr {$south_lower + $macro_height + $pair_gap}]]
-foreach {corner group} $sram_blocks {
+# Pairs stack from the core's north or south edge inward, with a small gap
+# between them.
+set pair_step [expr {$macro_height + $pair_gap}]
+set north_top [snap [expr {$core_y1 - $macro_height}] 0.048 down]
+set south_bottom [snap $core_y0 0.048 up]
+set opening [dict create west [list $core_y0 $core_y1] east [list $core_y0 $core_y1]]
+foreach {corner pairs} $sram_blocks {
     lassign [split $corner _] vertical side
-    lassign [dict get $groups $group] bank0 bank1 bank2 bank3
-    set upper [expr {$vertical eq "north" ? $north_upper : $south_upper}]
-    set lower [expr {$vertical eq "north" ? $north_lower : $south_lower}]
-    if {$side eq "west"} {
-        place_pair $bank0 $bank1 west $upper
-        place_pair $bank2 $bank3 west $lower
-    } else {
-        place_pair $bank1 $bank0 east $upper
-        place_pair $bank3 $bank2 east $lower
+    set level 0
+    foreach pair $pairs {
+        lassign $pair group west_bank east_bank
+        set banks [dict get $groups $group]
+        lassign [dict get $opening $side] bottom top
+        if {$vertical eq "north"} {
+            set y [format %.3f [expr {$north_top - $level * $pair_step}]]
+            set top [expr {min($top, $y)}]
+        } else {
+            set y [format %.3f [expr {$south_bottom + $level * $pair_step}]]
+            set bottom [expr {max($bottom, $y + $macro_height)}]
+        }
+        dict set opening $side [list $bottom $top]
+        place_pair [lindex $banks $west_bank] [lindex $banks $east_bank] $side $y
+        puts "SRAMs: $group banks $west_bank and $east_bank in the $vertical-$side block, pair [expr {$level + 1}]"
+        incr level
     }
-    puts "SRAMs: $group in the $vertical-$side block"
 }
 foreach inst $macros { $inst setPlacementStatus FIRM }
-puts [format "SRAMs: waist of %.2f um between the north and south blocks" [expr {$north_lower - $south_upper - $macro_height}]]
+dict for {side span} $opening {
+    puts [format "SRAMs: the %s side is open from %.2f to %.2f um" $side {*}$span]
+}
 
 # Rows are cut a little farther above and below the blocks than beside
 # them. At the halo alone, the last rail under a north block and the first
@@ -125,7 +135,8 @@ puts [format "SRAMs: waist of %.2f um between the north and south blocks" [expr 
 cut_rows -halo_width_x $macro_halo -halo_width_y $row_halo_y
 
 # Pins
-# The 1.5 layout gives each group's order: its west edge (depth in, by y)
+# The stream groups are centred on their edges and the west group on the
+# west side's opening between the SRAM blocks. The 1.5 layout gives each group's order: its west edge (depth in, by y)
 # becomes the north edge (by x), its east edge (depth out, by y) the south
 # edge (by x), and its south edge (register port, scan and clocks, by x) the
 # west edge (from north to south).
@@ -169,7 +180,7 @@ proc place_edge {entries edge} {
     if {$edge in {north south}} {
         set middle [expr {($die_x0 + $die_x1) / 2}]
     } else {
-        set middle [expr {($die_y0 + $die_y1) / 2}]
+        set middle [expr {([lindex [dict get $::opening west] 0] + [lindex [dict get $::opening west] 1]) / 2}]
     }
     set first [expr {round(($middle - ($count - 1) * $pitch / 2 - $track_offset) / $::pin_track_pitch)}]
     set index 0

@@ -10,25 +10,26 @@ set macro_budget_area 702.24
 set core_margin 2.16
 
 # SRAM blocks
-# Four blocks of two facing pairs stand in the corners, one pair above the
-# other. The gap between the north and south blocks is the waist, where the
-# window registers and the register port sit.
+# Each block stands in a corner and holds pairs of facing macros, listed from
+# the core edge inward as group and the banks on the west and east side of
+# the channel. The line buffer's twelve take the north corners beside the
+# input, the ray grid the south-east corner, and the west edge below the
+# north-west block stays open for the register port's pins.
+set sram_blocks {
+    north_west {{set0 0 1} {set0 2 3} {set2 0 1}}
+    north_east {{set1 0 1} {set1 2 3} {set2 2 3}}
+    south_east {{grid 0 1} {grid 2 3}}
+}
 set channel 14.0
 set row_halo_y 0.6
 # Pairs of a block stand this far apart. Abutted, the router could not reach
 # the pins at the meeting corners without breaking M4 spacing to the other
 # macro's supply stripe. The gap is too narrow for a row.
 set pair_gap 0.960
-set sram_blocks {
-    north_west grid
-    north_east set0
-    south_east set1
-    south_west set2
-}
 
 # Pins
-# Each group is centred on its edge's middle, at four tracks a pin, in the
-# order that the 1.5 layout has them, turned a quarter clockwise.
+# Four tracks a pin, in the order that the 1.5 layout has them, turned a
+# quarter clockwise
 set pin_source grade/start.def
 set pin_layer_vertical_edge M4
 set pin_layer_horizontal_edge M5
