@@ -180,7 +180,7 @@ Address Name           Access Fields                                        Rese
 0x01C   FRAME_ERRORS   R, W   short frames in 15:0, long frames in 31:16;   0
                               a write clears both
 0x020   FRAME_COUNT    R, W   frames started, 15:0, wraps; a write clears   0
-0x024   REVISION       R      major in 15:8, minor in 7:0                   0x00000105
+0x024   REVISION       R      major in 15:8, minor in 7:0                   0x00000106
 0x030   GRID_INDEX     RW     gx in 5:0, gy in 12:8                         0
 0x034   GRID_XY        RW     rx in 15:0, ry in 31:16                       0
 0x038   GRID_Z         RW     rz in 15:0; a write loads the grid            0
@@ -372,3 +372,12 @@ REVISION is a constant. It follows the rules of every other register: a
 transfer other than a word ends with ERROR, an address that is not word
 aligned reads 0, and a write has no effect.
 
+Changes at release 1.6
+======================
+
+Release 1.6 is a derivative of 1.5 for a second SoC, laid out anew on a
+portrait outline at 1.35 GHz. REVISION reads 0x00000106 (major 1, minor 6)
+where 1.5 reads 0x00000105. Every other register, port and timing figure of
+this document is that of 1.5. The outline, the pin sides and places and the
+clock arrival are new, so 1.6 is a hard block of its own and not a drop-in
+for 1.0 to 1.5 (Integration notes, section Release 1.6).

@@ -582,3 +582,159 @@ in the control draw. The four survivors are those of 1.4, all in RTL that
 the input stage's busy term (91), bit 5 of the output FIFO's level (94) and
 an event counter's saturation (100). No drawn mutant falls in the logic
 that 1.5 adds.
+
+Release 1.6
+===========
+
+Release 1.6 is the portrait derivative of 1.5, synthesized and laid out anew
+at 740.7 ps. Its function is that of 1.5 except for REVISION, which now reads
+0x0000_0106 (major 1, minor 6). The 1.6 RTL is the 1.5 RTL with
+``portrait/rtl.patch``, and the bench of 1.6 is the 1.5 bench with a third
+patch, ``portrait/tb.patch``, which make applies after
+``eco/metal_tb.patch``. Its runs are the twelve plusargs of
+``portrait/design.json`` at 740.7 ps.
+
+The 1.5 bench on the 1.6 RTL
+----------------------------
+
+The 1.5 bench was run unchanged on the 1.6 RTL at LANES 1, 2 and 3 in
+Verilator. All twelve runs fail at every lane count, and every failed check
+is a read of REVISION that returns 0x106 where the bench expects 0x105:
+
+::
+
+    [61.827 ns] ERROR read of 0x024 gives 00000106, expected 00000105
+    [5939.337 ns] ERROR back-to-back read 1 of 0x024 gives 00000106 with hresp 0, expected 00000105
+
+Every run starts with both resets and reads REVISION with the other reset
+values, so every run fails there once. The registers, resets and crossings
+runs read REVISION more often. The counts were the same at each lane count.
+
+=============================== ============== ==========================================
+Run                             Failed checks  REVISION reads that failed
+=============================== ============== ==========================================
+workload, geometry, framing,    1              after the first reset
+b2b, backpressure, limits,
+grid, flag_only
+registers                       5              after the first reset, the three reads at
+                                               the start of the run, and the second of
+                                               the back-to-back reads
+resets, seeds 9 and 11          16             the first access after a reset, and the
+                                               reset values after ``hresetn``
+crossings                       20             as in resets, until the bench stopped at
+                                               its limit of 20 errors
+=============================== ============== ==========================================
+
+Over the 36 runs there were 192 failed reads and 3 failed back-to-back reads,
+all of REVISION. All of them compare against the bench's one constant
+``REVISION_VALUE``, which 1.5 set to 0x0000_0105, so this is the change of
+the specification and not a fault. The crossings runs stopped at 26.1, 24.5
+and 23.7 us out of 183, 149 and 129 us, so most of that run was first seen
+with the patch.
+
+What the patch changes
+----------------------
+
+The patch changes one line, ``REVISION_VALUE`` from ``32'h0000_0105`` to
+``32'h0000_0106``. Every REVISION check of 1.5 reads that constant, so the
+checks listed for 1.5 stand as they were, now against 0x106. No check or run
+is added.
+
+Results
+-------
+
+All twelve runs pass with the patch at LANES 1, 2 and 3 in Verilator (``make
+portrait-regress``) and at one lane in the four-state simulator (``make
+portrait-sim-four-state``). The twelve runs take 19.9 s together in Verilator
+at one lane. The table gives ``FIGURE latency_max`` in cycles.
+
+=============== ========= ========= ========= ===================
+Run             LANES 1   LANES 2   LANES 3   four-state, LANES 1
+=============== ========= ========= ========= ===================
+workload        31        27        25        31
+geometry        31        27        25        31
+framing         28        28        25        28
+b2b             31        27        25        31
+backpressure    29        29        29        29
+limits          31        27        25        31
+registers       31        27        25        31
+grid            31        27        25        31
+resets, seed 9  30        28        22        30
+crossings       31        27        25        31
+resets, seed 11 31        27        25        31
+flag_only       31        27        25        31
+=============== ========= ========= ========= ===================
+
+The workload run gives ``FIGURE frame_cycles`` of 308,364 at one lane,
+154,444 at two and 103,457 at three, as in 1.5. The latency figures of
+framing at three lanes, backpressure at one and two, and resets seed 9 at
+every lane count differ from those of 1.5, which were measured at 689.6 ps.
+In the
+resets runs REVISION was the first access after ``rst_n`` alone three times,
+after ``hresetn`` alone once and after both resets three times, at every
+lane count. The crossings run gives 30, 31 and 29 at one lane.
+
+Copies of the RTL
+-----------------
+
+The patched bench was run at one lane on copies of the 1.6 RTL with another
+REVISION value. No copy is kept in the project.
+
+=================== ====================================================================
+Copy                Result
+=================== ====================================================================
+REVISION 0x105      all twelve runs fail, with 64 failed reads and one failed
+                    back-to-back read, all of REVISION
+REVISION 0x107      the same, with 00000107 read
+REVISION 0x104      the same, with 00000104 read
+=================== ====================================================================
+
+The copy at 0x105 fails the registers run with this line first:
+
+::
+
+    [61.837 ns] ERROR read of 0x024 gives 00000105, expected 00000106
+
+``make portrait-revision-fails`` builds that copy next to the patched
+sources and passes only if the bench fails on it and the registers run
+reports the read of 0x024 above. Without ``portrait/tb.patch`` all twelve
+runs pass on the copy and the target fails, which was seen once.
+
+Sign-off
+--------
+
+The sign-off function checks were run on the 1.6 RTL with the patched bench
+(``--only lock,design,bench,coverage,mutants``). All five pass.
+
+=============== ==========================================================
+Check           Result
+=============== ==========================================================
+lock            0 of 115 locked files missing or changed
+design          14 of 14 items
+bench           12 of 12 runs BENCH PASS, ``clk`` at 0.7407 ns and
+                ``hclk`` at 2.5 ns, ``latency_max`` 28 to 31
+coverage        99.9% of lines (1171 of 1172), 98.2% of branches
+                (495 of 504)
+mutants         29 of 30 caught (3 more proved equivalent) in the
+                default draw, 17 of 20 in the control draw
+=============== ==========================================================
+
+The four survivors are those of 1.5, with the same numbers and places:
+
+- 31, ``op_access`` stuck at 1 in the line buffer's ``macro_busy`` term.
+- 91, ``snap_req_q`` stuck at 0 in the input stage's busy term.
+- 94, bit 5 of the output FIFO's ``level`` stuck at 0 in
+  ``level_after_held``.
+- 100, ``count_full`` of event counter 2 stuck at 0 in the registers.
+
+No drawn mutant falls on REVISION, the only RTL that 1.6 changes. The copies
+above stand in for such a mutant.
+
+Weaknesses
+----------
+
+- The Teesta-FPF interface still gives 0x00000105 for REVISION (section
+  Register port) and has no section on release 1.6.
+- The four-state simulator was not run at LANES 2 and 3.
+- The gate-level runs of sign-off were not run, because they need the 1.6
+  netlists.
