@@ -2097,3 +2097,323 @@ flow part in all                             21.5
 
 CI leaves 1.4's own slack check and proof, the released layouts of 1.0 to
 1.3 and the whole sign-offs to ``make`` and ``make signoff``.
+
+Portrait derivative (release 1.6)
+=================================
+
+Release 1.6 carries the function of release 1.5 to a second SoC, where the
+block sits in a slot taller than it is wide, with the depth engine above it
+and the occlusion stage below. The core clock is the specification's 1.35
+GHz (740.7 ps), and REVISION reads 0x106. It is a new synthesis and a new
+layout: outline, macro places, power grid, pins and clock trees are laid
+out anew for the portrait outline, and it is a hard block of its own, not a
+drop-in for 1.0 to 1.5. Every other limit is that of the 1.35 GHz part, with
+the die's height over its width held from 1.29 to 1.31.
+
+The RTL is that of 1.5 (1.0 with the patches of 1.1, 1.3, 1.4 and 1.5) with
+one more patch for the REVISION constant. Synthesis runs the released script
+at 740.7 ps. The layout runs the grade's stages with the portrait floorplan,
+a power grid setting and a spare stage of its own.
+
+Outline
+-------
+
+Synthesis at 740.7 ps gives 75,859 standard cells of 11,056.3 um2 (their
+LEF area). With the 16 SRAMs at 702.24 um2 each, 22,292.1 um2 must be 63% of
+the core, so the core needs 35,384 um2. The floorplan script solves for a
+die of width W and height 1.3 W around that core with its 2.16 um margins,
+(W - 4.32)(1.3 W - 4.32) = 35,384, which gives W = 168.80 um. The core is
+then rounded to whole sites and rows.
+
+============================== ====================================================
+Step                           Result
+============================== ====================================================
+synthesised cells              75,859 cells, 11,056.3 um2
+SRAM budget                    16 x 702.24 = 11,235.8 um2
+core at 63%                    35,384 um2
+core, whole sites and rows     164.484 x 215.190 um (3,046 sites, 797 rows)
+die                            168.804 x 219.510 um, height to width 1.3004
+starting utilisation           62.98%
+============================== ====================================================
+
+The ratio is held on the die, because a core at exactly 1.30 gives a die of
+1.292 once the margins are added on all four sides.
+
+Data flow and placement
+-----------------------
+
+Pixels enter at the north edge and leave at the south edge, so the plan
+stacks the units in that order: the input buffer and input stage below the
+north pins, back-projection and the line buffer's twelve SRAMs in the north
+corners, the window and the lane down the middle (covariance, plane fit,
+classifier, with cluster-and-snap beside them), the ray grid in the south-
+east corner, and the output stage above the south pins. The register port
+takes its pins on the west edge, below the north-west SRAM block, and loads
+the grid from there. The table gives where the final layout has each unit.
+
+================================ ======== ========== ==================
+Unit                             Cells    Area (um2) Centre (um)
+================================ ======== ========== ==================
+input buffer                     76       26         (87, 198)
+input stage                      1,013    155        (92, 143)
+back-projection                  180      66         (135, 168 to 210)
+line buffer                      7,334    1,550      (93, 162)
+lane: covariance                 19,660   2,967      (69, 160)
+lane: plane fit                  12,185   1,795      (24, 58)
+lane: classifier                 10,864   1,645      (59, 37)
+lane: cluster and snap           5,473    849        (107, 103)
+ray interpolator                 4,841    853        (138, 60)
+register port                    1,571    303        (80, 64)
+output stage                     3,869    1,026      (98, 28)
+================================ ======== ========== ==================
+
+The plane fit takes the open west side below the north-west block and the
+classifier sits between it and the output stage. In 1.5 the classifier's
+arithmetic (9,576 cells around (25, 112)) stood beside the plane fit at the
+west, while its last stage (376 cells: the five-deep delay pipes of depth
+and snapped depth, the output depth and class registers and their select)
+stood beside the output stage at the east, about 180 um away. Three
+connections joined the two groups, all of them the merged flag, which
+crossed the die through a chain of repair buffers. In 1.6 the classifier
+is one group: 90% of its cells lie within 52 x 79 um, and its last stage is
+45 um from its centre, beside the output stage.
+
+SRAM blocks
+-----------
+
+The SRAMs are 16.72 x 42.0 um with every pin on one vertical edge on M4.
+They stand in facing pairs, a mirrored macro (pins east), a 14 um channel
+for the interface registers and their hold buffers, and an unmirrored macro
+(pins west). Pairs stack into blocks flush with a corner of the core, 0.96
+um apart, because abutted pairs left the router no legal M4 access to the
+pins at the meeting corners (12 spacing faults in the first trial).
+
+=========== =================================================== ============
+Block       Pairs from the core edge inward                      Size (um)
+=========== =================================================== ============
+north-west  row set 0 banks 0 and 1, row set 0 banks 2 and 3,    47.4 x 127.9
+            row set 2 banks 0 and 1
+north-east  row set 1 banks 0 and 1, row set 1 banks 2 and 3,    47.4 x 127.9
+            row set 2 banks 2 and 3
+south-east  grid banks 0 and 1, grid banks 2 and 3               47.4 x 85.0
+=========== =================================================== ============
+
+The west edge is free of SRAMs from 2.16 to 89.42 um, where the register
+port's pins enter. Rows are cut 0.5 um beside a macro and 0.6 um above and
+below it, because at 0.5 um the rails next to the blocks met the ends of
+the M5 straps and got no via.
+
+The rows left after the cuts hold 23,376 um2, of which taps take 154 um2.
+The table gives the standard-cell area that each region holds in the final
+layout, fill excluded.
+
+=========================== ============ ============ ========
+Region                      Rows (um2)   Cells (um2)  Density
+=========================== ============ ============ ========
+middle band (x 49.6 to      14,784       7,659        52%
+119.2 um)
+west side below the north-  4,116        2,093        51%
+west block
+north-west channel          1,659        839          51%
+north-east channel          1,659        845          51%
+south-east channel (grid)   1,102        582          53%
+=========================== ============ ============ ========
+
+Placement density
+-----------------
+
+The placer's density of 0.68 is a target over cells padded by one site on
+each side, not a cell density. At first placement the design has 75,000
+cells of 11,830 um2 (scan flops swapped in, clock gates merged), or 14,017
+um2 padded, over 23,222 um2 of rows less taps, which is 0.60 spread evenly.
+The target leaves the placer room to pack the lane's cones. After placement
+with port buffers, spares and repair it is 14,800 um2 padded (0.64).
+
+Pins
+----
+
+Each port group keeps the order that 1.5 gives it, turned with the block a
+quarter clockwise. The 1.5 west edge (depth in, by rising y) becomes the
+north edge (by rising x), the 1.5 east edge (depth out) the south edge, and
+the 1.5 south edge (register port, scan, clocks and resets, by rising x) the
+west edge from north to south. 1.5 spaces its pins at 0.096 um at the
+closest, on M4 on the side edges and M5 on the south edge. 1.6 places them
+at 0.192 um (four tracks) on M5 on the north and south edges and on M4 on
+the west edge, each group centred on its edge or on the west opening.
+
+======= ====== ========== ============= ============= ====================
+Edge    Pins   Layer      Length needed Length used   Edge (free length)
+                          at 0.096 um   at 0.192 um
+======= ====== ========== ============= ============= ====================
+north   68     M5         6.4 um        12.9 um       168.8 um
+south   76     M5         7.2 um        14.4 um       168.8 um
+west    125    M4         11.9 um       23.8 um       219.5 um (87.3 um)
+======= ====== ========== ============= ============= ====================
+
+The supply pins are the M9 straps, as in 1.0 to 1.5.
+
+Power grid
+----------
+
+The grid is 1.0's with one change: M5 straps at 2.7 um instead of 5.4 um.
+M1 carries the followpins, and straps run on M5 (0.12 um at 2.7 um), M6
+(0.288 um at 10.8 um) and M7 (0.544 um at 10.8 um), with M8 and M9 at 1.6 um
+and 10.8 um. Each macro has its own M5 straps at 2.88 um, joined to its M4
+supply stripes and to the core grid's M6. Signals use M2 to M7.
+
+In the portrait floorplan the ray interpolator crowds the grid block's
+channel, and the channel's rows end up to 5 um from the last M5 strap at
+5.4 um. The placed estimate, with each SRAM at its Liberty power plus 1.5
+mW, read 5.9% on VDD and 4.7% on VSS at the channel's west end. With M5 at
+2.7 um it reads 2.9% and 2.3%. The estimate in 1.0 read about twice what
+sign-off measured on the final layout. Sign-off's figure is in the run
+record.
+
+Clock trees
+-----------
+
+``clk`` enters on the west edge at y = 36.6 um and ``hclk`` at y = 48.3 um,
+in the 1.5 order. The core clock's root gates and the registers that drive
+their enables are held in a box at the die centre, as in 1.0, so every gated
+branch starts from one short trunk. The tree uses LVT buffers from BUFx4 to
+BUFx16f with a BUFx24 root, and each macro stays behind its own clock gate.
+``hclk`` serves only the register port and its spare flops. The trial's tree
+has 289 to 308 ps of insertion on ``clk`` (skew 18.7 ps, 37.4 ps largest
+slew at a register) and 139 to 148 ps on ``hclk`` at SS, in the layout
+tool's estimate. The project's clock-tree slew check reads every pin of both
+trees at both corners and modes on the final layout.
+
+Depth inputs
+------------
+
+The depth inputs arrive 270 ps after the clock and need at least 150 ps of
+setup slack at SS. Their pins are in the middle of the north edge, and the
+input buffer's registers stand about 20 um below them, so the path is a
+pin, a port buffer and a short wire into the beat register, as in 1.1.
+The depth-input check reads the slack on sign-off's extraction.
+
+Wire length
+-----------
+
+The global router gives 668.0 mm for the trial's routed layout, against
+649.6 mm for 1.3. The difference is the 1.4 RTL change, the 824 spare cells
+and their tie nets, and the longer trunk from the west clock pin.
+
+Spare cells
+-----------
+
+About 1% of the placed standard cells are spares, in the mix of 1.4, in
+52 clusters on a 25 um grid: 140 INVx2, 52 BUFx2, 104 NAND2, 104 NOR2, 52
+AOI21, 52 OAI21, 36 AOI22, 36 OAI22, 52 XOR2 and 88 SDFHx1, with a tie-low
+and a tie-high cell in each cluster. 824 cells in all, 1.04% of the 78,968
+placed standard cells. The three clusters nearest the register port take
+their flops on ``hclk`` (5 flops) and the rest on ``clk`` (83 flops).
+
+Each clock's spare flops hang behind a spare clock gate (ICGx1) whose enable
+and test enable are tied low, so the gated trees hold still until a metal
+change opens a gate. That saves the spare flops' clock power, about 0.4 mW
+in 1.4. Sign-off's timing cannot evaluate a gate's output from a tied
+enable, so it still times those flops as clocked and no endpoint drops out.
+The spare flops stay out of the scan chains, with their scan and data inputs
+tied low, so the closed gate changes nothing in shift or capture.
+
+A later change opens a gate by moving its enable off the tie net, and it
+uses a flop by moving its data input, while the clock pin stays on the gated
+net. The change stage of 1.5 handles only combinational spares, so an
+extended copy of it serves 1.6, with a register line in the change list.
+A test list adds one ``hclk`` register on a spare flop behind the opened
+gate. ``make signoff`` applies it to a copy of the final database, runs
+sign-off's layout check on the result and proves that layout against the
+netlist that the list gives. The same list with the enable left tied must
+fail that proof.
+
+Trials
+------
+
+The floorplan was judged at placement, with scan flops, clock gates,
+OCV and uncertainty, at SS, on the layout tool's estimates. Wire length is
+the report stage's global route of the placed design, and the IR figures are
+the placed estimate with each SRAM at its Liberty power plus 1.5 mW.
+
+==================================== ======== ========= ========= ============
+Trial                                Placed   Cell area Wire      IR VDD / VSS
+                                     setup    (um2)     (mm)      estimate
+==================================== ======== ========= ========= ============
+corner blocks (grid NW, row sets     +22.4    12,511    660.4     5.4% / 2.5%
+NE, SE, SW), waist at mid-height
+as above, grid and row set 2         +29.5    12,727    665.7     4.1% / 2.4%
+swapped
+line buffer in the north corners,    +20.8    12,612    652.2     1.8% / 1.9%
+grid split SW and SE
+as above, output stage held to       -87.5    12,591    664.8     5.5% / 2.6%
+the south edge
+line buffer in the north corners,    +21.7    12,624    638.6     5.9% / 4.7%
+grid in the south-east
+as above, M5 at 2.7 um (kept)        +21.3    12,624    639.5     2.9% / 2.3%
+==================================== ======== ========= ========= ============
+
+The corner blocks with a waist routed clean at +17.7 ps setup and +7.2 ps
+hold at FF (the layout tool's extraction), but they spread the line buffer
+over three corners and left the lane's data flow going north and south
+twice. The grid split between two south corners kept the ray interpolator's
+reads 100 um apart, and holding the output stage to the south edge then
+pushed that interpolator aside: its column FIFO missed by 87.5 ps. The
+kept floorplan gives the shortest wire, 3.3% under the corner blocks, and
+routed clean at +21.8 ps setup and +9.4 ps hold at FF in the layout tool's
+extraction.
+
+Timing plan
+-----------
+
+The lane's arithmetic is that of 1.4, which closed at 689.6 ps, so at 740.7
+ps it has about 50 ps to spare and the floorplan mainly sets the wire
+between units. Every SRAM read is captured in a register in the SRAM's
+channel, so a read crosses no more than the channel. The window registers
+then feed the covariance from the line buffer's centre at (93, 162), next to
+the covariance at (69, 160), and the grid reads reach the ray interpolator's
+column FIFO inside the south-east block. Hold is repaired at FF with
+whole-drive buffers, with 10 ps of margin after the tree and 3 ps on the
+global routes, as in 1.0.
+
+Continuous integration
+----------------------
+
+CI keeps 1.6's function checks and its flow through detailed routing, with
+sign-off's early check of the placed layout, the floorplan, pin and spare
+checks, sign-off's slack check of the routed layout (which judges negative
+slack against ``signoff/pending``; the flow itself does not stop on slack)
+and the equivalence of the routed netlist with the RTL. These replace 1.5's
+routed checks. The estimate comes from the trials and from 1.5's CI.
+
+=================================================== ========
+Part                                                Minutes
+=================================================== ========
+function: lock, design, bench, coverage, mutants    8.3
+flow: reference model check                         1.2
+flow: cell list and failing cases of the checks     1.0
+flow: synthesis, floorplan to placement             1.5
+flow: sign-off's early check of the placed layout   4.5
+flow: floorplan, pin, cell and spare checks         1.0
+flow: clock tree, routing, fill, ECO, GDS           3.5
+flow: sign-off's slack check of the routed layout   6.0
+flow: equivalence of the routed layout              1.5
+flow part in all                                    about 20
+=================================================== ========
+
+The two parts run side by side at eight threads each. ``make`` and ``make
+signoff`` keep everything else: the layouts of 1.0 to 1.5, byte for byte,
+the whole 1.6 sign-off with its own checks and the change-stage test, and
+the lock and rebuilt checks of the six older configurations.
+
+Hazards
+-------
+
+- The west clock pin is about 150 um from the root box at the die centre,
+  which lengthens the core clock's insertion against 1.0's south-centre
+  pin. Internal paths do not see it, but the port budgets do: a later launch
+  takes from the output paths and a later capture helps the inputs.
+- The ray interpolator packs into the grid block's channel, where the drop
+  is highest. Its rows are the first place to look when the drop moves.
+- A spare flop that a change brings into use stands outside the chains, as
+  in 1.4, and its gated tree is balanced only by the tree builder's own
+  estimate, since the gate is closed when the tree is built.
