@@ -137,9 +137,43 @@ proc is_spare {inst} {
     expr {[string first $::spare_prefix [$inst getName]] == 0}
 }
 
+# Spare clock gates
+# Where SPARE_GATES names clocks, each has a spare gate of its own, held
+# closed, and every spare flop hangs behind one of them instead of the
+# ungated clock.
+set gated_clocks [expr {[info exists ::env(SPARE_GATES)] ? $::env(SPARE_GATES) : {}}]
+set gates {}
+foreach clock $gated_clocks {
+    set gate [$block findInst ${spare_prefix}gate_$clock]
+    if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+        verdict 0 "no spare clock gate ${spare_prefix}gate_$clock"
+        continue
+    }
+    dict set gates $gate $clock
+}
+
+# What drives a clock pin, through buffers and inverters: a port, a spare
+# gate or some other cell
+proc clock_source {iterm} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return {open} }
+        foreach bterm [$net getBTerms] { return [list port [$bterm getName]] }
+        set driver [driver_of $net]
+        if {$driver eq ""} { return {open} }
+        set inst [$driver getInst]
+        if {[dict exists $::gates $inst]} { return [list gate [dict get $::gates $inst]] }
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUF|INV|CKINV|HB)} $master]} { return [list cell "[$inst getName] ($master)"] }
+        set iterm [$inst findITerm A]
+    }
+    return {open}
+}
+
 set untied {}
 set unclocked {}
 set loaded {}
+set flops_by_clock {}
 foreach inst $spares {
     set name [$inst getName]
     foreach iterm [$inst getITerms] {
@@ -147,11 +181,24 @@ foreach inst $spares {
         set net [$iterm getNet]
         if {[$iterm isInputSignal]} {
             if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
-                if {[clock_root $iterm] ne $spare_clock_port} { lappend unclocked $pin }
+                if {![llength $gated_clocks]} {
+                    if {[clock_root $iterm] ne $spare_clock_port} { lappend unclocked $pin }
+                } elseif {![dict exists $gates $inst]} {
+                    lassign [clock_source $iterm] kind source
+                    switch $kind {
+                        gate { dict lappend flops_by_clock $source $name }
+                        port { lappend unclocked "$pin on the ungated $source" }
+                        cell { lappend unclocked "$pin behind $source" }
+                        default { lappend unclocked "$pin with no driver" }
+                    }
+                }
                 continue
             }
             set driver [expr {$net eq "NULL" ? "" : [driver_of $net]}]
             if {$driver eq "" || [llength [$net getBTerms]] || ![is_tie [$driver getInst]]} { lappend untied $pin }
+        } elseif {[dict exists $gates $inst]} {
+            # The gate's own tree is checked below.
+            continue
         } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
             # A tie cell may drive spare inputs; any other spare output stays open.
             foreach load [$net getITerms] {
@@ -163,8 +210,61 @@ foreach inst $spares {
     }
 }
 verdict [expr {[llength $untied] == 0}] "[llength $untied] spare inputs not driven by a tie cell[listed $untied]"
-verdict [expr {[llength $unclocked] == 0}] \
-    "[llength $unclocked] spare clock pins off the ungated $spare_clock_port[listed $unclocked]"
+if {![llength $gated_clocks]} {
+    verdict [expr {[llength $unclocked] == 0}] \
+        "[llength $unclocked] spare clock pins off the ungated $spare_clock_port[listed $unclocked]"
+} else {
+    verdict [expr {[llength $unclocked] == 0}] \
+        "[llength $unclocked] spare clock pins off the spare gates of [join $gated_clocks ,][listed $unclocked]"
+
+    # Each gate takes its clock port through buffers alone, with ENA and SE
+    # on a tie-low cell and nothing but spare clock pins in its tree.
+    dict for {gate clock} $gates {
+        set name [$gate getName]
+        set root [clock_root [$gate findITerm CLK]]
+        set ties {}
+        foreach pin {ENA SE} {
+            set net [[$gate findITerm $pin] getNet]
+            set driver [expr {$net eq "NULL" ? "" : [driver_of $net]}]
+            set master [expr {$driver eq "" ? "" : [[[$driver getInst] getMaster] getName]}]
+            if {[llength [$net getBTerms]] || ![string match TIELO* $master]} { lappend ties $pin }
+        }
+        set others {}
+        set sinks 0
+        set todo [list [[$gate findITerm GCLK] getNet]]
+        while {[llength $todo]} {
+            set net [lindex $todo 0]
+            set todo [lrange $todo 1 end]
+            if {$net eq "NULL"} continue
+            if {[llength [$net getBTerms]]} { lappend others "port on [$net getName]" }
+            foreach load [$net getITerms] {
+                if {[$load isOutputSignal]} continue
+                set inst [$load getInst]
+                set master [[$inst getMaster] getName]
+                if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+                    foreach out [$inst getITerms] {
+                        if {[$out isOutputSignal]} { lappend todo [$out getNet] }
+                    }
+                } elseif {[is_spare $inst] && [[$load getMTerm] getSigType] eq "CLOCK"} {
+                    incr sinks
+                } else {
+                    lappend others "[$inst getName]/[[$load getMTerm] getName]"
+                }
+            }
+        }
+        verdict [expr {$root eq $clock}] \
+            "$name ([[$gate getMaster] getName]) clocked from [expr {$root eq "" ? "no port" : "port $root"}] ($clock wanted)"
+        verdict [expr {[llength $ties] == 0}] \
+            "$name: ENA and SE tied low[expr {[llength $ties] ? ", not [join $ties { and }]" : ""}]"
+        verdict [expr {$sinks > 0 && [llength $others] == 0}] \
+            "$name: $sinks spare clock pins and [llength $others] other loads in its tree[listed $others]"
+    }
+    set counts [lmap clock $gated_clocks {
+        string cat "$clock [expr {[dict exists $flops_by_clock $clock] ? [llength [dict get $flops_by_clock $clock]] : 0}]"
+    }]
+    set empty [lmap clock $gated_clocks { if {[dict exists $flops_by_clock $clock]} continue; set clock }]
+    verdict [expr {[llength $empty] == 0}] "spare flops by clock: [join $counts {, }]"
+}
 set loaded [lsort -unique $loaded]
 verdict [expr {[llength $loaded] == 0}] "[llength $loaded] spare outputs with a load[listed $loaded]"
 
