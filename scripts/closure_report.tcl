@@ -363,9 +363,15 @@ proc clock_tree_report {} {
         set by_nearest {}
         set by_owner {}
         set sram_by_owner {}
+        set unclocked 0
         dict for {leaf info} [dict get $tree leaves] {
             lassign $info is_macro nearest owner
-            set arrival [pin_arrival $leaf]
+            # Flops behind a clock gate whose enable is tied low get no edge
+            # in this timer, so they are counted and left out of the figures.
+            if {[catch {pin_arrival $leaf} arrival] || ![string is double -strict $arrival] || abs($arrival) > 1e6} {
+                incr unclocked
+                continue
+            }
             if {$is_macro} {
                 lappend srams $arrival
                 dict lappend sram_by_owner $owner $arrival
@@ -381,6 +387,10 @@ proc clock_tree_report {} {
         if {![llength $registers]} { error "clock $clock reaches no register" }
 
         lappend text {*}[underline $clock -]
+        if {$unclocked} {
+            lappend text "Clock pins without an edge here (behind a gate with a tied enable): $unclocked"
+            lappend table [join [list $clock unclocked pins $unclocked] \t]
+        }
         lassign [stats $registers] low mean high
         lappend text [format "Insertion delay at %d register clock pins: min %s, mean %s, max %s (spread %s)" \
             [llength $registers] [ps $low] [ps $mean] [ps $high] [ps [expr {$high - $low}]]]
