@@ -33,11 +33,11 @@ run_layout = $(LAYOUT_RUN) flow/$(1).tcl > $(FLOW)/logs/$(1).log 2>&1 \
 
 # Everything from the committed files: the 1.0 layout to GDS, the 1.1 ECO on
 # it, the 1.2 and 1.3 layouts, the 1.45 GHz grade, its 1.5 metal-only change,
-# and the hand-off views of all six
+# the 1.6 portrait derivative, and the hand-off views of all seven
 .DEFAULT_GOAL := all
 .PHONY: all
 all: finish eco views eco-layout eco-views recovery-layout recovery-views power-layout power-views \
-     grade-layout grade-views metal-layout metal-views
+     grade-layout grade-views metal-layout metal-views portrait-layout portrait-views
 
 .PHONY: cells synth floorplan place reports early check-floorplan check-cells \
         check-cells-fails check-floorplan-fails picture clean
@@ -136,33 +136,35 @@ include grade/grade.mk
 include metal/metal.mk
 include portrait/portrait.mk
 
-# Continuous integration: the function checks of release 1.5, the model, and
-# the grade's flow at full size through detailed routing with its early and
-# floorplan checks, then the 1.5 change on it with its slack, spare-cell and
-# equivalence checks. The two parts use 8 threads each and run side by side.
-# The grade's flow starts from the committed outline and pins of the 1.1
-# layout, so the released layouts of 1.0 to 1.3, whose inputs are locked, and
-# 1.4's own slack and proof are left to make and make signoff.
-.PHONY: ci ci-function ci-flow ci-grade-slack ci-metal-slack grade-early grade-check-placed
+# Continuous integration: the function checks of release 1.6, the model, and
+# the 1.6 flow at full size through detailed routing with its early,
+# floorplan, pin, spare and equivalence checks and sign-off's slack check of
+# the routed layout. The two parts use 8 threads each and run side by side.
+# The released layouts of 1.0 to 1.5, whose inputs are locked, are left to
+# make and make signoff.
+.PHONY: ci ci-function ci-flow ci-grade-slack ci-metal-slack ci-portrait-slack grade-early grade-check-placed \
+        portrait-early
 
 ci:
-	$(MAKE) metal-sources
+	$(MAKE) portrait-sources
 	$(MAKE) -j 2 ci-function ci-flow
 
-# The grade's flow through routing, the 1.5 change on it, and the change's
-# slack, spare cells and proofs
+# The 1.6 flow through routing and its checks. The flow does not stop on
+# slack; sign-off's slack check judges it against signoff/pending.
 ci-flow: model
 	bash .ci/flow_part.sh
-	$(MAKE) -j 1 grade-layout
-	$(MAKE) -j 1 metal-layout
-	$(MAKE) -j 1 ci-metal-slack
-	$(MAKE) -j 1 metal-check-spares
-	$(MAKE) -j 1 metal-check-equiv EQUIV_BUDGET=900
-	$(MAKE) -j 1 metal-check-layouts EQUIV_BUDGET=900
+	$(MAKE) -j 1 portrait-layout
+	$(MAKE) -j 1 $(PORTRAIT_VIEWS)/teesta_fpf.lef
+	$(MAKE) -j 1 portrait-check-floorplan
+	$(MAKE) -j 1 portrait-check-floorplan-fails
+	$(MAKE) -j 1 portrait-check-spares
+	$(MAKE) -j 1 portrait-check-spares-fails
+	$(MAKE) -j 1 ci-portrait-slack
+	$(MAKE) -j 1 portrait-check-equiv EQUIV_BUDGET=900
 
 ci-function:
-	signoff run signoff/teesta_fpf_1_5.toml --only lock,design,bench,coverage,mutants -j 8 \
-	    --out build/signoff/ci_metal_function
+	signoff run signoff/teesta_fpf_1_6.toml --only lock,design,bench,coverage,mutants -j 8 \
+	    --out build/signoff/ci_portrait_function
 
 # Negative slack on the routed design fails unless signoff/pending lists it
 ci-grade-slack: $(GRADE_FLOW)/8_eco.odb
@@ -170,6 +172,14 @@ ci-grade-slack: $(GRADE_FLOW)/8_eco.odb
 
 ci-metal-slack: $(METAL_FLOW)/8_eco.odb $(METAL_FLOW)/8_eco.gds
 	signoff run signoff/teesta_fpf_1_5.toml --only slack -j 8 --out build/signoff/ci_metal_slack
+
+ci-portrait-slack: $(PORTRAIT_FLOW)/8_eco.odb $(PORTRAIT_FLOW)/8_eco.gds
+	signoff run signoff/teesta_fpf_1_6.toml --only slack -j 8 --out build/signoff/ci_portrait_slack
+
+# The 1.6 placed design: sign-off's early checks and the approved list
+portrait-early: $(PORTRAIT_FLOW)/4_place.odb
+	signoff run signoff/teesta_fpf_1_6.toml --early $(PORTRAIT_FLOW)/4_place.def --out build/signoff/teesta_fpf_1_6.early
+	python3 scripts/check_cell_list.py $(PORTRAIT_FLOW)/4_place.def --macro $(MACRO) --spares '$(PORTRAIT_SPARES)'
 
 # The grade's placed design: sign-off's early checks, the floorplan and scan
 # targets, and the approved list

@@ -5,9 +5,7 @@ cd "$(dirname "$0")/.."
 
 make cells
 make check-cells-fails
-make check-floorplan-fails
 make check-spares-fails
-make grade-synth
-make grade-place
-make grade-early
-make grade-check-placed
+make portrait-synth
+make portrait-place
+make portrait-early

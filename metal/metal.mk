@@ -322,25 +322,12 @@ metal-signoff: $(METAL_FLOW)/8_eco.gds $(METAL_VIEW_FILES) $(METAL_SYNTH)/teesta
 	done
 	@if [ -s $(METAL_CHECKS)/signoff.failed ]; then echo "FAILED 1.5: $$(tr '\n' ' ' < $(METAL_CHECKS)/signoff.failed)"; exit 1; fi
 
-# Sign-off of 1.5 whole, with the lock and the rebuilt views of 1.0 to 1.4,
-# which take seconds. The older releases' whole sign-offs are a target of
-# their own, one whole run at a time.
-.PHONY: signoff signoff-older
-signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory metal-signoff || status=1; \
-	$(MAKE) --no-print-directory views eco-views recovery-views power-views grade-views || status=1; \
-	for config in teesta_fpf teesta_fpf_eco teesta_fpf_1_2 teesta_fpf_1_3 teesta_fpf_1_4; do \
-	    signoff run signoff/$$config.toml --only rebuilt,lock --out build/signoff/$${config}_rebuilt \
-	        > build/signoff/$${config}_rebuilt.log 2>&1; \
-	    echo "$$config rebuilt,lock: $$(tail -1 build/signoff/$${config}_rebuilt.log)"; \
-	    tail -1 build/signoff/$${config}_rebuilt.log | grep -q '^SIGNOFF PARTIAL' \
-	        && ! grep -q '^FAIL' build/signoff/$${config}_rebuilt.log || status=1; \
-	done; \
-	exit $$status
-
+# The older releases' whole sign-offs, one whole run at a time; make signoff
+# runs 1.6 (portrait/portrait.mk)
+.PHONY: signoff-older
 signoff-older:
 	@status=0; \
+	$(MAKE) --no-print-directory metal-signoff || status=1; \
 	$(MAKE) --no-print-directory grade-signoff || status=1; \
 	$(MAKE) --no-print-directory power-signoff || status=1; \
 	$(MAKE) --no-print-directory recovery-signoff || status=1; \

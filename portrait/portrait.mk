@@ -142,4 +142,98 @@ portrait-release-views: $(addprefix $(PORTRAIT_VIEWS)/,teesta_fpf.lef teesta_fpf
 	cp $(PORTRAIT_VIEWS)/teesta_fpf.lef views/teesta_fpf_1_6.lef
 	cp $(PORTRAIT_VIEWS)/teesta_fpf_slow.lib views/teesta_fpf_1_6_slow.lib
 	cp $(PORTRAIT_VIEWS)/teesta_fpf_fast.lib views/teesta_fpf_1_6_fast.lib
+
+# Project checks of 1.6 on its own layout, with its design
+PORTRAIT_SPARES := spare_*
+PORTRAIT_CHECK_ARGS = CHECK_DESIGN=portrait/design.json CHECK_FLOW=$(PORTRAIT_FLOW) CHECKS=$(PORTRAIT_CHECKS) \
+                      FINAL_STAGE=8_eco SCAN_SPARES='$(PORTRAIT_SPARES)'
+
+.PHONY: portrait-check-views portrait-check-vt portrait-closure-report portrait-check-depth portrait-closure-summary \
+        portrait-signoff portrait-picture
+
+portrait-check-%: portrait-sources $(PORTRAIT_SYNTH)/teesta_fpf.v
+	$(MAKE) --no-print-directory $* $(PORTRAIT_CHECK_ARGS)
+
+portrait-check-views: $(PORTRAIT_VIEW_FILES) $(call stamp,scripts/check_views.tcl)
+	mkdir -p $(PORTRAIT_CHECKS)/views
+	$(call check_view,lef,$(PORTRAIT_VIEWS)/teesta_fpf.lef,,$(PORTRAIT_CHECKS)/views)
+	export VIEW_NO_PORT_ARCS=1; $(call check_view,lib,$(PORTRAIT_VIEWS)/teesta_fpf_slow.lib,,$(PORTRAIT_CHECKS)/views)
+	export VIEW_NO_PORT_ARCS=1; $(call check_view,lib,$(PORTRAIT_VIEWS)/teesta_fpf_fast.lib,,$(PORTRAIT_CHECKS)/views)
+	$(call check_view,sdc,$(PORTRAIT_VIEWS)/teesta_fpf_func.sdc,$(PORTRAIT_VIEWS)/teesta_fpf.v,$(PORTRAIT_CHECKS)/views)
+	$(call check_view,sdc,$(PORTRAIT_VIEWS)/teesta_fpf_shift.sdc,$(PORTRAIT_VIEWS)/teesta_fpf.v,$(PORTRAIT_CHECKS)/views)
+	@echo "views of 1.6: all load cleanly, with no arc from an input port to an output port"
+
+# Approved list at every stage that the flow saves, and the SLVT share at the
+# specification's 28% on the final layout, with the spare cells counted apart
+PORTRAIT_STAGES := 2_grid 3_scan 3_gates 4_place 5_cts 6_route 7_final 8_eco
+portrait-check-vt: $(PORTRAIT_FLOW)/8_eco.odb $(KIT)/approved_cells.txt
+	python3 scripts/check_cell_list.py $(PORTRAIT_SYNTH)/teesta_fpf.v --macro $(MACRO) > /dev/null
+	for stage in $(PORTRAIT_STAGES); do \
+	    python3 scripts/check_cell_list.py $(PORTRAIT_FLOW)/$$stage.def --macro $(MACRO) --spares '$(PORTRAIT_SPARES)' \
+	        > $(PORTRAIT_FLOW)/$$stage.cells.txt || { cat $(PORTRAIT_FLOW)/$$stage.cells.txt; exit 1; }; \
+	    echo "$$stage: $$(head -1 $(PORTRAIT_FLOW)/$$stage.cells.txt)"; \
+	done
+	python3 scripts/check_cell_list.py $(PORTRAIT_FLOW)/8_eco.def --macro $(MACRO) --slvt-max 28 \
+	    --spares '$(PORTRAIT_SPARES)'
+
+# Closure report of 1.6 on sign-off's extraction, and the depth inputs'
+# setup slack held to 150 ps there
+PORTRAIT_CLOSURE := $(PORTRAIT_CHECKS)/closure/signoff
+portrait-closure-report: $(PORTRAIT_FLOW)/8_eco.odb
+	test -s build/signoff/teesta_fpf_1_6/parasitics/SS.spef \
+	    && test build/signoff/teesta_fpf_1_6/parasitics/SS.spef -nt $(PORTRAIT_FLOW)/8_eco.odb \
+	    || signoff run signoff/teesta_fpf_1_6.toml --only parasitics --out build/signoff/teesta_fpf_1_6
+	$(MAKE) --no-print-directory closure-report FLOW=$(PORTRAIT_FLOW) CHECKS=$(PORTRAIT_CHECKS) \
+	    CLOSURE_NAME=teesta_fpf_1_6 CLOSURE_PARASITICS=signoff CLOSURE_SDC_FOLDER=constraints
+
+portrait-check-depth: $(call stamp,scripts/depth_input_check.py)
+	test -s $(PORTRAIT_CLOSURE)/paths_slow_func.tsv && test $(PORTRAIT_CLOSURE)/paths_slow_func.tsv -nt $(PORTRAIT_FLOW)/8_eco.odb \
+	    || $(MAKE) --no-print-directory portrait-closure-report
+	python3 scripts/depth_input_check.py --report $(PORTRAIT_CLOSURE)
+
+# Clock arrival and the worst slack of each port class, printed for the chip
+# and bounded by nothing beyond sign-off's own checks
+portrait-closure-summary:
+	test -s $(PORTRAIT_CLOSURE)/clock_tree_typical.tsv && test $(PORTRAIT_CLOSURE)/clock_tree_typical.tsv -nt $(PORTRAIT_FLOW)/8_eco.odb \
+	    || $(MAKE) --no-print-directory portrait-closure-report
+	for file in $(PORTRAIT_CLOSURE)/clock_tree_*.txt $(PORTRAIT_CLOSURE)/paths_*.txt; do cat $$file; echo; done
+
+# Sign-off of 1.6 whole, then every project check of 1.6
+PORTRAIT_SIGNOFF_CHECKS := portrait-check-vt portrait-check-floorplan portrait-check-spares portrait-check-views \
+                           portrait-check-scan-check portrait-check-equiv portrait-check-idle-power \
+                           portrait-check-xcheck portrait-check-depth portrait-check-clock-slew portrait-check-fifo \
+                           portrait-change-layout-check portrait-change-equiv portrait-closure-summary
+
+portrait-signoff: $(PORTRAIT_FLOW)/8_eco.gds $(PORTRAIT_VIEW_FILES) portrait-sources
+	mkdir -p $(PORTRAIT_CHECKS)
+	rm -f $(PORTRAIT_CHECKS)/signoff.failed
+	signoff run signoff/teesta_fpf_1_6.toml $(SIGNOFF_FLAGS) > $(PORTRAIT_CHECKS)/signoff.log 2>&1; \
+	    status=$$?; verdict=$$(tail -1 $(PORTRAIT_CHECKS)/signoff.log); \
+	    echo "signoff 1.6: $$verdict"; \
+	    case "$$status $$verdict" in "0 SIGNOFF PASS "*) ;; *) echo signoff >> $(PORTRAIT_CHECKS)/signoff.failed ;; esac
+	@for check in $(PORTRAIT_SIGNOFF_CHECKS); do \
+	    start=$$(date +%s); \
+	    $(MAKE) --no-print-directory $$check > $(PORTRAIT_CHECKS)/$$check.log 2>&1 || echo $$check >> $(PORTRAIT_CHECKS)/signoff.failed; \
+	    echo "$$check: $$(tail -1 $(PORTRAIT_CHECKS)/$$check.log) ($$(( $$(date +%s) - start )) s)"; \
+	done
+	@if [ -s $(PORTRAIT_CHECKS)/signoff.failed ]; then echo "FAILED 1.6: $$(tr '\n' ' ' < $(PORTRAIT_CHECKS)/signoff.failed)"; exit 1; fi
+
+# Sign-off of 1.6 whole with its own checks and the change-stage test, and
+# the lock and the rebuilt views of 1.0 to 1.5, which take seconds. The older
+# releases' whole sign-offs are make signoff-older.
+.PHONY: signoff
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory portrait-signoff || status=1; \
+	$(MAKE) --no-print-directory views eco-views recovery-views power-views grade-views metal-views || status=1; \
+	for config in teesta_fpf teesta_fpf_eco teesta_fpf_1_2 teesta_fpf_1_3 teesta_fpf_1_4 teesta_fpf_1_5; do \
+	    signoff run signoff/$$config.toml --only rebuilt,lock --out build/signoff/$${config}_rebuilt \
+	        > build/signoff/$${config}_rebuilt.log 2>&1; \
+	    echo "$$config rebuilt,lock: $$(tail -1 build/signoff/$${config}_rebuilt.log)"; \
+	    tail -1 build/signoff/$${config}_rebuilt.log | grep -q '^SIGNOFF PARTIAL' \
+	        && ! grep -q '^FAIL' build/signoff/$${config}_rebuilt.log || status=1; \
+	done; \
+	exit $$status
+
 include portrait/bench.mk
+include portrait/checks.mk
