@@ -202,7 +202,8 @@ portrait-closure-summary:
 PORTRAIT_SIGNOFF_CHECKS := portrait-check-vt portrait-check-floorplan portrait-check-spares portrait-check-views \
                            portrait-check-scan-check portrait-check-equiv portrait-check-idle-power \
                            portrait-check-xcheck portrait-check-depth portrait-check-clock-slew portrait-check-fifo \
-                           portrait-change-layout-check portrait-change-equiv portrait-closure-summary
+                           portrait-change-layout-check portrait-change-equiv portrait-change-equiv-fails \
+                           portrait-closure-summary
 
 portrait-signoff: $(PORTRAIT_FLOW)/8_eco.gds $(PORTRAIT_VIEW_FILES) portrait-sources
 	mkdir -p $(PORTRAIT_CHECKS)
@@ -235,5 +236,19 @@ signoff:
 	done; \
 	exit $$status
 
+# The failing cases of the project's own checks of 1.6
+.PHONY: portrait-check-fails
+portrait-check-fails:
+	mkdir -p $(PORTRAIT_CHECKS)
+	@status=0; \
+	for check in portrait-revision-fails portrait-check-floorplan-fails portrait-check-spares-fails \
+	    portrait-check-clock-slew-fails portrait-check-fifo-fails portrait-change-layout-check-fails \
+	    portrait-change-list-fails; do \
+	    $(MAKE) --no-print-directory $$check > $(PORTRAIT_CHECKS)/$$check.log 2>&1 && echo "$$check: failed as it must" \
+	        || { echo "$$check: FAIL, see $(PORTRAIT_CHECKS)/$$check.log"; status=1; }; \
+	done; \
+	exit $$status
+
 include portrait/bench.mk
 include portrait/checks.mk
+include portrait/change.mk
