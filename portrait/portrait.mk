@@ -252,3 +252,4 @@ portrait-check-fails:
 include portrait/bench.mk
 include portrait/checks.mk
 include portrait/change.mk
+include portrait/proof/proof.mk
