@@ -253,3 +253,12 @@ include portrait/bench.mk
 include portrait/checks.mk
 include portrait/change.mk
 include portrait/proof/proof.mk
+
+# Pictures of 1.6: the routed layout, and the placement with its units and
+# spare clusters
+portrait-picture: $(PORTRAIT_FLOW)/8_eco.odb $(call stamp,scripts/unit_picture.py)
+	mkdir -p $(PORTRAIT_CHECKS)
+	DEF=$(PORTRAIT_FLOW)/8_eco.def PNG=$(PORTRAIT_CHECKS)/routed_1_6.png SHOW_ROUTING=1 RESOLUTION=0.5 \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl
+	convert $(PORTRAIT_CHECKS)/routed_1_6.png -resize 480x -colors 64 runs/routed_1_6.png
+	$(UNIT_PICTURE) --def $(PORTRAIT_FLOW)/8_eco.def --png runs/placed_1_6.png --width 480
