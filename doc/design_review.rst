@@ -29,7 +29,11 @@ kept. Rows 75 to 79 come from a reading of the release 1.4 records, rows
 80 to 85 from a review of the release 1.5 targets, and rows 86 to 91 from
 the review of the 1.5 plan, its change list and its RTL change by a reader
 who had only the requirements, the plan, the records, the change and the
-1.4 netlists, before the layout change was kept. Run names refer to the testbench runs in ``tb/README.rst`` and to the flow runs
+1.4 netlists, before the layout change was kept. Rows 92 and 93 come from a
+reading of the release 1.5 records, and rows 94 to 98 from the review of the
+first plan of release 1.6, an area recovery of 1.5 in an outline 10% smaller,
+which made 1.6 a derivative on a portrait outline at the specification's 63%.
+Run names refer to the testbench runs in ``tb/README.rst`` and to the flow runs
 in ``runs/``.
 
 .. list-table::
@@ -808,3 +812,70 @@ in ``runs/``.
      - minor
      - The 1.5 RTL and bench patches stand in ``eco/``.
      - ``make metal-sources``.
+   * - 92
+     - The unit placement of 1.5 puts the classifier's cells in two groups
+       about 180 um apart (9,576 cells of arithmetic beside the plane fit and
+       376 cells of its last stage beside the output stage), and no record
+       says which nets join them or what they cost.
+     - minor
+     - The 1.6 plan names them (three connections, all of them the merged
+       flag, through a chain of repair buffers) and places the classifier
+       from the data flow, between the plane fit and the output stage.
+     - The 1.6 placement picture by unit and its paragraph in the run record.
+   * - 93
+     - Mutant 94 of the output FIFO's level is called equivalent without a
+       proof (row 79).
+     - minor
+     - A proof that the level never passes 27 on the 1.6 RTL, with the
+       mutant compared against the design under that invariant.
+     - ``make portrait-check-fifo`` and its failing case on a copy with 29
+       credits.
+   * - 94
+     - A die of 33,440 um2 at 1:1.3 leaves a core of about 31,864 um2, on
+       which 1.0's 11,122 um2 of cells and the SRAMs' 11,236 um2 start at
+       70.2% against the specification's 63%. At 63% the cells would have to
+       fall to about 8,838 um2, 20% under 1.0's.
+     - serious
+     - The outline follows the derivative's own synthesis at 63%, and the job
+       became a derivative with another outline.
+     - The floorplan check at 63 +/- 1 on 1.6 (62.98%).
+   * - 95
+     - The outline was to follow from 1.2's placement density of 0.80, which
+       is the placer's target over cells padded by one site a side, not a
+       cell density, and which cost 1.4 about 5.7 ps of hold at FF.
+     - serious
+     - Void with the outline at 63%. The plan derives the placement density
+       from the padded area over the rows left after cuts and taps.
+     - The plan, section Portrait derivative (release 1.6), Placement
+       density.
+   * - 96
+     - The 1.5 change stage accepts only combinational spares on tie nets and
+       its list has no register line, so an ``hclk`` spare flop or a gated
+       spare tree could never be used.
+     - serious
+     - An extended copy of the stage and the list format for 1.6, and a test
+       list that adds an ``hclk`` register behind the opened spare gate.
+     - ``make portrait-change-layout-check``, ``portrait-change-equiv`` and
+       ``portrait-change-equiv-fails``.
+   * - 97
+     - Replacing 1.5's routed checks in CI with early, floorplan, pin, spare
+       and equivalence checks would drop sign-off's slack check, so CI would
+       no longer judge negative slack against ``signoff/pending``, and a flow
+       that fails on slack would block every landing once a miss is listed.
+     - serious
+     - CI keeps sign-off's slack check on the routed 1.6 layout, and the flow
+       does not stop on slack alone.
+     - CI timed by part (the plan, section Portrait derivative, Continuous
+       integration).
+   * - 98
+     - The floorplan check held the core's ratio at 1.30 +/- 0.01, and a core
+       at its edge gives a die outside the locked goal. The spare-cell check
+       took only spare flops on the ungated ``clk``. The planned power goal
+       of 42.21 mW was smaller than the spares' cost without a spare gate.
+     - minor
+     - The 1.6 floorplan check reads the ratio on the die; the spare check
+       takes spare flops on either clock behind their gate; power is reported
+       against 1.3 by cause, without a goal.
+     - ``make portrait-check-floorplan``, ``portrait-check-spares`` and their
+       failing cases; the power split in the run record.
+

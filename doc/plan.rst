@@ -2107,13 +2107,18 @@ and the occlusion stage below. The core clock is the specification's 1.35
 GHz (740.7 ps), and REVISION reads 0x106. It is a new synthesis and a new
 layout: outline, macro places, power grid, pins and clock trees are laid
 out anew for the portrait outline, and it is a hard block of its own, not a
-drop-in for 1.0 to 1.5. Every other limit is that of the 1.35 GHz part, with
-the die's height over its width held from 1.29 to 1.31.
+drop-in for 1.0 to 1.5. The second SoC's slot replaces the outline target of
+1.0 to 1.5 (1.3:1 wide, depth in on the west, depth out on the east, AHB and
+scan on the south): the die is 1.3 times as tall as it is wide, depth enters
+on the north edge and leaves on the south edge, and AHB and scan use the
+west edge. Every other limit is that of the 1.35 GHz part, with the die's
+height over its width held from 1.29 to 1.31.
 
 The RTL is that of 1.5 (1.0 with the patches of 1.1, 1.3, 1.4 and 1.5) with
 one more patch for the REVISION constant. Synthesis runs the released script
 at 740.7 ps. The layout runs the grade's stages with the portrait floorplan,
-a power grid setting and a spare stage of its own.
+a power grid setting and a spare stage of its own, under 1.2's layout
+constraints, which hold the depth inputs 160 ps inside their budget.
 
 Outline
 -------
@@ -2154,17 +2159,17 @@ the grid from there. The table gives where the final layout has each unit.
 ================================ ======== ========== ==================
 Unit                             Cells    Area (um2) Centre (um)
 ================================ ======== ========== ==================
-input buffer                     76       26         (87, 198)
-input stage                      1,013    155        (92, 143)
-back-projection                  180      66         (135, 168 to 210)
-line buffer                      7,334    1,550      (93, 162)
-lane: covariance                 19,660   2,967      (69, 160)
-lane: plane fit                  12,185   1,795      (24, 58)
-lane: classifier                 10,864   1,645      (59, 37)
-lane: cluster and snap           5,473    849        (107, 103)
-ray interpolator                 4,841    853        (138, 60)
-register port                    1,571    303        (80, 64)
-output stage                     3,869    1,026      (98, 28)
+input buffer                     70       25         (88, 207)
+input stage                      1,017    156        (91, 142)
+back-projection                  2,238    335        (139, 189)
+line buffer                      7,328    1,558      (93, 162)
+lane: covariance                 19,994   2,987      (70, 159)
+lane: plane fit                  12,300   1,802      (24, 58)
+lane: classifier                 11,019   1,648      (58, 36)
+lane: cluster and snap           5,442    843        (107, 103)
+ray interpolator                 4,880    852        (139, 61)
+register port                    1,571    292        (81, 64)
+output stage                     3,871    1,030      (98, 27)
 ================================ ======== ========== ==================
 
 The plane fit takes the open west side below the north-west block and the
@@ -2174,9 +2179,15 @@ west, while its last stage (376 cells: the five-deep delay pipes of depth
 and snapped depth, the output depth and class registers and their select)
 stood beside the output stage at the east, about 180 um away. Three
 connections joined the two groups, all of them the merged flag, which
-crossed the die through a chain of repair buffers. In 1.6 the classifier
-is one group: 90% of its cells lie within 52 x 79 um, and its last stage is
-45 um from its centre, beside the output stage.
+crossed the die through a chain of repair buffers. The flag leaves the
+classifier's compare registers as ``_06917_`` and crosses through
+``rebuffer5429`` and ``rebuffer5430`` (nets ``net5429`` and ``net5430``) to
+the output registers, about 198 um away, with +88.7 ps at SS (OpenROAD on
+each layout's own extraction). In 1.6 the
+classifier is one group: 90% of its cells lie within 52 x 79 um, and its
+last stage is 45 um from its centre, beside the output stage. The compare
+registers are about 51 um from the output registers, and the flag path has
++94.9 ps at SS.
 
 SRAM blocks
 -----------
@@ -2205,18 +2216,18 @@ the M5 straps and got no via.
 
 The rows left after the cuts hold 23,376 um2, of which taps take 154 um2.
 The table gives the standard-cell area that each region holds in the final
-layout, fill excluded.
+layout, with fill, taps and decaps left out.
 
 =========================== ============ ============ ========
 Region                      Rows (um2)   Cells (um2)  Density
 =========================== ============ ============ ========
-middle band (x 49.6 to      14,784       7,659        52%
+middle band (x 49.6 to      14,784       8,259        56%
 119.2 um)
-west side below the north-  4,116        2,093        51%
+west side below the north-  4,116        2,199        53%
 west block
-north-west channel          1,659        839          51%
-north-east channel          1,659        845          51%
-south-east channel (grid)   1,102        582          53%
+north-west channel          1,659        960          58%
+north-east channel          1,659        971          59%
+south-east channel (grid)   1,102        631          57%
 =========================== ============ ============ ========
 
 Placement density
@@ -2261,13 +2272,19 @@ M1 carries the followpins, and straps run on M5 (0.12 um at 2.7 um), M6
 and 10.8 um. Each macro has its own M5 straps at 2.88 um, joined to its M4
 supply stripes and to the core grid's M6. Signals use M2 to M7.
 
+The drops of the block and of the SoC's grid above its M9 pins add, so the
+block takes at most 1% of the specification's 3% on each rail and leaves 2%
+to the SoC. Sign-off measures the block with ideal supplies at its M9 pins
+and holds it to the whole 3%, so the 1% share is read from its figure
+(0.58% on VDD and 0.49% on VSS on the final layout).
+
 In the portrait floorplan the ray interpolator crowds the grid block's
 channel, and the channel's rows end up to 5 um from the last M5 strap at
-5.4 um. The placed estimate, with each SRAM at its Liberty power plus 1.5
-mW, read 5.9% on VDD and 4.7% on VSS at the channel's west end. With M5 at
-2.7 um it reads 2.9% and 2.3%. The estimate in 1.0 read about twice what
-sign-off measured on the final layout. Sign-off's figure is in the run
-record.
+5.4 um. The layout tool's placed estimate, with each SRAM at its Liberty
+power plus 1.5 mW and no workload activity, read 5.9% on VDD and 4.7% on
+VSS at the channel's west end. With M5 at 2.7 um it reads 2.9% and 2.3%.
+That estimate is only used to compare floorplans. It has read several
+times sign-off's figure on every layout so far.
 
 Clock trees
 -----------
@@ -2277,26 +2294,34 @@ in the 1.5 order. The core clock's root gates and the registers that drive
 their enables are held in a box at the die centre, as in 1.0, so every gated
 branch starts from one short trunk. The tree uses LVT buffers from BUFx4 to
 BUFx16f with a BUFx24 root, and each macro stays behind its own clock gate.
-``hclk`` serves only the register port and its spare flops. The trial's tree
-has 289 to 308 ps of insertion on ``clk`` (skew 18.7 ps, 37.4 ps largest
-slew at a register) and 139 to 148 ps on ``hclk`` at SS, in the layout
-tool's estimate. The project's clock-tree slew check reads every pin of both
-trees at both corners and modes on the final layout.
+``hclk`` serves only the register port and its spare flops. On sign-off's
+extraction the final tree has a mean arrival at the registers of 282.4 ps on
+``clk`` and 129.6 ps on ``hclk`` at SS (175.8 and 80.5 ps at FF). The
+project's clock-tree slew check reads every pin of both trees at both
+corners and modes on the final layout, against 74 ps (a tenth of the core
+period). The worst is 66.1 ps at SS.
 
 Depth inputs
 ------------
 
 The depth inputs arrive 270 ps after the clock and need at least 150 ps of
-setup slack at SS. Their pins are in the middle of the north edge, and the
-input buffer's registers stand about 20 um below them, so the path is a
-pin, a port buffer and a short wire into the beat register, as in 1.1.
-The depth-input check reads the slack on sign-off's extraction.
+setup slack at SS. Their pins are in the middle of the north edge, with the
+input buffer's data registers below them. The worst path is not a data bit
+but ``s_axis_tvalid`` into the buffer's ready register, through seven to
+nine cells of the acceptance logic, and that register is placed beside the
+input stage, about 80 um below the pins. The first trial's layout took
+1.0's layout constraints, which time the depth inputs at their bare 270 ps,
+and gave +119.0 ps there on sign-off's extraction. The 1.6 layout takes
+1.2's constraints instead, which raise the depth inputs' input delay by 160
+ps for every repair of the layout (150 ps and 10 ps for the difference
+between the layout tool's extraction and sign-off's), as 1.2 and 1.4 did.
+The depth-input check then reads +189.9 ps on sign-off's extraction.
 
 Wire length
 -----------
 
-The global router gives 668.0 mm for the trial's routed layout, against
-649.6 mm for 1.3. The difference is the 1.4 RTL change, the 824 spare cells
+The global router gives 663.5 mm for the final layout, against 649.6 mm for
+1.3. The difference is the 1.4 RTL change, the 824 spare cells
 and their tie nets, and the longer trunk from the west clock pin.
 
 Spare cells
@@ -2305,17 +2330,22 @@ Spare cells
 About 1% of the placed standard cells are spares, in the mix of 1.4, in
 52 clusters on a 25 um grid: 140 INVx2, 52 BUFx2, 104 NAND2, 104 NOR2, 52
 AOI21, 52 OAI21, 36 AOI22, 36 OAI22, 52 XOR2 and 88 SDFHx1, with a tie-low
-and a tie-high cell in each cluster. 824 cells in all, 1.04% of the 78,968
-placed standard cells. The three clusters nearest the register port take
+and a tie-high cell in each cluster, and the two spare clock gates with
+their ties below. 824 cells in all, 1.04% of the 78,968 standard cells that
+are placed when the spares go in (0.96% of the final 85,602). The three clusters nearest the register port take
 their flops on ``hclk`` (5 flops) and the rest on ``clk`` (83 flops).
 
 Each clock's spare flops hang behind a spare clock gate (ICGx1) whose enable
 and test enable are tied low, so the gated trees hold still until a metal
 change opens a gate. That saves the spare flops' clock power, about 0.4 mW
-in 1.4. Sign-off's timing cannot evaluate a gate's output from a tied
-enable, so it still times those flops as clocked and no endpoint drops out.
-The spare flops stay out of the scan chains, with their scan and data inputs
-tied low, so the closed gate changes nothing in shift or capture.
+in 1.4. The spare flops stay out of the scan chains, with their scan and
+data inputs tied low, so the closed gate changes nothing in shift or
+capture. The timers see the tied enable: the layout tool's timer and
+OpenROAD's find no clock edge behind the closed gates, and sign-off's
+timing lists no spare flop pin among its endpoints. No data path ends at a
+spare flop, whose inputs are tied, so no check is lost, but the gated
+branches are not timed until a change opens them. The change's own
+sign-off then times them.
 
 A later change opens a gate by moving its enable off the tie net, and it
 uses a flop by moving its data input, while the clock pin stays on the gated
@@ -2323,9 +2353,9 @@ net. The change stage of 1.5 handles only combinational spares, so an
 extended copy of it serves 1.6, with a register line in the change list.
 A test list adds one ``hclk`` register on a spare flop behind the opened
 gate. ``make signoff`` applies it to a copy of the final database, runs
-sign-off's layout check on the result and proves that layout against the
-netlist that the list gives. The same list with the enable left tied must
-fail that proof.
+sign-off's routing, LVS, slack and clock checks on the result, which time
+the opened branch, and proves that layout against the netlist that the
+list gives. The same list with the enable left tied must fail that proof.
 
 Trials
 ------
@@ -2367,11 +2397,14 @@ Timing plan
 
 The lane's arithmetic is that of 1.4, which closed at 689.6 ps, so at 740.7
 ps it has about 50 ps to spare and the floorplan mainly sets the wire
-between units. Every SRAM read is captured in a register in the SRAM's
-channel, so a read crosses no more than the channel. The window registers
-then feed the covariance from the line buffer's centre at (93, 162), next to
-the covariance at (69, 160), and the grid reads reach the ray interpolator's
-column FIFO inside the south-east block. Hold is repaired at FF with
+between units. Most SRAM reads are captured in registers in the SRAM's
+channel. The exception is the lowest pair of the north-east block (row set
+2, banks 2 and 3), whose channel takes most of the ray interpolator's queue
+registers, so that 82 of its 128 capture registers stand in the middle band
+below the block. Their reads still have at least +415 ps. The window
+registers feed the covariance from the line buffer's centre at (93, 162),
+next to the covariance at (70, 159), and the grid reads reach the ray
+interpolator's column FIFO inside the south-east block. Hold is repaired at FF with
 whole-drive buffers, with 10 ps of margin after the tree and 3 ps on the
 global routes, as in 1.0.
 
@@ -2408,10 +2441,11 @@ the lock and rebuilt checks of the six older configurations.
 Hazards
 -------
 
-- The west clock pin is about 150 um from the root box at the die centre,
-  which lengthens the core clock's insertion against 1.0's south-centre
-  pin. Internal paths do not see it, but the port budgets do: a later launch
-  takes from the output paths and a later capture helps the inputs.
+- The port budgets count from the mean clock arrival at the registers, so
+  the longer insertion from the west clock pin cancels out at the ports.
+  What costs a port path is its register's skew against that mean. On the
+  first trial the input buffer's ready register was clocked 42.7 ps before
+  the reference, which took that much from the depth inputs' margin.
 - The ray interpolator packs into the grid block's channel, where the drop
   is highest. Its rows are the first place to look when the drop moves.
 - A spare flop that a change brings into use stands outside the chains, as

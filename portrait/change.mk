@@ -77,16 +77,17 @@ portrait-change-test: $(PORTRAIT_CHANGE)/8_eco.gds $(PORTRAIT_CHANGE)/checks/net
 	@cat $(PORTRAIT_CHANGE)/reports/8_eco/checks.txt
 
 # Shorts and opens: the router's checker and the wire trace on the database
-# (routing), and the trace of the GDS against it (lvs). Only their PASS
-# lines pass, since a check that cannot run prints none.
+# (routing), and the trace of the GDS against it (lvs). Slack and clocks time
+# the opened spare branch, which the closed gate keeps out of 1.6's own
+# timing. Only their PASS lines pass, since a check that cannot run prints
+# none.
 PORTRAIT_CHANGE_SIGNOFF := build/signoff/portrait_change
 portrait-change-layout-check: $(PORTRAIT_CHANGE)/8_eco.gds
-	signoff run signoff/teesta_fpf_1_6_change.toml -j $(CHECK_THREADS) --only routing,lvs \
+	signoff run signoff/teesta_fpf_1_6_change.toml -j $(CHECK_THREADS) --only routing,lvs,parasitics,slack,clocks \
 	    --out $(PORTRAIT_CHANGE_SIGNOFF) > $(PORTRAIT_CHANGE)/signoff.log 2>&1; \
 	    grep -E '^(PASS|FAIL|N/A|ERROR|SIGNOFF)' $(PORTRAIT_CHANGE)/signoff.log
 	! grep -qE '^(FAIL|ERROR)' $(PORTRAIT_CHANGE)/signoff.log
-	grep -qE '^PASS +routing ' $(PORTRAIT_CHANGE)/signoff.log
-	grep -qE '^PASS +lvs ' $(PORTRAIT_CHANGE)/signoff.log
+	for check in routing lvs slack clocks; do grep -qE "^PASS +$$check " $(PORTRAIT_CHANGE)/signoff.log || exit 1; done
 
 # A copy of the test layout whose probe flop lists its D pin on the cluster's
 # tie net, with every wire as routed, must fail both on that pin.

@@ -66,10 +66,12 @@ set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend macros $inst }
 }
+# The specification's 63% stands here, apart from the floorplan's setting.
+set utilisation_wanted 63.0
 set starting [expr {100.0 * ($cell_area + [llength $macros] * $macro_budget_area) / ($core_width * $core_height)}]
-verdict [expr {$cell_area > 0 && [llength $unknown] == 0 && abs($starting - 100 * $utilisation) <= 1.0}] \
+verdict [expr {$cell_area > 0 && [llength $unknown] == 0 && abs($starting - $utilisation_wanted) <= 1.0}] \
     [format "starting utilisation %.1f%% (%.0f%% +- 1 wanted), from %.1f um2 of cells and %d SRAMs%s" \
-        $starting [expr {100 * $utilisation}] $cell_area [llength $macros] \
+        $starting $utilisation_wanted $cell_area [llength $macros] \
         [expr {[llength $unknown] ? ", [llength $unknown] cells of unknown masters" : ""}]]
 
 # SRAMs: count, orientation, fixed
