@@ -33,7 +33,10 @@ who had only the requirements, the plan, the records, the change and the
 reading of the release 1.5 records, and rows 94 to 98 from the review of the
 first plan of release 1.6, an area recovery of 1.5 in an outline 10% smaller,
 which made 1.6 a derivative on a portrait outline at the specification's 63%.
-Run names refer to the testbench runs in ``tb/README.rst`` and to the flow runs
+Rows 99 to 107 come from the review of the 1.6 plan by a reader who had the
+requirements, the plan, the records and the trial layouts, and who worked
+the outline, SRAM blocks, pins, grid, depth inputs, reads, hold, spare
+gates, change test, classifier and CI through it. Run names refer to the testbench runs in ``tb/README.rst`` and to the flow runs
 in ``runs/``.
 
 .. list-table::
@@ -878,4 +881,79 @@ in ``runs/``.
        against 1.3 by cause, without a goal.
      - ``make portrait-check-floorplan``, ``portrait-check-spares`` and their
        failing cases; the power split in the run record.
+   * - 99
+     - On the first trial layout ``s_axis_tvalid`` into the input buffer's
+       ready register had +116.5 ps at func SS, 33.5 ps short of 150 ps. The
+       flow took 1.0's layout constraints, which lost the 160 ps hold-in of
+       1.2 and 1.4 (row 41), and the plan called the path a pin, a buffer
+       and a short wire where it is nine cells deep.
+     - serious
+     - The 1.6 layout takes 1.2's constraints (+189.9 ps on sign-off's
+       extraction), and the plan gives the path and the hold-in.
+     - ``make portrait-check-depth`` in ``make signoff``; the run record.
+   * - 100
+     - The hazard of the west clock pin was argued from the insertion, which
+       cancels at the ports because the budgets count from the mean
+       arrival. What costs is a port register's skew against the reference:
+       on the first trial the ready register was clocked 42.7 ps early.
+     - minor
+     - Hazard rewritten; the depth-input check bounds the result.
+     - ``make portrait-check-depth``.
+   * - 101
+     - The drop limit was not shared with the SoC's grid, whose drop adds to
+       the block's. The placed estimate of 2.91% would leave the SoC 0.09%.
+     - serious
+     - The plan gives the block 1% of the 3% on each rail and the SoC 2%,
+       read from sign-off's figure (0.58% and 0.49%); the integration notes
+       give the SoC its share. Sign-off refuses a tighter limit in the 1.6
+       configuration beside the included one, so the share is not a
+       sign-off limit.
+     - Sign-off's IR check; integration notes, section Release 1.6.
+   * - 102
+     - The plan said that sign-off times the spare flops behind a tied gate
+       as clocked. OpenROAD finds the gates' outputs at logic 0 and no clock
+       edge at any of the 88 spare flops, and the change test timed nothing.
+     - minor
+     - Text corrected to what the timers show. The change test's sign-off
+       runs its slack and clock checks, which time the opened branch.
+     - ``make portrait-change-layout-check``.
+   * - 103
+     - The floorplan check took the 63% from the flow's own setting, so a
+       setting of 0.60 would have moved the floorplan and the check
+       together.
+     - minor
+     - The check holds the specification's 63% itself. Sites and rows stay
+       rounded to the nearest whole number, which gives 62.98%.
+     - ``make portrait-check-floorplan``.
+   * - 104
+     - The region densities in the plan came from the placed trial and were
+       below even its placed areas (middle band 52% against 55.8% in the
+       final layout).
+     - minor
+     - The table is taken from the final layout, with fill, taps and decaps
+       left out.
+     - The plan, section Portrait derivative, SRAM blocks.
+   * - 105
+     - Not every SRAM read is captured in its channel: 82 of the 128 capture
+       registers of row set 2, banks 2 and 3, stand outside their channel,
+       which the ray interpolator's queue registers fill.
+     - minor
+     - Text corrected. The reads keep at least +415 ps at SS.
+     - The plan, section Portrait derivative, Timing plan.
+   * - 106
+     - The integration notes had no section on 1.6, though the
+       specification points to one, and the plan's clock figures were the
+       trial tree's estimate.
+     - minor
+     - Integration notes, section Release 1.6, with pins, supply pins,
+       arrival by clock and corner, port classes, scan chains and the spare
+       map; the plan's clock figures from the final closure report.
+     - The release run.
+   * - 107
+     - The pin sides and the outline conflict with the requirements' outline
+       target (input west, output east, AHB and scan south, 1.3:1 wide), and
+       the plan did not say that the second SoC's slot replaces it.
+     - minor
+     - Stated in the plan and in the integration notes.
+     - ``make portrait-check-floorplan`` on the 1.6 sides.
 
