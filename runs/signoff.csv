@@ -91,6 +91,24 @@ teesta_fpf_1_5,setup_slack_ns,0.011925
 teesta_fpf_1_5,synth_cells,73646
 teesta_fpf_1_5,timed_endpoints,57546
 teesta_fpf_1_5,wire_length_um,530034
+teesta_fpf_1_6,bench_frame_cycles,308364
+teesta_fpf_1_6,bench_lanes,1
+teesta_fpf_1_6,bench_latency_max,31
+teesta_fpf_1_6,cell_area_um2,13050.6
+teesta_fpf_1_6,core_area_um2,35395.3
+teesta_fpf_1_6,die_area_um2,37054.2
+teesta_fpf_1_6,die_aspect,1.30038
+teesta_fpf_1_6,excepted_endpoints,1542
+teesta_fpf_1_6,exceptions,16
+teesta_fpf_1_6,frame_lane_cycles,308364
+teesta_fpf_1_6,hold_slack_ns,0.00889
+teesta_fpf_1_6,max_delays_ns,7.5
+teesta_fpf_1_6,period_ns,0.7407
+teesta_fpf_1_6,power_mw,80.2802
+teesta_fpf_1_6,setup_slack_ns,0.02056
+teesta_fpf_1_6,synth_cells,75859
+teesta_fpf_1_6,timed_endpoints,57546
+teesta_fpf_1_6,wire_length_um,509232
 teesta_fpf_eco,bench_frame_cycles,308364
 teesta_fpf_eco,bench_lanes,1
 teesta_fpf_eco,bench_latency_max,31
