@@ -835,6 +835,14 @@ floorplan rules. ``bad_spares.def`` with ``bad_spares.v`` and
 1.45 GHz grade, with its pins and a load inverter, that breaks six spare-cell
 rules: an SLVT flop that is also in a chain, an open input, a flop on
 ``hclk``, an output with a load, and a grid cell without spares.
+
+``portrait_change/change_list.txt`` is a metal-only change written by hand
+for the 1.6 layout: it adds one ``hclk`` register that loads bit 0 of the AHB
+write data on every register write, on a spare flop behind the opened
+``hclk`` spare gate. ``make signoff`` applies it to a copy of the 1.6 final
+database and proves the result against the netlist that the list gives. Its
+net names are those of the 1.6 final layout, so a new 1.6 layout needs the
+list renewed.
 """
 
 CASES = [
