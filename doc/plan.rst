@@ -2413,24 +2413,27 @@ Continuous integration
 
 CI keeps 1.6's function checks and its flow through detailed routing, with
 sign-off's early check of the placed layout, the floorplan, pin and spare
-checks, sign-off's slack check of the routed layout (which judges negative
-slack against ``signoff/pending``; the flow itself does not stop on slack)
-and the equivalence of the routed netlist with the RTL. These replace 1.5's
-routed checks. The estimate comes from the trials and from 1.5's CI.
+checks with their failing cases, sign-off's slack check of the routed layout
+(which judges negative slack against ``signoff/pending``; the flow itself
+does not stop on slack) and the equivalence of the routed netlist with the
+RTL. These replace 1.5's routed checks. The minutes come from CI alone in a
+fresh clone with an empty home folder at commit f47d630, which passed in
+12.7 minutes. Before the work the plan estimated about 20.
 
 =================================================== ========
 Part                                                Minutes
 =================================================== ========
-function: lock, design, bench, coverage, mutants    8.3
-flow: reference model check                         1.2
-flow: cell list and failing cases of the checks     1.0
-flow: synthesis, floorplan to placement             1.5
-flow: sign-off's early check of the placed layout   4.5
-flow: floorplan, pin, cell and spare checks         1.0
-flow: clock tree, routing, fill, ECO, GDS           3.5
-flow: sign-off's slack check of the routed layout   6.0
-flow: equivalence of the routed layout              1.5
-flow part in all                                    about 20
+function: lock, design, bench, coverage, mutants    3.7
+flow: reference model check                         0.7
+flow: cell list, spare failing case, synthesis,     1.0
+floorplan to placement with spare cells
+flow: sign-off's early check of the placed layout   2.7
+flow: clock tree, routing, fill, ECO, GDS           1.7
+flow: abstract, floorplan and pin check and its     2.4
+failing cases, spare check and its failing case
+flow: sign-off's slack check of the routed layout   3.5
+flow: equivalence of the routed layout              0.6
+CI in all (the flow part, the longer)               12.7
 =================================================== ========
 
 The two parts run side by side at eight threads each. ``make`` and ``make
