@@ -12,6 +12,201 @@ needs beyond it. Unless a table says otherwise, the figures come from the
 release run at commit 0eb55f4, recorded in the run record Release 1.0,
 whose layout is the one that passed sign-off at 8ba4fbc.
 
+Release 1.6
+===========
+
+Release 1.6 is a derivative of 1.5 for a second SoC, where the block sits
+in a slot taller than it is wide with the depth engine above it and the
+occlusion stage below (the plan, section Portrait derivative (release
+1.6)). It is a hard block of its own and not a drop-in for 1.0 to 1.5: the
+outline, pins, supply pins, clock trees and scan chains are new. The function
+is that of 1.5 at the specification's 1.35 GHz, and REVISION at 0x024 reads
+0x00000106 (major 1, minor 6). Every register, port and timing figure of the
+interface specification is that of 1.5. The figures in this section come
+from sign-off's whole run of 1.6 at commit 3d703e1 in the working build,
+and those marked closure report from the 1.6 closure report on sign-off's own
+extraction.
+
+Outline and pins
+----------------
+
+The die is 168.804 x 219.510 um (37,054 um2, 1.3004 times as tall as wide),
+with the core 2.16 um inside each edge. Signal pins are 0.024 x 0.084 um
+shapes on the die edge, four tracks (0.192 um) apart, on M5 on the north and
+south edges and on M4 on the west edge. The east edge has none. Positions are
+along the edge from the die's origin (x on the north and south edges, y on
+the west edge).
+
+========================================= ====== ===== ===================
+Pins                                      Edge   Layer Span (um)
+========================================= ====== ===== ===================
+depth in, ``s_axis_*`` (68)               north  M5    77.964 to 90.828
+depth out, ``m_axis_*`` (76)              south  M5    77.196 to 91.596
+AHB, ``ahb_*`` (86, ``ahb_htrans[0]``     west   M4    37.932 to 57.708
+not read by the block)
+``clk``                                   west   M4    36.588
+``rst_n``                                 west   M4    37.740
+``hclk``                                  west   M4    48.300
+``hresetn``                               west   M4    53.292
+``scan_en``                               west   M4    54.636
+``scan_in`` (17)                          west   M4    33.900 to 57.516
+``scan_out`` (17)                         west   M4    34.284 to 37.548
+========================================= ====== ===== ===================
+
+Each group keeps the order of 1.5, turned with the block a quarter
+clockwise. The 1.5 west edge by rising y is the north edge by rising x, the
+1.5 east edge by rising y is the south edge by rising x, and the 1.5 south
+edge by rising x is the west edge from north to south. A chip that routed
+to 1.5 keeps its bus order on each edge. The LEF gives every pin, and ``make
+portrait-check-floorplan`` reads the sides and order from it.
+
+The supply pins are 15 VDD and 15 VSS straps on M9, 1.6 um wide at a pitch
+of 10.8 um (VDD from x = 9.46 to 160.66 um, VSS from x = 4.06 to 155.26 um),
+each running from y = 2.151 to 217.359 um. The M8 straps below them run
+across at the same pitch. Sign-off's static drop is 0.58% on VDD and
+0.49% on VSS with ideal supplies at the M9 pins and each SRAM at its
+Liberty power plus 1.5 mW. The block takes at most 1% of the 3% on each
+rail, so the SoC's grid from its bumps to the block's M9 pins has 2%:
+
+====== ======== ===================== ======================
+Rail   Allowed  Block, at ideal pins  Left for the chip grid
+====== ======== ===================== ======================
+VDD    3%       0.58% (4.1 mV)        2.42% (16.9 mV)
+VSS    3%       0.49% (3.4 mV)        2.51% (17.6 mV)
+====== ======== ===================== ======================
+
+The block's budget of 1% leaves the chip's grid at least 2% (14 mV) on
+each rail.
+
+Clocks and port budgets
+-----------------------
+
+The clock ports are on the west edge, so the core clock's trunk runs about
+150 um to the root gates at the die centre and its insertion is longer than
+1.5's. A chip balances its tree to the block's mean arrival at the
+registers (closure report):
+
+========= ======= ========== ===========
+Clock     Corner  Registers  Port regs
+========= ======= ========== ===========
+``clk``   SS      282.4 ps   285.7 ps
+``clk``   TT      214.1 ps   217.6 ps
+``clk``   FF      175.8 ps   179.1 ps
+``hclk``  SS      129.6 ps   129.6 ps
+``hclk``  TT      98.1 ps    98.1 ps
+``hclk``  FF      80.5 ps    80.6 ps
+========= ======= ========== ===========
+
+The port budgets are the specification's (270 ps in and 300 ps out on the
+streams, 1.25 ns on AHB, 3 ns on scan in shift), from the mean arrival.
+Each port class's worst slack at ``func`` (closure report):
+
+========================== ========
+Class and check            1.6 (ps)
+========================== ========
+depth inputs, setup at SS  189.9
+depth inputs, hold at FF   20.3
+other inputs, setup at SS  47.4
+other inputs, hold at FF   10.1
+outputs, setup at SS       96.5
+outputs, hold at FF        43.9
+========================== ========
+
+The depth inputs keep at least 150 ps of setup at SS inside their 270 ps, as
+1.1 gave the chip (``make portrait-check-depth``). The other inputs' worst
+setup is ``m_axis_tready`` into the output stage's head flags, and the
+outputs' worst setup is ``m_axis_tvalid``. Setup at SS is +20.6 ps and hold
++8.9 ps (func and shift at FF), at sign-off. The timing models have no arc from an input port to an
+output port.
+
+Scan
+----
+
+The chains are stitched anew by location. Chains 0 to 15 are on ``clk``
+(836 flops each, 835 in chains 4 and 12) and chain 16 on ``hclk`` (325
+flops). Chains 4, 12 and 16 are delivered inverted at ``scan_out``, the
+others as shifted (``make portrait-check-scan-check``). The 88 spare flops
+are outside every chain.
+
+Spare cells
+-----------
+
+The layout holds 824 spare cells, 0.96% of its 85,602 standard cells, in 52
+clusters on a 25 um grid, in the mix of 1.4 (140 INVx2, 52 BUFx2, 104 NAND2,
+104 NOR2, 52 AOI21, 52 OAI21, 36 AOI22, 36 OAI22, 52 XOR2, 88 SDFHx1, and a
+tie-low and a tie-high cell in each cluster). The three clusters nearest the
+register port hold 5 spare flops on ``hclk``, the others 83 on ``clk``.
+Each clock's spare flops hang behind a spare clock gate, ``spare_gate_clk``
+at (77, 117) um and ``spare_gate_hclk`` at (80, 59) um, whose enable and
+test enable are tied low. The gated trees hold still, so the spare flops
+draw no clock power until a metal change opens a gate (about 0.4 mW saved
+against 1.4's arrangement), and sign-off still times them as clocked.
+
+Cluster centres in um, from the south-west die corner, with D for a dense
+cluster, p for a plain one and H for one whose flops are on ``hclk``:
+
+::
+
+   north                       D( 64,210) D( 90,209) p(114,209) D(139,209)
+          D( 20,190) D( 31,190) D( 64,190) D( 89,190) p(114,190) D(139,190)
+          D( 20,165) D( 30,165) D( 64,165) D( 89,165) p(115,164) D(139,165)
+          p( 21,140) p( 30,139) D( 64,140) D( 89,140) D(115,140) p(140,140)
+          D( 20,115) D( 31,114) D( 64,115) D( 89,115) D(114,115) p(139,114)
+          D( 14, 88) D( 39, 88) D( 64, 90) p( 89, 90) D(114, 90) p(139, 90)
+          D( 14, 64) D( 39, 65) H( 64, 65) H( 89, 65) D(114, 65) p(139, 64)
+          D( 14, 39) D( 39, 39) D( 64, 40) H( 89, 40) p(114, 40) p(139, 39)
+   south  D( 14, 15) D( 40, 15) D( 64, 15) p( 89, 15) p(115, 15) p(140, 14)
+
+A metal change opens a spare gate by moving its enable off the tie net, and
+uses a spare flop by moving its data input, while the flop's clock pin stays
+on the gated net. ``make portrait-change-test`` applies a test change of
+that kind (one ``hclk`` register loaded from the write data) to a copy of
+the final database and proves it against its netlist.
+
+How 1.6 differs for a chip
+--------------------------
+
+========================= ======================== ============================
+Item                      1.3 and 1.5              1.6
+========================= ======================== ============================
+outline                   219.132 x 169.560 um,    168.804 x 219.510 um,
+                          wider than tall          taller than wide
+depth in, depth out       west, east edges         north, south edges
+AHB, scan, clocks, resets south edge               west edge
+supply straps on M9       vertical, across the     vertical, along the height
+                          height of 169.56 um      of 219.51 um
+core clock                1.35 GHz (1.3), 1.45     1.35 GHz
+                          GHz (1.5)
+mean ``clk`` arrival, SS  240.7 ps (1.3), 236.8    282.4 ps
+                          ps (1.5)
+REVISION                  0 (1.3), 0x105 (1.5)     0x106
+spare cells               none (1.3), 815 left     824, with gated spare
+                          on ``clk`` (1.5)         flops on both clocks
+========================= ======================== ============================
+
+The stream behaviour, the register map apart from REVISION, the latency of
+31 cycles, the reset lengths and the port budgets are those of 1.3 and 1.5.
+
+Power
+-----
+
+The block draws 80.28 mW at the workload, 43.50 mW of it in the standard
+cells and 36.78 mW in the SRAMs (each at its Liberty power plus 1.5 mW),
+against 78.57, 41.79 and 36.78 mW for 1.3. In idle it draws 2.73 mW, 5.9% of
+the standard cells' 46.54 mW under the workload on the idle check's own
+window (the release checkout's ``make signoff``). The spare flops draw no
+clock power behind their closed gates.
+
+Views
+-----
+
+``make portrait-views`` writes the hand-off views of 1.6 to
+``build/portrait/flow/views/``: GDS, LEF, Liberty at SS and FF, netlist,
+SPEF and one SDC a mode. The LEF and both timing models are committed as
+``views/teesta_fpf_1_6.lef``, ``views/teesta_fpf_1_6_slow.lib`` and
+``views/teesta_fpf_1_6_fast.lib``. The timing models were written one corner
+a session.
+
 Release 1.5
 ===========
 

@@ -50,6 +50,16 @@ release 1.3         sign-off      +9.2      0         +8.1     0          0     
 1.5, OAI21 bits     metal change  n/a       n/a       n/a      0          0      13,232    ``metal_1_5.rst``
 1.5 layout          sign-off (5)  +11.9     0         +8.0     0          0      13,232    ``metal_1_5.rst``
 release 1.5         sign-off      +11.9     0         +8.0     0          0      13,232    ``release_1_5.rst``
+1.6, pairs abutted  routing       n/a       n/a       n/a      0          12     n/a       ``portrait_1_6.rst``
+1.6, trial A        placement     +22.4     0         +21.9    3          n/a    12,511    ``portrait_1_6.rst``
+1.6, trial A        routing       +17.7 (2) 0         +7.2 (2) 0          0      n/a       ``portrait_1_6.rst``
+1.6, trial B        placement     +29.5     0         +21.8    0          n/a    12,727    ``portrait_1_6.rst``
+1.6, trial C        placement     +20.8     0         +21.0    8          n/a    12,612    ``portrait_1_6.rst``
+1.6, trial D        placement     -87.5     -16,056   +21.0    3          n/a    12,591    ``portrait_1_6.rst``
+1.6, trial E        placement     +21.7     0         +21.3    3          n/a    12,624    ``portrait_1_6.rst``
+1.6, trial F        placement     +21.3     0         +21.3    4          n/a    12,624    ``portrait_1_6.rst``
+1.6, F, 1.0's SDC   sign-off      +26.3     0         +5.5     0          0      13,123    ``portrait_1_6.rst``
+1.6 layout          sign-off      +20.6     0         +8.9     0          0      13,051    ``portrait_1_6.rst``
 =================== ============= ========= ========= ======== ========== ====== ========= =========================
 
 (1) synthesis's own estimate of the layout, by how much it missed the clock.
@@ -63,6 +73,13 @@ with no router marker and no wiring fault, and only the kept stage was
 timed. ``placed_1_4.png`` and ``placed_1_5.png`` show the two placements
 with their units and spare clusters, and ``changed_1_5_lane.png`` and
 ``changed_1_5_registers.png`` the two regions that the change rewires.
+
+The 1.6 trials A to F are the floorplans of its run record, judged at
+placement, where the overflow column counts the report stage's congestion
+markers of a global route that is not kept; F with 1.0's layout constraints passed sign-off's own checks but
+gave the depth inputs +119.0 ps, under the 150 ps that the project's check
+holds. ``placed_1_6.png`` shows the final placement by unit with its spare
+clusters and ``routed_1_6.png`` the routed layout.
 
 The 1.3 trials were judged on the clock's arrival and the interface, which
 their record gives. The 1.4 rows are at the grade's period of 689.6 ps, and

@@ -22,10 +22,68 @@ its clock tree. Release 1.4 is a 1.45 GHz grade of 1.3 (689.6 ps), a new
 synthesis and layout on the same outline and pins, with spare cells for
 later metal-only changes. Release 1.5 is the first metal-only change of
 1.4: MIN_SUPPORT 15 selects flag-only mode and a REVISION register reads
-0x105, both wired from 1.4's spare cells with every base layer kept. The
-older releases are still built as they were released.
+0x105, both wired from 1.4's spare cells with every base layer kept. Release 1.6
+is a derivative for a second SoC: the 1.5 function at 1.35 GHz with
+REVISION 0x106, synthesised and laid out anew on an outline 1.3 times as
+tall as it is wide, with depth in on the north edge, depth out on the south
+edge and AHB and scan on the west edge. The older releases are still built
+as they were released.
 
-![Placement of release 1.5: units in colour, spare cells black, the spares that 1.5 uses red](runs/placed_1_5.png)
+![Placement of release 1.6: units in colour, spare cells black](runs/placed_1_6.png)
+
+## Release 1.6
+
+Release 1.6 carries the function of 1.5 to a second SoC, whose slot is
+taller than it is wide, with the depth engine above the block and the
+occlusion stage below. The RTL is 1.5's with one patch
+(`portrait/rtl.patch`, REVISION 0x106), and the bench patch
+`portrait/tb.patch` changes the one check that the locked bench fails, the
+REVISION value. Synthesis runs the released script at 740.7 ps, and the
+layout runs the grade's stages with the portrait floorplan, grid setting,
+spare stage and layout constraints of `portrait/` (`make portrait-layout`).
+The die is 168.804 x 219.510 um at 62.98% starting utilisation; the
+twelve line-buffer SRAMs stand in the two north corners beside the input,
+the ray grid in the south-east corner, and the west edge stays open for the
+register port's pins. Its 824 spare cells include spare flops on both clocks
+behind spare clock gates held closed, and an extended change stage
+(`portrait/change/`) is tested on a copy of the database with a register
+added on `hclk`. A proof settles the output FIFO's level (`portrait/proof/`).
+The plan is `doc/plan.rst`, section Portrait derivative (release 1.6), the
+work is recorded in `runs/portrait_1_6.rst`, and the chip's view in
+`doc/integration.rst`, section Release 1.6. The 1.6 figures below are from
+sign-off's whole run of 1.6 with `--record` at commit 3d703e1 in the
+working build and from the 1.6 closure report on its extraction, and the
+idle figure from the project's idle check in the release checkout's `make
+signoff` (`runs/release_1_6.rst`). Power and drop that touch the SRAMs rest
+on their typical-only view and are estimates.
+
+| Target | Limit | 1.6 measured | 1.5 | 1.4 | 1.3 | 1.2 | 1.1 | 1.0 |
+|---|---|---|---|---|---|---|---|---|
+| masks that change (metal only) | no base layer | (new layout) | M2 to M5 and V1 to V4; base layers, M1, M6 to M9 and V5 to V8 as 1.4 | (new layout) | | | | |
+| standard-cell power at the workload, typical corner | at most 0.90 x 46.82 = 42.14 mW (1.2 and 1.3) | 43.50 mW at 1.35 GHz, reported against 1.3 and not a goal (+4.1%: sizing +0.98 mW, clock tree +0.63 mW) | 47.71 mW, as 1.4 (-0.001 mW) | 47.71 mW at 1.45 GHz, not a goal of the grade (+14.2% on 1.3, 7.4 points of it the clock) | **41.79 mW (-10.7%)** | 42.29 mW (-9.7%), missed | 46.82 mW | 46.55 mW |
+| total power, SRAM power (each SRAM at Liberty plus 1.5 mW) | no higher than 1.1's | 80.28 mW, 36.79 mW | 85.25 mW, 37.54 mW | 85.25 mW, 37.54 mW, at 1.45 GHz | 78.57 mW, 36.78 mW | 79.07, 36.78 mW | 83.61, 36.79 mW | 83.4 mW |
+| workload run | within 0.5% of 1.1's 240,283 ns | 240,283 ns, 19.3 uJ | 224,453 ns, 19.1 uJ | 224,446 ns, 19.1 uJ | 240,283 ns, 18.9 uJ | 240,283 ns, 19.0 uJ | 240,283 ns, 20.1 uJ | |
+| core clock, setup at SS, 22 ps uncertainty, 5% OCV | 740.7 ps (1.4 and 1.5: 689.6 ps), slack >= 0 | **740.7 ps: +20.6 ps** | **689.6 ps: +11.9 ps** | **689.6 ps: +11.9 ps** | +9.2 ps | +14.1 ps | +19.1 ps | +22.7 ps |
+| hold at FF and SS, 8 ps uncertainty | slack >= 0 | +8.9 ps (func, FF), +8.9 ps (shift, FF) | +8.5 ps (func, FF), +8.0 ps (shift, FF) | +8.7 ps (func, FF), +8.3 ps (shift, FF) | +8.1 ps (func, FF), +9.1 ps (shift, FF) | +7.8 ps (func, FF), +9.3 ps (shift, FF) | +6.3, +9.0 ps | +6.3, +8.5 ps |
+| port budgets | from the mean clock arrival | sdc and clocks checks pass, port skew 22 ps | sdc and clocks checks pass, port skew 20 ps | sdc and clocks checks pass, port skew 20 ps | sdc and clocks checks pass, port skew 9 ps | pass, port skew 8 ps | pass, 13 ps | pass, 11 ps |
+| mean clock arrival at the registers, SS / TT / FF | within 5 ps of 1.1's (1.2 and 1.3), 1 ps of 1.4's (1.5) | `clk` 282.4 / 214.1 / 175.8 ps, `hclk` 129.6 / 98.1 / 80.5 ps (new tree, printed, not bounded) | within 0.1 ps of 1.4's at each corner (bound 1 ps) | `clk` 236.8 / 174.6 / 140.2 ps, `hclk` 122.2 / 90.0 / 72.6 ps (new tree, printed, not bounded) | `clk` +4.0 / +2.3 / +1.2 ps, `hclk` +5.0 / +3.3 / +2.4 ps | `clk` +4.4 / +2.4 / +1.2 ps, `hclk` +4.3 / +3.0 / +2.2 ps | 236.7 / 175.3 / 141.3 ps | |
+| port slack as a chip balanced to 1.1 sees it | each class >= 0, output hold at FF >= 32.3 ps (1.5: 31.8 ps) | not judged: a new block with pins of its own | as a chip balanced to 1.4 sees it: all met, output hold 37.2 ps (at least 31.8) | not judged: a new tree | all met, output hold 35.1 ps | output hold 35.8 ps | 37.3 ps | |
+| depth input to register, func SS | at least 150 ps | +189.9 ps | +165.2 ps | +166.2 ps | +183.7 ps | +189.5 ps | +167.4 ps | +22.1 ps |
+| arc from an input port to an output port | none | none in the timing models | none in the timing models | none in the timing models | none in the timing models | none | none | one |
+| throughput, latency | 310,000 cycles, 32 cycles | 308,364 cycles, 31 | 308,364 cycles, 31 | 308,364 cycles, 31 | 308,364 cycles, 31 | same | same | 307,868, 26 |
+| pins, pin order, outline | 1.1's (1.1 to 1.5); the portrait sides (1.6) | new: die 168.804 x 219.510 um, 1.3004 as tall as wide, at 62.98%; depth in north, out south, AHB and scan west, each group in 1.5's order turned | held by `frozen` to 1.4, with the base layers and clock tree | held by `frozen` | held by `frozen` | held by `frozen` | (start) | |
+| static IR drop per rail | 3% | 0.58% (VDD), 0.49% (VSS) | 0.98% | 0.98% | 0.89% | 0.95% | 0.86% | 0.86% |
+| SLVT share | at most 1.1's 10.4% (1.4 and 1.5: 28%) | 7.5% (limit 28%), spares counted apart | 11.4% (limit 28%), 11.3% with the unused spares | 11.4% (limit 28%), 11.3% with the spares | 7.6% | 7.6% | 10.4% | 10.1% |
+| cells outside the approved list | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
+| idle power against workload standard-cell power | 15% | 5.9% | 6.3% | 6.3% | 6.0% | 5.9% | 5.5% | 5.5% |
+| cells placed | about 80,000 | 84,778 and 824 spare cells | 85,183 (14 of them former spares) and 815 spare cells | 85,169 and 829 spare cells | 85,684 | 85,684 | 85,807 | 85,023 |
+| router and DRC markers | 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 |
+| coverage, mutants | 90%, 85% and 70% | 99.9% lines, 98.2% branches, 96.7% and 85% (the 1.6 bench on the 1.6 RTL) | 99.9% lines, 98.2% branches, 96.7% and 85% (the 1.5 bench on the 1.5 RTL) | 99.9% lines, 98.2% branches, 96.7% and 85% (1.1's bench on the 1.4 RTL) | 99.9% lines, 98.2% branches, 96.7% and 90% (1.1's bench on the 1.3 RTL) | 99.9% lines, 98.1% branches, 96.7% and 90% (1.1's bench and RTL) | same | |
+| equivalence of the final netlist with the RTL | proved | proved (layout to synthesis and synthesis to RTL) | proved (layout to synthesis netlist to bridge to RTL), and equal to 1.4 where MIN_SUPPORT is not 15 and no read of 0x024 is under way | proved (layout to synthesis and synthesis to RTL) | proved (layout to synthesis and synthesis to RTL) | proved | proved | proved |
+| die height over width | 1.29 to 1.31 (1.6) | 1.3004 on the die | | | | | | |
+| clock-tree slew at every pin, each corner and mode | 74 ps (1.6) | 66.1 ps at SS, 53.5 ps at FF | | | | | | |
+| output FIFO level | at most 27 in every reachable state (1.6) | proved on the 1.6 RTL, with mutant 94 | | | | | | |
+| spare flops | behind a closed gate on each clock (1.6) | 83 on `clk`, 5 on `hclk`, 0.002 mW | on `clk`, 0.16 mW | on `clk`, 0.16 mW | | | | |
 
 ## Release 1.5
 
@@ -41,35 +99,11 @@ outline are 1.4's. Note that any MIN_SUPPORT write with bits 3:0 all ones,
 The RTL and bench patches are `eco/metal_rtl.patch` and
 `eco/metal_tb.patch`. The plan is `doc/plan.rst`, section Metal-only change
 (release 1.5), the work is recorded in `runs/metal_1_5.rst` and the release
-run in `runs/release_1_5.rst`. The 1.5 figures below are from sign-off's
+run in `runs/release_1_5.rst`. The 1.5 figures in the table above are from sign-off's
 whole run of 1.5 with `--record` at commit e6feb3b in the working build, and
 from the closure reports of 1.4 and 1.5 and the project's idle check in the
 same `make metal-signoff` run. Power and drop that touch the SRAMs rest on
 their typical-only view and are estimates.
-
-| Target | Limit | 1.5 measured | 1.4 | 1.3 | 1.2 | 1.1 | 1.0 |
-|---|---|---|---|---|---|---|---|
-| masks that change (metal only) | no base layer | M2 to M5 and V1 to V4; base layers, M1, M6 to M9 and V5 to V8 as 1.4 | (new layout) | | | | |
-| standard-cell power at the workload, typical corner | at most 0.90 x 46.82 = 42.14 mW (1.2 and 1.3) | 47.71 mW, as 1.4 (-0.001 mW) | 47.71 mW at 1.45 GHz, not a goal of the grade (+14.2% on 1.3, 7.4 points of it the clock) | **41.79 mW (-10.7%)** | 42.29 mW (-9.7%), missed | 46.82 mW | 46.55 mW |
-| total power, SRAM power (each SRAM at Liberty plus 1.5 mW) | no higher than 1.1's | 85.25 mW, 37.54 mW | 85.25 mW, 37.54 mW, at 1.45 GHz | 78.57 mW, 36.78 mW | 79.07, 36.78 mW | 83.61, 36.79 mW | 83.4 mW |
-| workload run | within 0.5% of 1.1's 240,283 ns | 224,453 ns, 19.1 uJ | 224,446 ns, 19.1 uJ | 240,283 ns, 18.9 uJ | 240,283 ns, 19.0 uJ | 240,283 ns, 20.1 uJ | |
-| core clock, setup at SS, 22 ps uncertainty, 5% OCV | 740.7 ps (1.4 and 1.5: 689.6 ps), slack >= 0 | **689.6 ps: +11.9 ps** | **689.6 ps: +11.9 ps** | +9.2 ps | +14.1 ps | +19.1 ps | +22.7 ps |
-| hold at FF and SS, 8 ps uncertainty | slack >= 0 | +8.5 ps (func, FF), +8.0 ps (shift, FF) | +8.7 ps (func, FF), +8.3 ps (shift, FF) | +8.1 ps (func, FF), +9.1 ps (shift, FF) | +7.8 ps (func, FF), +9.3 ps (shift, FF) | +6.3, +9.0 ps | +6.3, +8.5 ps |
-| port budgets | from the mean clock arrival | sdc and clocks checks pass, port skew 20 ps | sdc and clocks checks pass, port skew 20 ps | sdc and clocks checks pass, port skew 9 ps | pass, port skew 8 ps | pass, 13 ps | pass, 11 ps |
-| mean clock arrival at the registers, SS / TT / FF | within 5 ps of 1.1's (1.2 and 1.3), 1 ps of 1.4's (1.5) | within 0.1 ps of 1.4's at each corner (bound 1 ps) | `clk` 236.8 / 174.6 / 140.2 ps, `hclk` 122.2 / 90.0 / 72.6 ps (new tree, printed, not bounded) | `clk` +4.0 / +2.3 / +1.2 ps, `hclk` +5.0 / +3.3 / +2.4 ps | `clk` +4.4 / +2.4 / +1.2 ps, `hclk` +4.3 / +3.0 / +2.2 ps | 236.7 / 175.3 / 141.3 ps | |
-| port slack as a chip balanced to 1.1 sees it | each class >= 0, output hold at FF >= 32.3 ps (1.5: 31.8 ps) | as a chip balanced to 1.4 sees it: all met, output hold 37.2 ps (at least 31.8) | not judged: a new tree | all met, output hold 35.1 ps | output hold 35.8 ps | 37.3 ps | |
-| depth input to register, func SS | at least 150 ps | +165.2 ps | +166.2 ps | +183.7 ps | +189.5 ps | +167.4 ps | +22.1 ps |
-| arc from an input port to an output port | none | none in the timing models | none in the timing models | none in the timing models | none | none | one |
-| throughput, latency | 310,000 cycles, 32 cycles | 308,364 cycles, 31 | 308,364 cycles, 31 | 308,364 cycles, 31 | same | same | 307,868, 26 |
-| pins, pin order, outline | 1.1's | held by `frozen` to 1.4, with the base layers and clock tree | held by `frozen` | held by `frozen` | held by `frozen` | (start) | |
-| static IR drop per rail | 3% | 0.98% | 0.98% | 0.89% | 0.95% | 0.86% | 0.86% |
-| SLVT share | at most 1.1's 10.4% (1.4 and 1.5: 28%) | 11.4% (limit 28%), 11.3% with the unused spares | 11.4% (limit 28%), 11.3% with the spares | 7.6% | 7.6% | 10.4% | 10.1% |
-| cells outside the approved list | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
-| idle power against workload standard-cell power | 15% | 6.3% | 6.3% | 6.0% | 5.9% | 5.5% | 5.5% |
-| cells placed | about 80,000 | 85,183 (14 of them former spares) and 815 spare cells | 85,169 and 829 spare cells | 85,684 | 85,684 | 85,807 | 85,023 |
-| router and DRC markers | 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 |
-| coverage, mutants | 90%, 85% and 70% | 99.9% lines, 98.2% branches, 96.7% and 85% (the 1.5 bench on the 1.5 RTL) | 99.9% lines, 98.2% branches, 96.7% and 85% (1.1's bench on the 1.4 RTL) | 99.9% lines, 98.2% branches, 96.7% and 90% (1.1's bench on the 1.3 RTL) | 99.9% lines, 98.1% branches, 96.7% and 90% (1.1's bench and RTL) | same | |
-| equivalence of the final netlist with the RTL | proved | proved (layout to synthesis netlist to bridge to RTL), and equal to 1.4 where MIN_SUPPORT is not 15 and no read of 0x024 is under way | proved (layout to synthesis and synthesis to RTL) | proved (layout to synthesis and synthesis to RTL) | proved | proved | proved |
 
 ## Release 1.4
 
@@ -184,6 +218,21 @@ explain it.
 
 ## What is closed and what is open
 
+Release 1.6 **passes sign-off**. Its release run, the sign-off command whole
+on `signoff/teesta_fpf_1_6.toml` with `--release` at commit 9757002 in a
+clean checkout, ended SIGNOFF PASS with 30 checks passed and none pending,
+the lock, rebuilt, goals and record checks among them
+(`runs/release_1_6.rst`). The project's
+own checks (approved list at every stage and Vt share, floorplan and pins
+from the abstract, spare cells behind their gates, views and arcs, scan
+shift, equivalence, idle power, four-state reset, depth inputs, clock-tree
+slew, the FIFO level proof, and the change-stage test's layout checks and
+proof with its failing case) passed in the same checkout's `make signoff`
+from f47d630, whose whole sign-off of 1.6 also passed. The whole sign-off
+in the working build with `--record` at 3d703e1 gave the figures of the
+table. Releases 1.0 to 1.5 stay as they were handed off; 1.2 is still not
+signed off, with its row in `signoff/pending`.
+
 Release 1.5 **passes sign-off**. Its release run, the sign-off command whole
 on `signoff/teesta_fpf_1_5.toml` with `--release` at commit edc56bb in a
 clean checkout, ended SIGNOFF PASS with 31 checks passed and none pending,
@@ -266,7 +315,12 @@ is equivalent in every reachable state but not proved so, and the spare
 flops' clock tree is an estimate. In 1.5 only one lane is laid out, as
 before, so the new logic of lanes 2 and 3 is checked in RTL alone, and the
 bench sees a flagged pixel's class but not the cause of its flag
-(`eco/bench.rst`, Release 1.5).
+(`eco/bench.rst`, Release 1.5). In 1.6 the FIFO level proof and the layout
+cover one lane only; the spare flops' gated branches are timed only when a
+change opens them, as the change-stage test does for one `hclk` branch; the
+test change list names nets of the final layout and must be renewed with
+any new layout; and the two spare clock gates were resized by repair to
+ICGx3 and ICGx8DC (`runs/portrait_1_6.rst`).
 
 ## Release 1.0
 
@@ -277,9 +331,9 @@ builds its database and GDS byte for byte, and the 1.1 ECO starts from that
 database. `make signoff-older` runs the sign-off command whole on the older
 configurations, `signoff/teesta_fpf.toml` for 1.0,
 `signoff/teesta_fpf_eco.toml` for 1.1, `signoff/teesta_fpf_1_2.toml` and
-`signoff/teesta_fpf_1_3.toml`, with the project's own checks on each layout;
-`make signoff` runs their lock and rebuilt checks beside the whole run of
-1.4. The 1.0 to 1.3 layouts were built byte for byte in the clean checkout
+`signoff/teesta_fpf_1_3.toml`, with the project's own checks on each layout
+(and those of 1.4 and 1.5); `make signoff` runs their lock and rebuilt checks
+beside the whole run of 1.6. The 1.0 to 1.3 layouts were built byte for byte in the clean checkout
 of the 1.4 release (`runs/release_1_4.rst`), and the 1.0 and 1.1 layouts
 before that in the clean checkout of the 1.2 release (`runs/release_1_2.rst`). The 1.0 part ran again in the clean
 checkout of the 1.1 release: every check passed but `rebuilt`, whose pattern
@@ -295,11 +349,12 @@ named them, after which it passed (`runs/release_1_1.rst`).
 | `doc/integration.rst` | what chip integration receives: views, pins, supply pins and the chip's grid, clocks and budgets, resets, scan, power, and what was not checked |
 | `doc/design_review.rst` | the review findings, their fixes and the runs that cover them |
 | `tb/README.rst` | the testbench runs and what each checks |
-| `eco/bench.rst` | what the 1.1 testbench patch changes and adds, the bench on the 1.3 and 1.4 RTL, and the 1.5 bench patch |
+| `eco/bench.rst` | what the 1.1 testbench patch changes and adds, the bench on the 1.3 and 1.4 RTL, and the 1.5 and 1.6 bench patches |
 | `runs/recovery_1_2.rst` | the power recovery of 1.2: baseline, each change and its gain, what was dropped, paths and clock arrival |
 | `runs/power_1_3.rst` | the power closure of 1.3: register census, the change and its gain, the layouts that were dropped, paths, clock arrival and interface |
 | `runs/grade_1_4.rst` | the 1.45 GHz grade: budget by class, each change and its gain, what was dropped, SLVT by unit, paths, clock tree, power against 1.3, spare cells |
 | `runs/metal_1_5.rst` | the metal-only change of 1.5: change list, spares used and left, trials of the change stage, masks, timing, clock arrival and power against 1.4, proofs, pictures |
+| `runs/portrait_1_6.rst` | the portrait derivative of 1.6: outline, floorplan trials, congestion, paths by class, clock trees, drop, power against 1.3, spare cells, change-stage test, FIFO proof |
 | `runs/README.rst` | the table of flow runs and a record of each run that decided something |
 | `tools/README.rst` | the tools that run each step, with their versions |
 
@@ -307,32 +362,29 @@ named them, after which it passed (`runs/release_1_1.rst`).
 
 The test command is `bash .ci/run`, which installs what it needs and runs
 `make ci`. That runs two parts side by side, on 8 threads each, both on
-release 1.5. One is the testbench with its coverage and mutants through the
-sign-off command, on the 1.5 RTL. The other is the reference model check,
-the failing cases of the project's cell, floorplan and spare checks,
-synthesis, floorplan and placement of the 1.45 GHz grade with sign-off's
-early run and the floorplan, cell and spare checks, then the clock tree,
-routing and final database, the 1.5 change stage on it, the slack check on
-the 1.5 layout, the spare-cell check against the change list, the proofs of
-the 1.5 layout, its synthesis netlist and the RTL, and the proof of 1.5
-against 1.4 under the two state conditions. The grade starts from a
-committed copy of the 1.1 outline and pins (`grade/start.def`), so CI needs
-neither the 1.0 flow nor the 1.1 ECO.
+release 1.6. One is the testbench with its coverage and mutants through the
+sign-off command, on the 1.6 RTL. The other is the reference model check,
+the failing cases of the project's cell and spare checks, synthesis,
+floorplan and placement of 1.6 with sign-off's early run and the approved
+list, then the clock tree, routing, final database and GDS, the abstract,
+the floorplan and pin check and the spare-cell check with their failing
+cases, sign-off's slack check of the routed layout (which judges negative
+slack against `signoff/pending`; the flow does not stop on slack alone) and
+the equivalence of the routed netlist with the RTL.
 
-CI leaves the released layouts of 1.0 to 1.3, 1.4's own slack check and
-proof, and the function runs of the older RTL to `make`, which rebuilds each
-layout byte for byte from locked inputs, and to `make signoff`, which runs
-the lock and rebuilt checks of all five older releases; `make signoff-older`
-runs their whole sign-offs. In a fresh clone with an empty home folder,
-alone on the machine, CI passed in 21.6 minutes at commit e8fddf1, against
-the aim of 30 (1.4's CI took 18.6). The function part took 5.1 minutes and
-the flow part 21.5, of which sign-off's early check took 4.7 and its slack
-check 6.0; the plan, section Metal-only change (release 1.5), gives every
-part.
+CI leaves the released layouts of 1.0 to 1.5 and the function runs of the
+older RTL to `make`, which rebuilds each layout byte for byte from locked
+inputs, and to `make signoff`, which runs the lock and rebuilt checks of the
+six older releases beside the whole sign-off of 1.6 with its own checks, the
+FIFO proof and the change-stage test; `make signoff-older` runs the older
+whole sign-offs. In a fresh clone with an empty home folder, alone on the
+machine, CI passed in 12.7 minutes at commit f47d630, against the aim of 30
+(1.5's CI took 21.6). The plan, section Portrait derivative (release 1.6),
+gives every part.
 
 | Target | What it does |
 |---|---|
-| `make` | every result: synthesis, the 1.0 layout through its ECO stage, the 1.1 ECO on it, the 1.2 layout, the 1.3 edit on it, the 1.4 grade, the 1.5 change on it, the GDS and the hand-off views of all six |
+| `make` | every result: synthesis, the 1.0 layout through its ECO stage, the 1.1 ECO on it, the 1.2 layout, the 1.3 edit on it, the 1.4 grade, the 1.5 change on it, the 1.6 derivative, the GDS and the hand-off views of all seven |
 | `make model` | regenerates the test cases from the reference model and compares them with `tests/cases` |
 | `make sim`, `make sim-four-state`, `make regress` | the testbench in two states, in four states, and at LANES 1, 2 and 3 |
 | `make synth place` | approved cell list, synthesis, floorplan, grid, scan and placement |
@@ -366,8 +418,17 @@ part.
 | `make metal-check-arrival`, `make metal-check-interface`, `make metal-check-depth` | the clock arrival within 1 ps of 1.4's, the interface held to 1.4's, and the depth inputs, from both closure reports |
 | `make metal-picture` | the placement pictures of 1.4 and 1.5 and the two changed regions |
 | `make metal-signoff` | the whole sign-off run of 1.5 with the project's own checks on its layout |
-| `make signoff` | `make metal-signoff`, then the lock and rebuilt views of 1.0, 1.1, 1.2, 1.3 and 1.4 |
-| `make signoff-older` | the whole sign-off runs of 1.4, 1.3, 1.2, 1.1 and 1.0 with their own checks, one at a time |
+| `make portrait-sources`, `make portrait-sim`, `make portrait-regress`, `make portrait-sim-four-state` | the 1.6 RTL and bench patches applied after the older ones to copies under `build/portrait/src`, and the testbench on them; `make portrait-revision-fails` runs it on a copy that still reads 0x105 |
+| `make portrait-synth`, `make portrait-layout`, `make portrait-views` | the 1.6 synthesis at 740.7 ps, the portrait layout with spare cells to GDS, and its hand-off views |
+| `make portrait-check-floorplan`, `make portrait-check-spares`, `make portrait-check-clock-slew` | the outline, SRAM blocks and pins read from the abstract; the spare flops behind their gates; the clock-tree slew at every pin, each corner and mode; each has a failing case (`-fails`) |
+| `make portrait-check-depth`, `make portrait-closure-summary` | the depth inputs held to 150 ps, and the clock arrival and port classes printed, from the 1.6 closure report |
+| `make portrait-check-fifo` | the proof of the output FIFO's level on the 1.6 RTL, with its failing case (`portrait-check-fifo-fails`) |
+| `make portrait-change-test`, `make portrait-change-layout-check`, `make portrait-change-equiv` | the test change on a copy of the 1.6 database, sign-off's routing, LVS, slack and clock checks on it, and its proof; `portrait-change-equiv-fails` with the gate left tied |
+| `make portrait-check-fails` | every failing case of the project's 1.6 checks |
+| `make portrait-picture` | the routed picture and the placement by unit of 1.6 |
+| `make portrait-signoff` | the whole sign-off run of 1.6 with the project's own checks on its layout |
+| `make signoff` | `make portrait-signoff`, then the lock and rebuilt views of 1.0, 1.1, 1.2, 1.3, 1.4 and 1.5 |
+| `make signoff-older` | the whole sign-off runs of 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0 with their own checks, one at a time |
 
 The project needs the machine's `signoff` command, which is its sign-off:
 only SIGNOFF PASS is signed off. The synthesis, layout, simulation and
