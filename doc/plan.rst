@@ -2390,7 +2390,9 @@ reads 100 um apart, and holding the output stage to the south edge then
 pushed that interpolator aside: its column FIFO missed by 87.5 ps. The
 kept floorplan gives the shortest wire, 3.3% under the corner blocks, and
 routed clean at +21.8 ps setup and +9.4 ps hold at FF in the layout tool's
-extraction.
+extraction under 1.0's layout constraints, and at +15.1 ps and +9.1 ps
+under 1.2's, which the final layout takes for the depth inputs. Sign-off
+gives the final layout +20.6 ps of setup and +8.9 ps of hold.
 
 Timing plan
 -----------
