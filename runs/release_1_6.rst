@@ -86,8 +86,13 @@ run::
     teesta_fpf_1_4 rebuilt,lock: SIGNOFF PARTIAL teesta_fpf_1_4 (not signed off): 2 passed
     teesta_fpf_1_5 rebuilt,lock: SIGNOFF PARTIAL teesta_fpf_1_5 (not signed off): 2 passed
 
-Not run in the clone: the whole sign-offs of 1.0 to 1.5 (``make
-signoff-older``), whose layouts were built byte for byte, and the failing
-cases of the project's 1.6 checks other than the change test's
-(``make portrait-check-fails``); CI runs those of the floorplan and spare
-checks.
+The failing cases of the project's 1.6 checks ran in the working build on
+the same layout at aef36cb (``make portrait-check-fails``, 571 s), and each
+failed as it must: the bench on a copy that reads 0x105, the floorplan
+check on the abstract with two pins swapped and with one on the wrong edge,
+the spare check on a flop moved to the ``clk`` root, the slew check under a
+limit 0.1 ps below the worst, the FIFO proof on a copy with 29 credits,
+sign-off's routing and LVS checks on the changed layout with a pin moved to
+a tie net, and the stage and the netlist script on two wrong lists. Not run
+in the clone: the whole sign-offs of 1.0 to 1.5 (``make signoff-older``),
+whose layouts were built byte for byte.
