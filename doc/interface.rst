@@ -25,7 +25,8 @@ Port                Dir   Bits  Use
 ``m_axis_tready``   in    1     sink ready
 ``m_axis_tuser``    out   9     bit 0 start of frame, bits 2k+2:2k+1 class of sample k
 ``m_axis_tlast``    out   1     last beat of a line
-``hclk``            in    1     fabric clock, 2.5 ns, asynchronous to ``clk``
+``hclk``            in    1     fabric clock, 2.5 ns, asynchronous to ``clk``;
+                                its period must be at most 32 ``clk`` periods
 ``hresetn``         in    1     fabric reset, active low
 ``ahb_hsel``        in    1     AHB-Lite slave select
 ``ahb_haddr``       in    12    byte address
@@ -120,7 +121,8 @@ line, the open line is filled and counted as part of the short frame only, not
 as a short line. When the last line of a frame is long, the dropped beats up to
 its ``s_axis_tlast`` belong to that line, and only later beats count as a long
 frame. Beats before the first frame count as one long frame, and so do the
-extra beats after each frame, until the next start of frame.
+extra beats after each frame, until the next start of frame. A core reset
+ends such a run, so extra beats after it count as a new long frame.
 
 Depth stream out
 ================
@@ -150,7 +152,8 @@ holding (x, y) moves. Cycles strictly between these two in which
 subtracted, and so are the cycles in which the port accepts a beat that the
 block drops (a long line's extra beats, or a long frame), because the source
 sends them instead of the next useful beat. What remains is at most 32 cycles
-for every interior pixel. Border pixels have no complete window and no bound.
+for every interior pixel. Border pixels, and pixels whose window holds a
+padded sample, have no bound.
 
 Register port
 =============
@@ -159,7 +162,7 @@ The register port is an AHB-Lite slave on ``hclk``. Only word transfers are
 accepted. A transfer of another size ends with a two-cycle ERROR response and
 has no effect, at any address, word-aligned or not. Addresses that are not in the table read 0 and ignore writes,
 with an OKAY response. Every transfer but a grid write completes with no wait
-state.
+state. A read returns the value that a write in the cycle before has stored.
 
 Registers
 ---------
@@ -192,8 +195,8 @@ fields are taken at their widths (11 and 10 bits), then WIDTH is rounded down
 to a multiple of 4 and limited to 8 to 1024, and HEIGHT is limited to 3 to 768. Reads return the stored value. The counters saturate at 65535, except
 FRAME_COUNT, which wraps. STATUS.FRAME_ACTIVE is 1 from the cycle in which the
 input stage takes a start-of-frame beat from the input buffer until the frame's last output beat has entered the output
-FIFO. Event bits and counts reach the registers a few ``hclk`` cycles after the
-event, through a handshake. An event that arrives in the cycle of a clearing
+FIFO. Event bits and counts reach the registers within 10 ``hclk`` cycles of
+the event at the rated clocks, through a handshake. An event that arrives in the cycle of a clearing
 write is counted after the clear.
 
 Grid load
@@ -210,8 +213,9 @@ not advance GRID_INDEX.
 
 A grid write during a frame is stored in a cycle in which the ray interpolator
 does not read that bank. Pixels of the frame in progress near that grid point
-may use the old or the new ray; the order is free. A frame that starts after the
-write has completed uses the new ray.
+use the old ray up to a point in raster order and the new ray after it. A frame
+whose start-of-frame beat is accepted after the write has completed uses the
+new ray.
 
 Configuration snapshot
 ----------------------
@@ -227,8 +231,10 @@ in that frame's snapshot. For a write that completes later, until the frame
 has been counted, the order is free. The frame is counted (``FRAME_COUNT``
 and the frame-start event) when the input stage takes the beat, which is
 after the snapshot has been taken. A write that completes after a read has
-returned the new ``FRAME_COUNT`` is never in that frame's snapshot and takes
-effect at the next frame. Software that prepares the next frame's registers
+returned the new ``FRAME_COUNT`` is never in that frame's snapshot. It is in
+the snapshot of every frame whose start-of-frame beat is accepted after the
+write completes. For a start of frame accepted before it, the order is free
+until that frame is counted. Software that prepares the next frame's registers
 therefore waits for ``FRAME_COUNT`` to change first. Note that the wait can
 be long: a start of frame that cuts a frame short waits in the buffer while
 the missing lines are padded.
@@ -258,19 +264,21 @@ While the core is in reset, ``s_axis_tready`` and ``m_axis_tvalid`` are low.
 ``s_axis_tready`` falls at the second ``clk`` edge after ``rst_n`` falls and
 stays low until the last stage of the core's reset fan-out has been
 released, at the fourth edge after ``rst_n`` rises. From the fifth edge on
-the port behaves as after idle: ``s_axis_tready`` rises at the later of the
-fifth edge and the second edge after ``s_axis_tvalid`` rises, so a beat
-offered throughout the reset is taken at the sixth edge. Beats in the
-input buffer and in the output FIFO are discarded. A start-of-frame beat that
-was accepted but still waited in the buffer is lost with them, so the rest of
-its frame is dropped as a long frame until the source sends a new start of
-frame. This is the same as for a start of frame accepted just before the
-reset in 1.0. ``hresetn`` alone leaves a beat in the input buffer where it
-is, and a start-of-frame beat held there waits for the snapshot that the core
-asks for again.
+the port behaves as after idle: ``s_axis_tready`` rises at the fifth edge if
+``s_axis_tvalid`` is high before it, and otherwise at the second edge after
+``s_axis_tvalid`` rises, so a beat offered before the fifth edge is taken at
+the sixth. Beats in the input buffer and in the output FIFO are discarded. A
+start-of-frame beat that was accepted but still waited in the buffer is lost
+with them, so the rest of its frame is dropped as a long frame until the
+source sends a new start of frame. This is the same as for a start of frame
+accepted just before the reset in 1.0. ``hresetn`` alone leaves a beat in the
+input buffer where it is, and a start-of-frame beat held there waits for the
+snapshot that the core asks for again.
 
 While the register port is in reset, ``ahb_hreadyout`` is 1 and ``ahb_hresp``
-is 0, and transfers are ignored. The register port leaves reset on the second
+is 0, and transfers are ignored. A read whose address phase ends on the edge
+at which ``hresetn`` takes hold returns the value from before the reset, and a
+write then has no effect. The register port leaves reset on the second
 ``hclk`` rising edge after ``hresetn`` rises. A transfer whose address phase
 ends on that edge or earlier has no effect, and a read returns 0. Transfers
 from the third edge on are served.
@@ -287,6 +295,10 @@ reset reached the register port completes with those values. A snapshot that
 is still under way when the reset arrives is cancelled, the start-of-frame beat stays held, and the core asks again once
 the register port has left reset, so the frame starts with the reset values. A
 grid word under way is discarded.
+
+Events that occur while either reset is applied are not counted, and a count
+that has not reached the registers when a reset takes hold is added whole or
+lost.
 
 Changes at release 1.1
 ======================

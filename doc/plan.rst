@@ -795,8 +795,9 @@ Clock       Port    Period           Domain
                     in shift
 =========== ======= ================ ===================================
 
-The two clocks are asynchronous. The modes are ``func`` and ``shift``,
-selected by ``scan_en`` (0 and 1). Control state has synchronous resets, and
+The two clocks are asynchronous. ``hclk``'s period must be at most 32 ``clk``
+periods. The modes are ``func`` and ``shift``, selected by ``scan_en`` (0 and
+1). Control state has synchronous resets, and
 datapath registers are not reset. Every crossing goes through ``fpf_sync``.
 
 Register port crossings
@@ -850,7 +851,8 @@ in a cycle in which it does not read that bank and pulses ``grid_ack``.
 acknowledge passes one more flop (``grid_ack_seen_h``) before it is compared,
 for the reason given under resets. When it matches, GRID_Z takes the new
 ``rz``, GRID_INDEX advances and ``ahb_hreadyout`` rises. A write whose
-acknowledge comes at once has 6 wait states.
+acknowledge comes at once has 6 or 7 wait states at the rated clocks, by the
+phase of the two clocks.
 
 The range check of GRID_INDEX is made in the address phase, on the value that
 a GRID_INDEX write in the overlapping data phase is storing. A GRID_Z write
@@ -866,7 +868,8 @@ handshake is idle and a count is pending, the counts move to ``event_hold``,
 the counters restart from the pulses of that cycle, and ``event_req_c``
 inverts. The port copies ``event_hold`` into ``event_recv`` and, one cycle
 later, adds it to the counters and sets the sticky STATUS bits. A round trip
-takes about 20 ``clk`` cycles, so a counter of 63 never fills. When a clearing
+takes about 20 ``clk`` cycles at the rated clocks, so a counter of 63 never
+fills. When a clearing
 write (STATUS, LINE_ERRORS, FRAME_ERRORS or FRAME_COUNT) meets an arriving
 count in the same ``hclk`` cycle, the register is cleared first and the count
 is added, so no event is lost.
@@ -960,8 +963,8 @@ specification, 16 Tc and 4 Th       11.85 ns            margin 4.3 ns
 
 In ``clk`` cycles alone the port needs 11 (8.15 ns), in ``hclk`` cycles 4
 (10 ns). The specification's 16 ``clk`` and 4 ``hclk`` cycles cover this at
-any ratio of the two clocks, because 4 Th is always more than 3 Th and 16 Tc
-is always more than 3 Tc.
+any ratio of the two clocks within the limit on ``hclk``'s period, because
+4 Th is always more than 3 Th and 16 Tc is always more than 3 Tc.
 
 Technology and approved cells
 =============================
