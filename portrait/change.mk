@@ -110,7 +110,7 @@ portrait-change-layout-check-fails: $(PORTRAIT_CHANGE)/8_eco.odb
 # taken as its load enable.
 portrait-change-equiv: $(PORTRAIT_CHANGE)/checks/netlist/8_eco.v $(PORTRAIT_CHANGE)/synth/teesta_fpf.v
 	$(CHECK_EQUIV) --golden $(PORTRAIT_CHANGE)/synth/teesta_fpf.v --netlist $< --work $(PORTRAIT_CHANGE)/checks/equiv \
-	    --lanes $(LANES) --design portrait/design.json --threads $(CHECK_THREADS) --budget $(EQUIV_BUDGET)
+	    --lanes $(LANES) --design $(PORTRAIT_DESIGN) --threads $(CHECK_THREADS) --budget $(EQUIV_BUDGET)
 
 # The same list with the spare gate's enable left on its tie net: the flop
 # never loads in that layout, so the proof must end with a difference. The
@@ -128,7 +128,7 @@ portrait-change-equiv-fails: $(PORTRAIT_CHANGE_STAMP) $(PORTRAIT_CHANGE_SCRIPTS)
 	$(call portrait_change_netlist,$(PORTRAIT_CHANGE_TIED))
 	! $(CHECK_EQUIV) --golden $(PORTRAIT_CHANGE_TIED)/synth/teesta_fpf.v \
 	    --netlist $(PORTRAIT_CHANGE_TIED)/checks/netlist/8_eco.v --work $(PORTRAIT_CHANGE_TIED)/checks/equiv \
-	    --lanes $(LANES) --design portrait/design.json --threads $(CHECK_THREADS) --budget 600
+	    --lanes $(LANES) --design $(PORTRAIT_DESIGN) --threads $(CHECK_THREADS) --budget 600
 	grep -q '^layouts exit 1 ' $(PORTRAIT_CHANGE_TIED)/checks/equiv/summary.txt
 	@echo "the proof refuses the layout whose spare gate stays tied"
 

@@ -76,7 +76,7 @@ portrait-check-spares-fails: $(PORTRAIT_FINAL).odb $(KIT)/approved_cells.txt
 # the 740.7 ps core clock period, for both clocks.
 CLOCK_SLEW_LIMIT ?= 74
 CLOCK_SLEW_PARASITICS ?= signoff
-PORTRAIT_SIGNOFF := build/signoff/teesta_fpf_1_6
+PORTRAIT_SIGNOFF := build/signoff/teesta_fpf_$(PORTRAIT_RELEASE)
 ifeq ($(CLOCK_SLEW_PARASITICS),signoff)
 CLOCK_SLEW_SPEF_SLOW ?= $(PORTRAIT_SIGNOFF)/parasitics/SS.spef
 CLOCK_SLEW_SPEF_FAST ?= $(PORTRAIT_SIGNOFF)/parasitics/FF.spef
@@ -97,7 +97,7 @@ portrait-check-clock-slew: $(PORTRAIT_FINAL).odb $(call stamp,scripts/clock_slew
 	if [ "$(CLOCK_SLEW_PARASITICS)" = signoff ]; then \
 	    test -s $(CLOCK_SLEW_SPEF_SLOW) && test $(CLOCK_SLEW_SPEF_SLOW) -nt $(PORTRAIT_FINAL).odb \
 	    && test -s $(CLOCK_SLEW_SPEF_FAST) && test $(CLOCK_SLEW_SPEF_FAST) -nt $(PORTRAIT_FINAL).odb \
-	    || signoff run signoff/teesta_fpf_1_6.toml --only parasitics --out $(PORTRAIT_SIGNOFF); \
+	    || signoff run signoff/teesta_fpf_$(PORTRAIT_RELEASE).toml --only parasitics --out $(PORTRAIT_SIGNOFF); \
 	fi
 	@for file in $(CLOCK_SLEW_SPEF_SLOW) $(CLOCK_SLEW_SPEF_FAST); do \
 	    test -s $$file || { echo "portrait-check-clock-slew: $$file is missing"; exit 1; }; \

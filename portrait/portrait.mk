@@ -4,7 +4,16 @@
 # width) with its own floorplan, pins, power grid, clock trees and spare cells.
 # The released RTL, patches and scripts stay as they are.
 
+# Release 1.7 runs these rules again with its own folder, design file,
+# patches, names and change-stage checks (correction/correction.mk).
 PORTRAIT := build/portrait
+PORTRAIT_DESIGN := portrait/design.json
+PORTRAIT_RELEASE := 1_6
+PORTRAIT_VERSION := 1.6
+PORTRAIT_REVISION := 0106
+PORTRAIT_OLD_REVISION := 0105
+PORTRAIT_CHANGE_CHECKS := portrait-change-layout-check portrait-change-equiv portrait-change-equiv-fails
+PORTRAIT_CHANGE_FAILS := portrait-change-layout-check-fails portrait-change-list-fails
 PORTRAIT_SRC := $(PORTRAIT)/src
 PORTRAIT_RTL_PATCHES := $(METAL_PATCHES) portrait/rtl.patch
 PORTRAIT_TB_PATCHES := $(wildcard portrait/tb.patch)
@@ -12,8 +21,8 @@ PORTRAIT_PATCHES := $(PORTRAIT_RTL_PATCHES) $(PORTRAIT_TB_PATCHES)
 PORTRAIT_FLOW := $(PORTRAIT)/flow
 PORTRAIT_SYNTH := $(PORTRAIT_FLOW)/synth
 PORTRAIT_CHECKS := $(PORTRAIT)/checks
-PORTRAIT_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("portrait/design.json"))["files"]))')
-$(foreach file,portrait/rtl.patch $(PORTRAIT_TB_PATCHES) portrait/design.json, \
+PORTRAIT_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PORTRAIT_DESIGN)"))["files"]))')
+$(foreach file,portrait/rtl.patch $(PORTRAIT_TB_PATCHES) $(PORTRAIT_DESIGN), \
     $(shell scripts/stamp $(file) $(call stamp,$(file))))
 
 .PHONY: portrait-sources portrait-sim portrait-regress portrait-sim-four-state portrait-synth
@@ -29,7 +38,7 @@ $(PORTRAIT_SRC)/sources.done: $(call stamp,$(RTL) $(PORTRAIT_PATCHES) $(ECO_NEW_
 	for patch in $(PORTRAIT_PATCHES); do patch -s -d $(PORTRAIT_SRC) -p1 < $$patch || exit 1; done
 	touch $@
 
-PORTRAIT_SIM_ARGS = SIM_DESIGN=portrait/design.json SIM_DIR=$(PORTRAIT)/sim
+PORTRAIT_SIM_ARGS = SIM_DESIGN=$(PORTRAIT_DESIGN) SIM_DIR=$(PORTRAIT)/sim
 
 portrait-sim portrait-regress portrait-sim-four-state: portrait-sources
 	$(MAKE) --no-print-directory $(patsubst portrait-%,%,$@) $(PORTRAIT_SIM_ARGS)
@@ -38,7 +47,7 @@ portrait-sim portrait-regress portrait-sim-four-state: portrait-sources
 portrait-synth: $(PORTRAIT_SYNTH)/teesta_fpf.v
 
 $(PORTRAIT_SYNTH)/teesta_fpf.v: $(call stamp,$(RTL) $(PORTRAIT_RTL_PATCHES) $(ECO_NEW_RTL) $(LAYOUT_SDC) \
-                                    tools/synth.tcl portrait/design.json) \
+                                    tools/synth.tcl $(PORTRAIT_DESIGN)) \
                                 $(FLOW)/parameters.sha $(KIT)/approved_cells.txt | $(PORTRAIT_SRC)/sources.done
 	mkdir -p $(PORTRAIT_SYNTH) $(PORTRAIT_FLOW)/logs
 	SYNTH_DIR=$(PORTRAIT_SYNTH) LANES=$(LANES) SDC=constraints/flow.sdc RTL_FILES="$(PORTRAIT_RTL)" \
@@ -50,14 +59,15 @@ $(PORTRAIT_SYNTH)/teesta_fpf.v: $(call stamp,$(RTL) $(PORTRAIT_RTL_PATCHES) $(EC
 # Layout scripts: the grade's, with the portrait floorplan and spare stages
 # over them and portrait/flow.patch for the constraints at 740.7 ps
 PORTRAIT_SCRIPTS := $(PORTRAIT)/scripts
-PORTRAIT_NEW_SCRIPTS := $(shell find portrait/flow -name '*.tcl')
+PORTRAIT_FLOW_OVERLAYS := portrait/flow
+PORTRAIT_NEW_SCRIPTS := $(shell find $(PORTRAIT_FLOW_OVERLAYS) -name '*.tcl')
 $(foreach file,$(PORTRAIT_NEW_SCRIPTS) portrait/flow.patch,$(shell scripts/stamp $(file) $(call stamp,$(file))))
 
 $(PORTRAIT_SCRIPTS)/scripts.done: $(GRADE_SCRIPTS)/scripts.done $(call stamp,$(PORTRAIT_NEW_SCRIPTS) portrait/flow.patch)
 	rm -rf $(PORTRAIT_SCRIPTS) && mkdir -p $(PORTRAIT_SCRIPTS)
 	cp -r $(GRADE_SCRIPTS)/. $(PORTRAIT_SCRIPTS)/
 	rm $(PORTRAIT_SCRIPTS)/scripts.done
-	cp -r portrait/flow/. $(PORTRAIT_SCRIPTS)/
+	for overlay in $(PORTRAIT_FLOW_OVERLAYS); do cp -r $$overlay/. $(PORTRAIT_SCRIPTS)/; done
 	patch -s -d $(PORTRAIT_SCRIPTS) -p1 < portrait/flow.patch
 	touch $@
 
@@ -120,8 +130,9 @@ portrait_view = VIEW=$(1) FLOW_BUILD=$(PORTRAIT_FLOW) $(LAYOUT_RUN) $(PORTRAIT_S
                 > $(PORTRAIT_FLOW)/logs/views_$(1).log 2>&1 || { tail -30 $(PORTRAIT_FLOW)/logs/views_$(1).log; exit 1; }
 portrait_view_inputs = $(PORTRAIT_FLOW)/8_eco.odb $(PORTRAIT_SCRIPTS)/scripts.done
 
-.PHONY: portrait-views portrait-release-views
+.PHONY: portrait-views portrait-release-views portrait-lef
 portrait-views: $(PORTRAIT_VIEW_FILES)
+portrait-lef: $(PORTRAIT_VIEWS)/teesta_fpf.lef
 
 $(PORTRAIT_VIEWS)/teesta_fpf_%.sdc: $(portrait_view_inputs) $(call stamp,$(SDC))
 	mkdir -p $(PORTRAIT_VIEWS)
@@ -139,13 +150,13 @@ $(PORTRAIT_VIEWS)/teesta_fpf.gds: $(PORTRAIT_FLOW)/8_eco.gds
 	cp $< $@
 
 portrait-release-views: $(addprefix $(PORTRAIT_VIEWS)/,teesta_fpf.lef teesta_fpf_slow.lib teesta_fpf_fast.lib)
-	cp $(PORTRAIT_VIEWS)/teesta_fpf.lef views/teesta_fpf_1_6.lef
-	cp $(PORTRAIT_VIEWS)/teesta_fpf_slow.lib views/teesta_fpf_1_6_slow.lib
-	cp $(PORTRAIT_VIEWS)/teesta_fpf_fast.lib views/teesta_fpf_1_6_fast.lib
+	cp $(PORTRAIT_VIEWS)/teesta_fpf.lef views/teesta_fpf_$(PORTRAIT_RELEASE).lef
+	cp $(PORTRAIT_VIEWS)/teesta_fpf_slow.lib views/teesta_fpf_$(PORTRAIT_RELEASE)_slow.lib
+	cp $(PORTRAIT_VIEWS)/teesta_fpf_fast.lib views/teesta_fpf_$(PORTRAIT_RELEASE)_fast.lib
 
 # Project checks of 1.6 on its own layout, with its design
 PORTRAIT_SPARES := spare_*
-PORTRAIT_CHECK_ARGS = CHECK_DESIGN=portrait/design.json CHECK_FLOW=$(PORTRAIT_FLOW) CHECKS=$(PORTRAIT_CHECKS) \
+PORTRAIT_CHECK_ARGS = CHECK_DESIGN=$(PORTRAIT_DESIGN) CHECK_FLOW=$(PORTRAIT_FLOW) CHECKS=$(PORTRAIT_CHECKS) \
                       FINAL_STAGE=8_eco SCAN_SPARES='$(PORTRAIT_SPARES)'
 
 .PHONY: portrait-check-views portrait-check-vt portrait-closure-report portrait-check-depth portrait-closure-summary \
@@ -161,7 +172,7 @@ portrait-check-views: $(PORTRAIT_VIEW_FILES) $(call stamp,scripts/check_views.tc
 	export VIEW_NO_PORT_ARCS=1; $(call check_view,lib,$(PORTRAIT_VIEWS)/teesta_fpf_fast.lib,,$(PORTRAIT_CHECKS)/views)
 	$(call check_view,sdc,$(PORTRAIT_VIEWS)/teesta_fpf_func.sdc,$(PORTRAIT_VIEWS)/teesta_fpf.v,$(PORTRAIT_CHECKS)/views)
 	$(call check_view,sdc,$(PORTRAIT_VIEWS)/teesta_fpf_shift.sdc,$(PORTRAIT_VIEWS)/teesta_fpf.v,$(PORTRAIT_CHECKS)/views)
-	@echo "views of 1.6: all load cleanly, with no arc from an input port to an output port"
+	@echo "views of $(PORTRAIT_VERSION): all load cleanly, with no arc from an input port to an output port"
 
 # Approved list at every stage that the flow saves, and the SLVT share at the
 # specification's 28% on the final layout, with the spare cells counted apart
@@ -180,11 +191,11 @@ portrait-check-vt: $(PORTRAIT_FLOW)/8_eco.odb $(KIT)/approved_cells.txt
 # setup slack held to 150 ps there
 PORTRAIT_CLOSURE := $(PORTRAIT_CHECKS)/closure/signoff
 portrait-closure-report: $(PORTRAIT_FLOW)/8_eco.odb
-	test -s build/signoff/teesta_fpf_1_6/parasitics/SS.spef \
-	    && test build/signoff/teesta_fpf_1_6/parasitics/SS.spef -nt $(PORTRAIT_FLOW)/8_eco.odb \
-	    || signoff run signoff/teesta_fpf_1_6.toml --only parasitics --out build/signoff/teesta_fpf_1_6
+	test -s build/signoff/teesta_fpf_$(PORTRAIT_RELEASE)/parasitics/SS.spef \
+	    && test build/signoff/teesta_fpf_$(PORTRAIT_RELEASE)/parasitics/SS.spef -nt $(PORTRAIT_FLOW)/8_eco.odb \
+	    || signoff run signoff/teesta_fpf_$(PORTRAIT_RELEASE).toml --only parasitics --out build/signoff/teesta_fpf_$(PORTRAIT_RELEASE)
 	$(MAKE) --no-print-directory closure-report FLOW=$(PORTRAIT_FLOW) CHECKS=$(PORTRAIT_CHECKS) \
-	    CLOSURE_NAME=teesta_fpf_1_6 CLOSURE_PARASITICS=signoff CLOSURE_SDC_FOLDER=constraints
+	    CLOSURE_NAME=teesta_fpf_$(PORTRAIT_RELEASE) CLOSURE_PARASITICS=signoff CLOSURE_SDC_FOLDER=constraints
 
 portrait-check-depth: $(call stamp,scripts/depth_input_check.py)
 	test -s $(PORTRAIT_CLOSURE)/paths_slow_func.tsv && test $(PORTRAIT_CLOSURE)/paths_slow_func.tsv -nt $(PORTRAIT_FLOW)/8_eco.odb \
@@ -202,39 +213,21 @@ portrait-closure-summary:
 PORTRAIT_SIGNOFF_CHECKS := portrait-check-vt portrait-check-floorplan portrait-check-spares portrait-check-views \
                            portrait-check-scan-check portrait-check-equiv portrait-check-idle-power \
                            portrait-check-xcheck portrait-check-depth portrait-check-clock-slew portrait-check-fifo \
-                           portrait-change-layout-check portrait-change-equiv portrait-change-equiv-fails \
-                           portrait-closure-summary
+                           $(PORTRAIT_CHANGE_CHECKS) portrait-closure-summary
 
 portrait-signoff: $(PORTRAIT_FLOW)/8_eco.gds $(PORTRAIT_VIEW_FILES) portrait-sources
 	mkdir -p $(PORTRAIT_CHECKS)
 	rm -f $(PORTRAIT_CHECKS)/signoff.failed
-	signoff run signoff/teesta_fpf_1_6.toml $(SIGNOFF_FLAGS) > $(PORTRAIT_CHECKS)/signoff.log 2>&1; \
+	signoff run signoff/teesta_fpf_$(PORTRAIT_RELEASE).toml $(SIGNOFF_FLAGS) > $(PORTRAIT_CHECKS)/signoff.log 2>&1; \
 	    status=$$?; verdict=$$(tail -1 $(PORTRAIT_CHECKS)/signoff.log); \
-	    echo "signoff 1.6: $$verdict"; \
+	    echo "signoff $(PORTRAIT_VERSION): $$verdict"; \
 	    case "$$status $$verdict" in "0 SIGNOFF PASS "*) ;; *) echo signoff >> $(PORTRAIT_CHECKS)/signoff.failed ;; esac
 	@for check in $(PORTRAIT_SIGNOFF_CHECKS); do \
 	    start=$$(date +%s); \
 	    $(MAKE) --no-print-directory $$check > $(PORTRAIT_CHECKS)/$$check.log 2>&1 || echo $$check >> $(PORTRAIT_CHECKS)/signoff.failed; \
 	    echo "$$check: $$(tail -1 $(PORTRAIT_CHECKS)/$$check.log) ($$(( $$(date +%s) - start )) s)"; \
 	done
-	@if [ -s $(PORTRAIT_CHECKS)/signoff.failed ]; then echo "FAILED 1.6: $$(tr '\n' ' ' < $(PORTRAIT_CHECKS)/signoff.failed)"; exit 1; fi
-
-# Sign-off of 1.6 whole with its own checks and the change-stage test, and
-# the lock and the rebuilt views of 1.0 to 1.5, which take seconds. The older
-# releases' whole sign-offs are make signoff-older.
-.PHONY: signoff
-signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory portrait-signoff || status=1; \
-	$(MAKE) --no-print-directory views eco-views recovery-views power-views grade-views metal-views || status=1; \
-	for config in teesta_fpf teesta_fpf_eco teesta_fpf_1_2 teesta_fpf_1_3 teesta_fpf_1_4 teesta_fpf_1_5; do \
-	    signoff run signoff/$$config.toml --only rebuilt,lock --out build/signoff/$${config}_rebuilt \
-	        > build/signoff/$${config}_rebuilt.log 2>&1; \
-	    echo "$$config rebuilt,lock: $$(tail -1 build/signoff/$${config}_rebuilt.log)"; \
-	    tail -1 build/signoff/$${config}_rebuilt.log | grep -q '^SIGNOFF PARTIAL' \
-	        && ! grep -q '^FAIL' build/signoff/$${config}_rebuilt.log || status=1; \
-	done; \
-	exit $$status
+	@if [ -s $(PORTRAIT_CHECKS)/signoff.failed ]; then echo "FAILED $(PORTRAIT_VERSION): $$(tr '\n' ' ' < $(PORTRAIT_CHECKS)/signoff.failed)"; exit 1; fi
 
 # The failing cases of the project's own checks of 1.6
 .PHONY: portrait-check-fails
@@ -242,8 +235,7 @@ portrait-check-fails:
 	mkdir -p $(PORTRAIT_CHECKS)
 	@status=0; \
 	for check in portrait-revision-fails portrait-check-floorplan-fails portrait-check-spares-fails \
-	    portrait-check-clock-slew-fails portrait-check-fifo-fails portrait-change-layout-check-fails \
-	    portrait-change-list-fails; do \
+	    portrait-check-clock-slew-fails portrait-check-fifo-fails $(PORTRAIT_CHANGE_FAILS); do \
 	    $(MAKE) --no-print-directory $$check > $(PORTRAIT_CHECKS)/$$check.log 2>&1 && echo "$$check: failed as it must" \
 	        || { echo "$$check: FAIL, see $(PORTRAIT_CHECKS)/$$check.log"; status=1; }; \
 	done; \
@@ -258,7 +250,7 @@ include portrait/proof/proof.mk
 # spare clusters
 portrait-picture: $(PORTRAIT_FLOW)/8_eco.odb $(call stamp,scripts/unit_picture.py)
 	mkdir -p $(PORTRAIT_CHECKS)
-	DEF=$(PORTRAIT_FLOW)/8_eco.def PNG=$(PORTRAIT_CHECKS)/routed_1_6.png SHOW_ROUTING=1 RESOLUTION=0.5 \
+	DEF=$(PORTRAIT_FLOW)/8_eco.def PNG=$(PORTRAIT_CHECKS)/routed_$(PORTRAIT_RELEASE).png SHOW_ROUTING=1 RESOLUTION=0.5 \
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl
-	convert $(PORTRAIT_CHECKS)/routed_1_6.png -resize 480x -colors 64 runs/routed_1_6.png
-	$(UNIT_PICTURE) --def $(PORTRAIT_FLOW)/8_eco.def --png runs/placed_1_6.png --width 480
+	convert $(PORTRAIT_CHECKS)/routed_$(PORTRAIT_RELEASE).png -resize 480x -colors 64 runs/routed_$(PORTRAIT_RELEASE).png
+	$(UNIT_PICTURE) --def $(PORTRAIT_FLOW)/8_eco.def --png runs/placed_$(PORTRAIT_RELEASE).png --width 480

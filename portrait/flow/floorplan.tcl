@@ -31,8 +31,16 @@ set margins [expr {2 * $core_margin}]
 set linear [expr {$margins * (1 + $die_aspect)}]
 set die_width [expr {($linear + sqrt($linear * $linear - 4 * $die_aspect * ($margins * $margins - $core_target))) \
     / (2 * $die_aspect)}]
+set die_height [expr {$die_aspect * $die_width}]
+
+# A release that takes another's place in the SoC keeps that outline.
+set held_outline [file join [file dirname [info script]] settings outline.tcl]
+if {[file exists $held_outline]} {
+    source $held_outline
+    lassign $held_die die_width die_height
+}
 set sites [expr {int(round(($die_width - $margins) / $site_width))}]
-set rows [expr {int(round(($die_aspect * $die_width - $margins) / $row_height))}]
+set rows [expr {int(round(($die_height - $margins) / $row_height))}]
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 puts [format "Outline: cells %.1f um2, %d macros, core %.3f x %.3f um, die %.3f x %.3f um (height to width %.4f), starting utilisation %.2f%%" \

@@ -35,7 +35,7 @@ portrait-check-fifo: portrait-sources
 	    grep -q "summary: successful proof by k-induction" $(FIFO_CHECK)/$$task.log || exit 1; \
 	    grep -q "DONE (PASS, rc=0)" $(FIFO_CHECK)/$$task.log || exit 1; \
 	done
-	@echo "FIFO PROOF PASSED: level <= 27 in every reachable state of the 1.6 RTL, and mutant 94 equal to it"
+	@echo "FIFO PROOF PASSED: level <= 27 in every reachable state of the $(PORTRAIT_VERSION) RTL, and mutant 94 equal to it"
 
 # The copy has 29 credits for the 28 beats of the FIFO, so its level can reach
 # 28. Its proof must end with a counterexample from reset.
