@@ -33,11 +33,13 @@ run_layout = $(LAYOUT_RUN) flow/$(1).tcl > $(FLOW)/logs/$(1).log 2>&1 \
 
 # Everything from the committed files: the 1.0 layout to GDS, the 1.1 ECO on
 # it, the 1.2 and 1.3 layouts, the 1.45 GHz grade, its 1.5 metal-only change,
-# the 1.6 portrait derivative, and the hand-off views of all seven
+# the 1.6 portrait derivative, its 1.7 correction, and the hand-off views of
+# all eight
 .DEFAULT_GOAL := all
 .PHONY: all
 all: finish eco views eco-layout eco-views recovery-layout recovery-views power-layout power-views \
-     grade-layout grade-views metal-layout metal-views portrait-layout portrait-views
+     grade-layout grade-views metal-layout metal-views portrait-layout portrait-views correction-layout \
+     correction-views
 
 .PHONY: cells synth floorplan place reports early check-floorplan check-cells \
         check-cells-fails check-floorplan-fails picture clean
@@ -135,36 +137,37 @@ include power/power.mk
 include grade/grade.mk
 include metal/metal.mk
 include portrait/portrait.mk
+include correction/correction.mk
 
-# Continuous integration: the function checks of release 1.6, the model, and
-# the 1.6 flow at full size through detailed routing with its early,
+# Continuous integration: the function checks of release 1.7, the model, and
+# the 1.7 flow at full size through detailed routing with its early,
 # floorplan, pin, spare and equivalence checks and sign-off's slack check of
 # the routed layout. The two parts use 8 threads each and run side by side.
-# The released layouts of 1.0 to 1.5, whose inputs are locked, are left to
-# make and make signoff.
-.PHONY: ci ci-function ci-flow ci-grade-slack ci-metal-slack ci-portrait-slack grade-early grade-check-placed \
-        portrait-early
+# The released layouts of 1.0 to 1.6, whose inputs are locked or released,
+# are left to make and make signoff.
+.PHONY: ci ci-function ci-flow ci-grade-slack ci-metal-slack ci-portrait-slack portrait-slack grade-early \
+        grade-check-placed portrait-early
 
 ci:
-	$(MAKE) portrait-sources
+	$(MAKE) correction-sources
 	$(MAKE) -j 2 ci-function ci-flow
 
-# The 1.6 flow through routing and its checks. The flow does not stop on
+# The 1.7 flow through routing and its checks. The flow does not stop on
 # slack; sign-off's slack check judges it against signoff/pending.
 ci-flow: model
 	bash .ci/flow_part.sh
-	$(MAKE) -j 1 portrait-layout
-	$(MAKE) -j 1 $(PORTRAIT_VIEWS)/teesta_fpf.lef
-	$(MAKE) -j 1 portrait-check-floorplan
-	$(MAKE) -j 1 portrait-check-floorplan-fails
-	$(MAKE) -j 1 portrait-check-spares
-	$(MAKE) -j 1 portrait-check-spares-fails
-	$(MAKE) -j 1 ci-portrait-slack
-	$(MAKE) -j 1 portrait-check-equiv EQUIV_BUDGET=900
+	$(MAKE) -j 1 correction-layout
+	$(MAKE) -j 1 correction-lef
+	$(MAKE) -j 1 correction-check-floorplan
+	$(MAKE) -j 1 correction-check-floorplan-fails
+	$(MAKE) -j 1 correction-check-spares
+	$(MAKE) -j 1 correction-check-spares-fails
+	$(MAKE) -j 1 correction-slack
+	$(MAKE) -j 1 correction-check-equiv EQUIV_BUDGET=900
 
 ci-function:
-	signoff run signoff/teesta_fpf_1_6.toml --only lock,design,bench,coverage,mutants -j 8 \
-	    --out build/signoff/ci_portrait_function
+	signoff run signoff/teesta_fpf_1_7.toml --only lock,design,bench,coverage,mutants -j 8 \
+	    --out build/signoff/ci_correction_function
 
 # Negative slack on the routed design fails unless signoff/pending lists it
 ci-grade-slack: $(GRADE_FLOW)/8_eco.odb
@@ -173,12 +176,15 @@ ci-grade-slack: $(GRADE_FLOW)/8_eco.odb
 ci-metal-slack: $(METAL_FLOW)/8_eco.odb $(METAL_FLOW)/8_eco.gds
 	signoff run signoff/teesta_fpf_1_5.toml --only slack -j 8 --out build/signoff/ci_metal_slack
 
-ci-portrait-slack: $(PORTRAIT_FLOW)/8_eco.odb $(PORTRAIT_FLOW)/8_eco.gds
-	signoff run signoff/teesta_fpf_1_6.toml --only slack -j 8 --out build/signoff/ci_portrait_slack
+# Release 1.7 runs these two through correction-slack and correction-early.
+ci-portrait-slack portrait-slack: $(PORTRAIT_FLOW)/8_eco.odb $(PORTRAIT_FLOW)/8_eco.gds
+	signoff run signoff/teesta_fpf_$(PORTRAIT_RELEASE).toml --only slack -j 8 \
+	    --out build/signoff/ci_slack_$(PORTRAIT_RELEASE)
 
 # The 1.6 placed design: sign-off's early checks and the approved list
 portrait-early: $(PORTRAIT_FLOW)/4_place.odb
-	signoff run signoff/teesta_fpf_1_6.toml --early $(PORTRAIT_FLOW)/4_place.def --out build/signoff/teesta_fpf_1_6.early
+	signoff run signoff/teesta_fpf_$(PORTRAIT_RELEASE).toml --early $(PORTRAIT_FLOW)/4_place.def \
+	    --out build/signoff/teesta_fpf_$(PORTRAIT_RELEASE).early
 	python3 scripts/check_cell_list.py $(PORTRAIT_FLOW)/4_place.def --macro $(MACRO) --spares '$(PORTRAIT_SPARES)'
 
 # The grade's placed design: sign-off's early checks, the floorplan and scan

@@ -6,6 +6,6 @@ cd "$(dirname "$0")/.."
 make cells
 make check-cells-fails
 make check-spares-fails
-make portrait-synth
-make portrait-place
-make portrait-early
+make correction-synth
+make correction-place
+make correction-early

@@ -323,10 +323,11 @@ metal-signoff: $(METAL_FLOW)/8_eco.gds $(METAL_VIEW_FILES) $(METAL_SYNTH)/teesta
 	@if [ -s $(METAL_CHECKS)/signoff.failed ]; then echo "FAILED 1.5: $$(tr '\n' ' ' < $(METAL_CHECKS)/signoff.failed)"; exit 1; fi
 
 # The older releases' whole sign-offs, one whole run at a time; make signoff
-# runs 1.6 (portrait/portrait.mk)
+# runs 1.7 (correction/correction.mk)
 .PHONY: signoff-older
 signoff-older:
 	@status=0; \
+	$(MAKE) --no-print-directory portrait-signoff || status=1; \
 	$(MAKE) --no-print-directory metal-signoff || status=1; \
 	$(MAKE) --no-print-directory grade-signoff || status=1; \
 	$(MAKE) --no-print-directory power-signoff || status=1; \
