@@ -42,3 +42,61 @@ signoff:
 	        && ! grep -q '^FAIL' build/signoff/$${config}_rebuilt.log || status=1; \
 	done; \
 	exit $$status
+
+# Failing cases of the 1.7 bench
+# The bench must fail on two copies of the 1.7 RTL at LANES 1, 2 and 3, each
+# in one run alone: with the input stage taken back to 1.6 (b2b, the last
+# beat before a cut frame), and with the event word cleared by the core reset
+# again (crossings, the register port's assertion).
+CORRECTION_BAD := $(CORRECTION)/bench_bad
+
+.PHONY: correction-latency-fails correction-event-fails correction-check-fails
+
+# $(1) is the copy's name, $(2) the run that must fail alone
+define correction_bad_bench
+sed 's#$(CORRECTION)/src/rtl#$(CORRECTION_BAD)/$(1)/rtl#' correction/design.json > $(CORRECTION_BAD)/$(1)/design.json
+grep -q '$(CORRECTION_BAD)/$(1)/rtl/fpf_regs.v' $(CORRECTION_BAD)/$(1)/design.json
+! $(MAKE) --no-print-directory regress SIM_DESIGN=$(CORRECTION_BAD)/$(1)/design.json SIM_DIR=$(CORRECTION_BAD)/$(1)/sim \
+    > $(CORRECTION_BAD)/$(1)/sim.out 2>&1
+grep -E '^(LANES|FAIL)' $(CORRECTION_BAD)/$(1)/sim.out
+test $$(grep -c '^PASS' $(CORRECTION_BAD)/$(1)/sim.out) = 33
+test $$(grep '^FAIL' $(CORRECTION_BAD)/$(1)/sim.out | grep -c ' test=$(2)[ ,]') = 3
+endef
+
+correction-latency-fails: correction-sources
+	rm -rf $(CORRECTION_BAD)/latency && mkdir -p $(CORRECTION_BAD)/latency
+	cp -r $(CORRECTION)/src/rtl $(CORRECTION_BAD)/latency/
+	awk '/^diff --git/ { keep = ($$3 == "a/rtl/fpf_input.v") } keep' correction/rtl.patch \
+	    > $(CORRECTION_BAD)/latency/input.patch
+	patch -s -R -p1 -d $(CORRECTION_BAD)/latency < $(CORRECTION_BAD)/latency/input.patch
+	grep -q 'wire short_frame = sof_waiting &&' $(CORRECTION_BAD)/latency/rtl/fpf_input.v
+	$(call correction_bad_bench,latency,b2b)
+	grep -q 'ERROR latency of pixel (.*) in frame .* is 33 cycles' $(CORRECTION_BAD)/latency/sim/lanes1/test=b2b.log
+	for lanes in 2 3; do \
+	    grep -q 'ERROR last beat of row .* before the cut of frame .*: latency .* cycles, .* in the whole frame' \
+	        $(CORRECTION_BAD)/latency/sim/lanes$$lanes/test=b2b.log || exit 1; \
+	done
+	@echo "the b2b run fails at LANES 1, 2 and 3 on the 1.6 input stage, and every other run passes"
+
+correction-event-fails: correction-sources
+	rm -rf $(CORRECTION_BAD)/event && mkdir -p $(CORRECTION_BAD)/event
+	cp -r $(CORRECTION)/src/rtl $(CORRECTION_BAD)/event/
+	perl -0pi -e 's/( +)if \(event_send\)\n( +)event_hold <= event_count;/$$1if (reset_c_any)\n$$2event_hold <= 0;\n$$1else if (event_send)\n$$2event_hold <= event_count;/' \
+	    $(CORRECTION_BAD)/event/rtl/fpf_regs.v
+	test $$(grep -c 'event_hold <= 0;' $(CORRECTION_BAD)/event/rtl/fpf_regs.v) = 1
+	$(call correction_bad_bench,event,crossings)
+	for lanes in 1 2 3; do \
+	    grep -q 'Assertion failed in teesta_fpf_tb.dut.u_regs' $(CORRECTION_BAD)/event/sim/lanes$$lanes/test=crossings,*.log \
+	        || exit 1; \
+	done
+	@echo "the crossings run fails at LANES 1, 2 and 3 on the register port's assertion when the core reset clears the word"
+
+# Every failing case of the project's 1.7 checks
+correction-check-fails:
+	@status=0; \
+	$(MAKE) --no-print-directory portrait-check-fails $(CORRECTION_SETTINGS) || status=1; \
+	for check in correction-latency-fails correction-event-fails; do \
+	    $(MAKE) --no-print-directory $$check > $(CORRECTION)/checks/$$check.log 2>&1 && echo "$$check: failed as it must" \
+	        || { echo "$$check: FAIL, see $(CORRECTION)/checks/$$check.log"; status=1; }; \
+	done; \
+	exit $$status
