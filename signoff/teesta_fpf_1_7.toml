@@ -80,3 +80,16 @@ reason = "the fabric reset pin enters only its two reset synchronisers, one in e
 [frozen]
 start = "build/portrait/flow/8_eco.def"
 keep = ["ports", "pins", "pin_order", "outline"]
+
+# Released hand-off views of 1.7: every build must give them again
+[[rebuilt]]
+committed = "views/teesta_fpf_1_7.lef"
+built = "build/correction/flow/views/teesta_fpf.lef"
+
+[[rebuilt]]
+committed = "views/teesta_fpf_1_7_slow.lib"
+built = "build/correction/flow/views/teesta_fpf_slow.lib"
+
+[[rebuilt]]
+committed = "views/teesta_fpf_1_7_fast.lib"
+built = "build/correction/flow/views/teesta_fpf_fast.lib"
