@@ -781,6 +781,54 @@ def limits_case(rng):
     return grid, beats, configs
 
 
+# Backward case
+
+def backward_grid():
+    """Rays that turn from forward to backward across grid columns 0 to 2.
+
+    Grid column 0 looks forward (rz 0.8) and column 1 backward (rz -0.8), so Z
+    turns negative at pixel column 17. Column 2 onward holds rz -2.0 with rx
+    0.2, far off a unit ray but accepted by the register port, so that Z of the
+    deep frame saturates low from pixel column 42.
+    """
+    grid = []
+    for gy in range(model.GRID_ROWS):
+        ry = -0.2 if gy == 0 else 0.2
+        for gx in range(model.GRID_COLUMNS):
+            if gx == 0:
+                rx, rz = 0.6, 0.8
+            elif gx == 1:
+                rx, rz = 0.6, -0.8
+            else:
+                rx, rz = 0.2, -2.0
+            grid.append(tuple(round_half_up(16384 * c) for c in (rx, ry, rz)))
+    return grid
+
+
+def backward_frames(rays, rng):
+    """A wall across the turn of rz, and a deep plane whose Z saturates low."""
+    wall = empty_frame()
+    deep = empty_frame()
+    for y in range(GEOMETRY_HEIGHT):
+        for x in range(GEOMETRY_WIDTH):
+            wall[y][x] = plane_depth(rays.row(y)[x], (1.0, 0.0, 0.0), 2400)
+            deep[y][x] = 60000 - 80 * x + 40 * y + rng.randrange(-3, 4)
+    return wall, deep
+
+
+def backward_case(rng):
+    grid = backward_grid()
+    rays = model.RayTable(grid)
+    wall, deep = backward_frames(rays, rng)
+    frames = [
+        (wall, config(64, 16)),
+        (deep, config(64, 16)),
+        (wall, config(64, 16, cos2=8000, tau=16)),
+    ]
+    beats, configs = plain_stream(frames)
+    return grid, beats, configs
+
+
 # Files
 
 def write_lines(path, lines):
@@ -877,9 +925,15 @@ CASES = [
      "bits 3:0 select flag only too"),
     ("small", small_case, "one 16 x 8 frame of the room's top-left corner with a depth edge, "
      "for quick runs"),
+    ("backward", backward_case,
+     "three 64 x 16 frames on a grid whose rays turn from forward to backward, "
+     "so that Z turns negative at column 17 and, in the deep frame, saturates low "
+     "from column 42: a wall x = 2400 at two COS2 and TAU settings, and a deep "
+     "plane around depth 58000"),
 ]
 
-SEEDS = dict(workload=11, geometry=12, framing=13, b2b=14, limits=15, small=16, flag_only=17)
+SEEDS = dict(workload=11, geometry=12, framing=13, b2b=14, limits=15, small=16, flag_only=17,
+             backward=18)
 
 
 def error_summary(errors):
