@@ -12,17 +12,53 @@ $(foreach file,correction/rtl.patch correction/tb.patch correction/design.json, 
     $(shell scripts/stamp $(file) $(call stamp,$(file))))
 
 # Each correction-NAME target is the 1.6 rule portrait-NAME run with the 1.7
-# settings, whose layout scripts add the outline of 1.6. The change-stage test
+# settings, whose layout scripts add the outline of 1.6 and the layout
+# constraints of 1.7 (correction/flow.sdc). The change-stage test
 # belongs to the 1.6 layout, whose net names its list holds, and is not
 # repeated here.
 CORRECTION_SETTINGS = PORTRAIT=$(CORRECTION) PORTRAIT_DESIGN=correction/design.json PORTRAIT_RELEASE=1_7 \
                       PORTRAIT_VERSION=1.7 PORTRAIT_REVISION=0107 PORTRAIT_OLD_REVISION=0106 \
                       PORTRAIT_RTL_PATCHES='$(CORRECTION_RTL_PATCHES)' PORTRAIT_TB_PATCHES='$(CORRECTION_TB_PATCHES)' \
-                      PORTRAIT_FLOW_OVERLAYS='portrait/flow correction/flow' PORTRAIT_CHANGE_CHECKS= \
-                      PORTRAIT_CHANGE_FAILS=
+                      PORTRAIT_FLOW_OVERLAYS='portrait/flow correction/flow' \
+                      PORTRAIT_FLOW_PATCHES='portrait/flow.patch correction/flow.patch' \
+                      PORTRAIT_LAYOUT_SDC='recovery/flow.sdc correction/flow.sdc' \
+                      PORTRAIT_RELEASE_CHECKS=correction-check-interface \
+                      PORTRAIT_RELEASE_FAILS=correction-check-interface-fails
 
 correction-%: FORCE
 	$(MAKE) --no-print-directory portrait-$* $(CORRECTION_SETTINGS)
+
+# The interface as the SoC, balanced to 1.6, sees it: each port class's worst
+# slack corrected by its clock's mean shift from 1.6 must stay within its
+# budget. Both closure reports are on sign-off's own extraction.
+CORRECTION_REFERENCE := build/portrait/checks/closure/signoff
+CORRECTION_CLOSURE := $(CORRECTION)/checks/closure/signoff
+
+.PHONY: correction-signoff correction-check-interface correction-check-interface-fails
+
+correction-check-interface: $(call stamp,scripts/interface_check.py)
+	@test -s $(CORRECTION_REFERENCE)/paths_fast_func.tsv \
+	    || { echo "no 1.6 closure report in $(CORRECTION_REFERENCE) (make portrait-closure-report)"; exit 1; }
+	@test -s $(CORRECTION_CLOSURE)/paths_fast_func.tsv && test $(CORRECTION_CLOSURE)/paths_fast_func.tsv -nt $(CORRECTION)/flow/8_eco.odb \
+	    || { echo "no 1.7 closure report of the final layout in $(CORRECTION_CLOSURE) (make correction-closure-report)"; exit 1; }
+	python3 scripts/interface_check.py --budget-only --reference $(CORRECTION_REFERENCE) --candidate $(CORRECTION_CLOSURE)
+
+# A copy of the 1.7 report whose register-to-output hold at FF is 1 ps must
+# fail on it, since the clock in 1.7 runs earlier than in 1.6.
+correction-check-interface-fails:
+	rm -rf $(CORRECTION)/checks/interface_bad && cp -r $(CORRECTION_CLOSURE) $(CORRECTION)/checks/interface_bad
+	awk -F'\t' -v OFS='\t' '$$1 == "reg_out" && $$2 == 1 { $$3 = 1.0 } { print }' \
+	    $(CORRECTION_CLOSURE)/paths_fast_func.tsv > $(CORRECTION)/checks/interface_bad/paths_fast_func.tsv
+	! python3 scripts/interface_check.py --budget-only --reference $(CORRECTION_REFERENCE) \
+	    --candidate $(CORRECTION)/checks/interface_bad > $(CORRECTION)/checks/interface_bad.out
+	cat $(CORRECTION)/checks/interface_bad.out
+	grep -q '^FAIL: reg_out hold corrected to -' $(CORRECTION)/checks/interface_bad.out
+
+# The whole sign-off of 1.7 with its own checks, after the 1.6 closure report
+# that the interface check reads
+correction-signoff:
+	$(MAKE) --no-print-directory portrait-closure-report
+	$(MAKE) --no-print-directory portrait-signoff $(CORRECTION_SETTINGS)
 
 # Sign-off of 1.7 whole with its own checks, and the lock and the rebuilt
 # views of 1.0 to 1.6, which take seconds. The older releases' whole

@@ -5,15 +5,15 @@
 # The released RTL, patches and scripts stay as they are.
 
 # Release 1.7 runs these rules again with its own folder, design file,
-# patches, names and change-stage checks (correction/correction.mk).
+# patches, names and release checks (correction/correction.mk).
 PORTRAIT := build/portrait
 PORTRAIT_DESIGN := portrait/design.json
 PORTRAIT_RELEASE := 1_6
 PORTRAIT_VERSION := 1.6
 PORTRAIT_REVISION := 0106
 PORTRAIT_OLD_REVISION := 0105
-PORTRAIT_CHANGE_CHECKS := portrait-change-layout-check portrait-change-equiv portrait-change-equiv-fails
-PORTRAIT_CHANGE_FAILS := portrait-change-layout-check-fails portrait-change-list-fails
+PORTRAIT_RELEASE_CHECKS := portrait-change-layout-check portrait-change-equiv portrait-change-equiv-fails
+PORTRAIT_RELEASE_FAILS := portrait-change-layout-check-fails portrait-change-list-fails
 PORTRAIT_SRC := $(PORTRAIT)/src
 PORTRAIT_RTL_PATCHES := $(METAL_PATCHES) portrait/rtl.patch
 PORTRAIT_TB_PATCHES := $(wildcard portrait/tb.patch)
@@ -60,22 +60,26 @@ $(PORTRAIT_SYNTH)/teesta_fpf.v: $(call stamp,$(RTL) $(PORTRAIT_RTL_PATCHES) $(EC
 # over them and portrait/flow.patch for the constraints at 740.7 ps
 PORTRAIT_SCRIPTS := $(PORTRAIT)/scripts
 PORTRAIT_FLOW_OVERLAYS := portrait/flow
+PORTRAIT_FLOW_PATCHES := portrait/flow.patch
 PORTRAIT_NEW_SCRIPTS := $(shell find $(PORTRAIT_FLOW_OVERLAYS) -name '*.tcl')
-$(foreach file,$(PORTRAIT_NEW_SCRIPTS) portrait/flow.patch,$(shell scripts/stamp $(file) $(call stamp,$(file))))
+$(foreach file,$(PORTRAIT_NEW_SCRIPTS) $(PORTRAIT_FLOW_PATCHES),$(shell scripts/stamp $(file) $(call stamp,$(file))))
 
-$(PORTRAIT_SCRIPTS)/scripts.done: $(GRADE_SCRIPTS)/scripts.done $(call stamp,$(PORTRAIT_NEW_SCRIPTS) portrait/flow.patch)
+$(PORTRAIT_SCRIPTS)/scripts.done: $(GRADE_SCRIPTS)/scripts.done $(call stamp,$(PORTRAIT_NEW_SCRIPTS) $(PORTRAIT_FLOW_PATCHES))
 	rm -rf $(PORTRAIT_SCRIPTS) && mkdir -p $(PORTRAIT_SCRIPTS)
 	cp -r $(GRADE_SCRIPTS)/. $(PORTRAIT_SCRIPTS)/
 	rm $(PORTRAIT_SCRIPTS)/scripts.done
 	for overlay in $(PORTRAIT_FLOW_OVERLAYS); do cp -r $$overlay/. $(PORTRAIT_SCRIPTS)/; done
-	patch -s -d $(PORTRAIT_SCRIPTS) -p1 < portrait/flow.patch
+	for patch in $(PORTRAIT_FLOW_PATCHES); do patch -s -d $(PORTRAIT_SCRIPTS) -p1 < $$patch || exit 1; done
 	touch $@
 
 portrait_run = FLOW_BUILD=$(PORTRAIT_FLOW) $(LAYOUT_RUN) $(PORTRAIT_SCRIPTS)/$(1).tcl \
                > $(PORTRAIT_FLOW)/logs/$(1).log 2>&1 || { tail -30 $(PORTRAIT_FLOW)/logs/$(1).log; exit 1; }
 
+PORTRAIT_LAYOUT_SDC := recovery/flow.sdc
+$(foreach file,$(PORTRAIT_LAYOUT_SDC),$(shell scripts/stamp $(file) $(call stamp,$(file))))
+
 $(PORTRAIT_FLOW)/1_floorplan.odb: $(PORTRAIT_SYNTH)/teesta_fpf.v $(PORTRAIT_SCRIPTS)/scripts.done \
-                                  $(call stamp,$(GRADE_START) $(LAYOUT_SDC))
+                                  $(call stamp,$(GRADE_START) $(LAYOUT_SDC) $(PORTRAIT_LAYOUT_SDC))
 	mkdir -p $(PORTRAIT_FLOW)/logs
 	NETLIST=$(PORTRAIT_SYNTH)/teesta_fpf.v $(call portrait_run,floorplan)
 
@@ -213,7 +217,7 @@ portrait-closure-summary:
 PORTRAIT_SIGNOFF_CHECKS := portrait-check-vt portrait-check-floorplan portrait-check-spares portrait-check-views \
                            portrait-check-scan-check portrait-check-equiv portrait-check-idle-power \
                            portrait-check-xcheck portrait-check-depth portrait-check-clock-slew portrait-check-fifo \
-                           $(PORTRAIT_CHANGE_CHECKS) portrait-closure-summary
+                           $(PORTRAIT_RELEASE_CHECKS) portrait-closure-summary
 
 portrait-signoff: $(PORTRAIT_FLOW)/8_eco.gds $(PORTRAIT_VIEW_FILES) portrait-sources
 	mkdir -p $(PORTRAIT_CHECKS)
@@ -235,7 +239,7 @@ portrait-check-fails:
 	mkdir -p $(PORTRAIT_CHECKS)
 	@status=0; \
 	for check in portrait-revision-fails portrait-check-floorplan-fails portrait-check-spares-fails \
-	    portrait-check-clock-slew-fails portrait-check-fifo-fails $(PORTRAIT_CHANGE_FAILS); do \
+	    portrait-check-clock-slew-fails portrait-check-fifo-fails $(PORTRAIT_RELEASE_FAILS); do \
 	    $(MAKE) --no-print-directory $$check > $(PORTRAIT_CHECKS)/$$check.log 2>&1 && echo "$$check: failed as it must" \
 	        || { echo "$$check: FAIL, see $(PORTRAIT_CHECKS)/$$check.log"; status=1; }; \
 	done; \

@@ -35,6 +35,8 @@ def main():
     parser.add_argument("--candidate", required=True, help="closure report folder of the new layout")
     parser.add_argument("--output-hold-loss", type=float, default=5.0,
                         help="largest loss of corrected register-to-output hold at FF, in ps")
+    parser.add_argument("--budget-only", action="store_true",
+                        help="judge each class on its budget alone, with no bound on the output hold's loss")
     args = parser.parse_args()
 
     # A later clock in the block takes from input hold and output setup, and
@@ -71,7 +73,7 @@ def main():
                 failed.append(f"{kind} {check} corrected to {corrected:.1f} ps")
             if kind == "reg_out" and check == "hold":
                 output_hold = {"reference": reference[kind], "corrected": corrected}
-    if output_hold:
+    if output_hold and not args.budget_only:
         floor = output_hold["reference"] - args.output_hold_loss
         print(f"register to output hold at FF: {output_hold['corrected']:.1f} ps corrected, "
               f"at least {floor:.1f} (released {output_hold['reference']:.1f} less {args.output_hold_loss:g})")
