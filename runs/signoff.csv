@@ -109,6 +109,24 @@ teesta_fpf_1_6,setup_slack_ns,0.02056
 teesta_fpf_1_6,synth_cells,75859
 teesta_fpf_1_6,timed_endpoints,57546
 teesta_fpf_1_6,wire_length_um,509232
+teesta_fpf_1_7,bench_frame_cycles,308364
+teesta_fpf_1_7,bench_lanes,1
+teesta_fpf_1_7,bench_latency_max,31
+teesta_fpf_1_7,cell_area_um2,13205.9
+teesta_fpf_1_7,core_area_um2,35395.3
+teesta_fpf_1_7,die_area_um2,37054.2
+teesta_fpf_1_7,die_aspect,1.30038
+teesta_fpf_1_7,excepted_endpoints,1542
+teesta_fpf_1_7,exceptions,16
+teesta_fpf_1_7,frame_lane_cycles,308364
+teesta_fpf_1_7,hold_slack_ns,0.009306
+teesta_fpf_1_7,max_delays_ns,7.5
+teesta_fpf_1_7,period_ns,0.7407
+teesta_fpf_1_7,power_mw,80.2264
+teesta_fpf_1_7,setup_slack_ns,0.019559
+teesta_fpf_1_7,synth_cells,75600
+teesta_fpf_1_7,timed_endpoints,57546
+teesta_fpf_1_7,wire_length_um,525524
 teesta_fpf_eco,bench_frame_cycles,308364
 teesta_fpf_eco,bench_lanes,1
 teesta_fpf_eco,bench_latency_max,31
