@@ -36,8 +36,13 @@ which made 1.6 a derivative on a portrait outline at the specification's 63%.
 Rows 99 to 107 come from the review of the 1.6 plan by a reader who had the
 requirements, the plan, the records and the trial layouts, and who worked
 the outline, SRAM blocks, pins, grid, depth inputs, reads, hold, spare
-gates, change test, classifier and CI through it. Run names refer to the testbench runs in ``tb/README.rst`` and to the flow runs
-in ``runs/``.
+gates, change test, classifier and CI through it. Rows 108 to 110 come from
+the review of the release 1.7 corrections by a reader who had the interface,
+the plan and the patch, and who worked starts of frame in every input-stage
+mode at LANES 1 to 3 and resets at each phase of a count in flight through
+benches of its own, and from a reading of the first 1.7 layout's interface.
+Run names refer to the testbench runs in ``tb/README.rst`` and to the flow
+runs in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -956,4 +961,31 @@ in ``runs/``.
      - minor
      - Stated in the plan and in the integration notes.
      - ``make portrait-check-floorplan`` on the 1.6 sides.
-
+   * - 108
+     - The register port cannot tell a word taken as zeros from a word that
+       was never taken, so no port-level test sees the 1.6 event-word fault:
+       the 1.6 bench passed while about 24 zero words a crossings run were
+       taken.
+     - serious
+     - An RTL assertion that no word of zeros reaches the counters, armed by
+       the first reset; the crossings run sweeps ``rst_n`` over a count in
+       flight.
+     - ``make correction-event-fails``: the crossings run fails on the
+       assertion at LANES 1 to 3 with the word's reset put back.
+   * - 109
+     - At LANES 2 and 3 the late padding leaves the row before a cut at 29
+       and 28 cycles, inside the bound, so the bound alone catches it only at
+       one lane.
+     - moderate
+     - The plan states that the row keeps the latency of a whole frame, and
+       the b2b run compares it with the same row of a whole frame.
+     - ``make correction-latency-fails`` at LANES 1 to 3.
+   * - 110
+     - The first 1.7 layout clocked the register port 10.0 ps later than 1.6
+       at FF, so a SoC balanced to 1.6 would have seen -1.9 ps of hold at the
+       AHB inputs.
+     - serious
+     - The 1.7 layout constraints hold the inputs on ``hclk`` 14 ps inside
+       their hold budget; each port class is judged as 1.6's balance sees
+       it.
+     - ``make correction-check-interface`` and its failing case.

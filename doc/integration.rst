@@ -12,6 +12,74 @@ needs beyond it. Unless a table says otherwise, the figures come from the
 release run at commit 0eb55f4, recorded in the run record Release 1.0,
 whose layout is the one that passed sign-off at 8ba4fbc.
 
+Release 1.7
+===========
+
+Release 1.7 takes the place of 1.6 in the second SoC. It corrects two
+faults of 1.6 (interface specification, section Changes at release 1.7),
+reads 0x00000107 at REVISION, and is laid out anew on 1.6's outline and
+pins. The abstract (``views/teesta_fpf_1_7.lef``) is byte for byte that of
+1.6, so the die, the signal pins, the supply straps and the pin order are
+those given under Release 1.6 below, and sign-off's frozen check holds them
+to the 1.6 final layout. The clock trees, scan chains and spare cells are
+laid out anew, so the figures that follow are 1.7's own. They come from
+sign-off's whole run of 1.7 at commit b1fb46d in the working build, and
+those marked closure report from the 1.7 closure report on sign-off's own
+extraction.
+
+The timing models are new, and a chip takes them in place of 1.6's. The
+mean arrival at the registers (closure report) moved as follows:
+
+========= ======= ========== ========== ========
+Clock     Corner  1.6        1.7        shift
+========= ======= ========== ========== ========
+``clk``   SS      282.4 ps   270.7 ps   -11.7 ps
+``clk``   TT      214.1 ps   205.7 ps   -8.4 ps
+``clk``   FF      175.8 ps   169.3 ps   -6.5 ps
+``hclk``  SS      129.6 ps   131.2 ps   +1.6 ps
+``hclk``  TT      98.1 ps    99.0 ps    +0.9 ps
+``hclk``  FF      80.5 ps    81.3 ps    +0.8 ps
+========= ======= ========== ========== ========
+
+A chip that keeps the balance it made for 1.6 sees each port class's worst
+slack corrected by that shift, and every class stays within its budget
+(``make correction-check-interface``):
+
+========================== ======== ======== ================
+Class and check            1.6 (ps) 1.7 (ps) 1.7 as 1.6's
+                                             balance sees it
+========================== ======== ======== ================
+depth inputs, setup at SS  189.9    188.5    176.8
+depth inputs, hold at FF   20.3     19.6     26.1
+other inputs, setup at SS  47.4     43.6     31.9
+other inputs, hold at FF   10.1     19.6     18.8
+outputs, setup at SS       96.5     85.0     96.7
+outputs, hold at FF        43.9     37.9     31.4
+========================== ======== ======== ================
+
+The outputs' hold at FF is 12.5 ps less than 1.6 gave, within the budget's
+0. Setup at SS is +19.6 ps and hold +9.3 ps (func and shift at FF), at
+sign-off, and the timing models have no arc from an input port to an output
+port.
+
+The chains keep 1.6's lengths and order of clocks: chains 0 to 15 on ``clk``
+(836 flops each, 835 in two of them) and chain 16 on ``hclk`` (325 flops).
+The 812 spare cells stand in the same 52 clusters of 25 um, with 80 spare
+flops on ``clk`` and 5 on ``hclk`` behind their closed gates
+(``spare_gate_clk`` at (79, 114) um, ``spare_gate_hclk`` at (99, 60) um).
+
+The block draws 80.23 mW at the workload, 43.44 mW of it in the standard
+cells and 36.79 mW in the SRAMs (each at its Liberty power plus 1.5 mW), and
+the static drop is 0.58% on VDD and 0.44% on VSS, inside the block's 1% of
+each rail. In idle it draws 2.81 mW, 6.1% of the standard cells' 46.50 mW
+under the workload on the idle check's own window. The clock-tree slew is
+at most 62.9 ps at SS and 57.7 ps at FF, against 74 ps.
+
+``make correction-views`` writes the hand-off views of 1.7 to
+``build/correction/flow/views/``. The LEF and both timing models are
+committed as ``views/teesta_fpf_1_7.lef``, ``views/teesta_fpf_1_7_slow.lib``
+and ``views/teesta_fpf_1_7_fast.lib``.
+
 Release 1.6
 ===========
 

@@ -183,7 +183,7 @@ Address Name           Access Fields                                        Rese
 0x01C   FRAME_ERRORS   R, W   short frames in 15:0, long frames in 31:16;   0
                               a write clears both
 0x020   FRAME_COUNT    R, W   frames started, 15:0, wraps; a write clears   0
-0x024   REVISION       R      major in 15:8, minor in 7:0                   0x00000106
+0x024   REVISION       R      major in 15:8, minor in 7:0                   0x00000107
 0x030   GRID_INDEX     RW     gx in 5:0, gy in 12:8                         0
 0x034   GRID_XY        RW     rx in 15:0, ry in 31:16                       0
 0x038   GRID_Z         RW     rz in 15:0; a write loads the grid            0
@@ -278,10 +278,10 @@ snapshot that the core asks for again.
 While the register port is in reset, ``ahb_hreadyout`` is 1 and ``ahb_hresp``
 is 0, and transfers are ignored. A read whose address phase ends on the edge
 at which ``hresetn`` takes hold returns the value from before the reset, and a
-write then has no effect. The register port leaves reset on the second
-``hclk`` rising edge after ``hresetn`` rises. A transfer whose address phase
-ends on that edge or earlier has no effect, and a read returns 0. Transfers
-from the third edge on are served.
+write then has no effect. The register port leaves reset on the second ``hclk``
+rising edge after ``hresetn`` rises. A transfer whose address phase ends on
+that edge or earlier has no effect, and a read returns 0. Transfers from the
+third edge on are served.
 
 rst_n alone keeps the registers and the grid. A grid write that is waiting for
 the core ends with ERROR, and the next frame starts from an empty pipeline. When
@@ -393,3 +393,31 @@ where 1.5 reads 0x00000105. Every other register, port and timing figure of
 this document is that of 1.5. The outline, the pin sides and places and the
 clock arrival are new, so 1.6 is a hard block of its own and not a drop-in
 for 1.0 to 1.5 (Integration notes, section Release 1.6).
+
+Changes at release 1.7
+======================
+
+Release 1.7 corrects two faults of 1.6 and is laid out anew on the outline and
+pins of 1.6, so it takes the place of 1.6 in the second SoC. A user of 1.6
+sees these differences, and nothing else changes at the ports or registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - 1.6
+     - 1.7
+   * - a start of frame that cuts a frame short right after a whole line
+     - the last output beat of the line before it moves up to 33 cycles,
+       less stalls, after the beat that completes its interior pixels'
+       windows
+     - at most 32 cycles, as for every interior pixel
+   * - ``rst_n`` alone while an event count is on its way to the register
+     - the register port can add a count of zero in place of the count that
+       the core sent, or part of it
+     - the count is added whole or not at all
+   * - read of 0x024 (REVISION)
+     - 0x00000106
+     - 0x00000107 (major 1, minor 7)
+

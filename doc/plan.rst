@@ -61,7 +61,9 @@ Rays
 The calibration grid holds 33 x 25 rays, one for every 32nd column and row
 (grid point (gx, gy) belongs to pixel (32 gx, 32 gy)). A ray has three signed
 16-bit components (rx, ry, rz) in Q1.14, so 16384 stands for 1.0. Rays are
-meant to be unit vectors, so that the depth is the range along the ray.
+meant to be unit vectors, so that the depth is the range along the ray. Any
+16-bit value is accepted and processed by the same rules, so a ray with a
+negative rz gives points behind the camera.
 
 The ray of pixel (x, y) is interpolated bilinearly from the four grid points
 around it. With ``gx = x >> 5``, ``fx = x & 31``, ``gy = y >> 5`` and
@@ -367,7 +369,11 @@ The snapshot is requested once a start-of-frame beat waits at the port, the
 input stage is idle and the previous frame's last beat is in the FIFO. A
 start of frame that arrives while lines are missing is a short frame: the
 input stage pads the open line and the missing lines with depth 0, drains the
-frame and then requests the snapshot. Beats after a long line are dropped up
+frame and then requests the snapshot. Padding starts in the first cycle in
+which the start of frame is held at the head of the input buffer, and the
+first padding beat enters the sample buffer in that cycle, as a data beat
+there would have. The previous row's last output beat then keeps the latency
+of a whole frame (31 cycles at one lane). Beats after a long line are dropped up
 to and including the next one with ``s_axis_tlast``. Beats after the last line,
 or before any frame, are dropped as a long frame, counted once per frame.
 
@@ -869,7 +875,17 @@ the counters restart from the pulses of that cycle, and ``event_req_c``
 inverts. The port copies ``event_hold`` into ``event_recv`` and, one cycle
 later, adds it to the counters and sets the sticky STATUS bits. A round trip
 takes about 20 ``clk`` cycles at the rated clocks, so a counter of 63 never
-fills. When a clearing
+fills. A word that is sent always holds at least one event, and the RTL
+asserts that no word of zeros reaches the counters.
+
+``event_hold`` has no reset. ``rst_n`` takes hold in the port at the second
+``hclk`` edge, and until then the port can still take a word whose request
+it has seen, while the register stage of the core reset would clear the word
+at the fifth ``clk`` edge, 3.0 to 3.7 ns after the pin. Left alone, the word
+is taken whole, or not at all once ``core_reset_h`` is high. The request flop
+is still cleared, and its change reaches ``hclk`` only after ``core_reset_h``
+has blocked the take, since both pass the same number of ``hclk`` flops and
+the request starts later. When a clearing
 write (STATUS, LINE_ERRORS, FRAME_ERRORS or FRAME_COUNT) meets an arriving
 count in the same ``hclk`` cycle, the register is cleared first and the count
 is added, so no event is lost.
@@ -930,6 +946,19 @@ reset, the clk side asks again as soon as ``fabric_reset_c`` falls, and the
 port answers after its own release, with the reset values. A snapshot whose
 copy was made in an ``hclk`` cycle before the reset reached ``hclk`` can still
 complete with the old values.
+
+Data words under reset
+----------------------
+
+The data word of each handshake stays still, under either reset, until the
+receiving end has taken it or is itself in reset. ``snap_hold`` and
+``grid_rz_send`` have no reset and change only when a new handshake starts,
+and ``event_hold`` has none either (section Event counts). GRID_INDEX and
+GRID_XY, the rest of the grid word, are cleared by ``fabric_reset_h`` at the
+third ``hclk`` edge after ``hresetn`` falls, 5 ns or more after the pin at
+the rated clocks. ``fabric_reset_c`` stops the core from using a captured
+word from the third ``clk`` edge, at most 2.2 ns after the pin. This holds
+whenever ``hclk``'s period is more than 1.5 ``clk`` periods.
 
 Minimum reset length
 --------------------
@@ -2459,3 +2488,79 @@ Hazards
 - A spare flop that a change brings into use stands outside the chains, as
   in 1.4, and its gated tree is balanced only by the tree builder's own
   estimate, since the gate is closed when the tree is built.
+
+Correction (release 1.7)
+========================
+
+Release 1.7 is release 1.6 with two RTL corrections, for the same SoC. A
+start of frame that cuts a frame short now starts the padding in its first
+cycle at the head of the input buffer, with the first padding beat entering
+in that cycle (section Input stage), so the last output beat of the row
+before the cut keeps the 32-cycle bound. The event word of the register
+port's handshake has no reset, so ``rst_n`` alone cannot change it while
+the port can still take it (sections Event counts and Data words under
+reset). REVISION reads 0x107. The frame time and the workload latency are
+those of 1.6.
+
+1.7 takes the place of 1.6 in the SoC, so it keeps 1.6's outline, pins and
+pin order. The RTL is resynthesised with the released script, and the
+layout runs the 1.6 scripts and settings with two additions, the held die of
+1.6 (168.804 x 219.510 um) and layout constraints of its own. Synthesis gives 75,600 cells of 11,009.1 um2,
+0.4% less than 1.6, and from that the floorplan would have solved a die of
+168.642 x 219.240 um. On the held die the starting utilisation is 62.85%.
+Sign-off's frozen check holds the ports, pin shapes, pin order and outline
+of 1.7 to the 1.6 final layout.
+
+The SoC balanced its clocks to 1.6's mean arrival at the registers, and the
+port budgets count from it, so 1.7 is judged as that balance sees it. Each
+port class's worst slack, setup at SS and hold at FF, is corrected by its
+clock's shift from 1.6 (a later clock takes from input hold and output
+setup) and must stay within its budget (``make
+correction-check-interface``). The clock trees are built anew and are not
+bounded. The first 1.7 layout clocked the register port 10.0 ps later than
+1.6 at FF, which left the AHB inputs at -1.9 ps of hold as 1.6's balance
+sees them, because their own hold slack was only 8.1 ps. The 1.7 layout
+constraints (``correction/flow.sdc``) therefore lower the minimum input
+delay of every input on ``hclk`` (AHB and scan chain 16) to -14 ps for all
+repairs, so that hold repair gives them 14 ps more than the budget asks.
+
+=================================== ======== ======== ======== ===========
+Port class and check                1.6      1.7      shift    corrected
+=================================== ======== ======== ======== ===========
+depth inputs, setup at SS           189.9    188.5    -11.7    176.8
+depth inputs, hold at FF            20.3     19.6     +6.5     26.1
+other inputs, setup at SS           47.4     43.6     -11.7    31.9
+other inputs, hold at FF            10.1     19.6     -0.8     18.8
+outputs, setup at SS                96.5     85.0     +11.7    96.7
+outputs, hold at FF                 43.9     37.9     -6.5     31.4
+=================================== ======== ======== ======== ===========
+
+Slacks in ps from the two closure reports on sign-off's extraction. The
+``clk`` tree of 1.7 clocks the registers 11.7 ps earlier than 1.6's at SS
+and 6.5 ps at FF, and ``hclk`` within 1.6 ps. The outputs' hold as 1.6's
+balance sees it is 31.4 ps, 12.5 ps less than 1.6 gave, and the budget asks
+for 0. The 5 ps bound on that loss that 1.3 kept against 1.1 is not applied
+to 1.7, because the SoC's receiver is timed against the budget.
+
+Both corrections are small next to the layout: a few gates in the input
+stage's entry logic, and 30 reset terms fewer in the register port. An ECO
+on the 1.6 database would have had to rewire the input stage's mode and
+entry cones and 30 flops' data inputs through spare cells, so we lay the
+design out anew with the scripts that produced 1.6, which run from
+synthesis to GDS in three minutes.
+
+The testbench gets one case for each correction, written from the
+interface specification. The b2b run also sends frames cut after whole rows
+at five widths and checks the row before each cut against the bound and
+against the same row of a whole frame. The crossings run first sweeps
+``rst_n`` across a frame-start count on its way to the register port and
+reads FRAME_COUNT after each pulse. The port alone cannot tell a word taken
+as zeros from a word not taken, so the RTL asserts that no word of zeros
+reaches the counters. The bench fails on the 1.6 input stage (b2b) and on
+the event word with its reset put back (crossings) at LANES 1, 2 and 3
+(``make correction-latency-fails``, ``make correction-event-fails``).
+
+CI moves from 1.6 to 1.7 part for part. ``make signoff`` runs the whole
+sign-off of 1.7 with its own checks and the rebuilt and lock checks of 1.0
+to 1.6, and ``make signoff-older`` runs 1.6 whole with its change-stage
+test. That test names nets of the 1.6 layout, so it is not run on 1.7.

@@ -60,6 +60,8 @@ release 1.5         sign-off      +11.9     0         +8.0     0          0     
 1.6, trial F        placement     +21.3     0         +21.3    4          n/a    12,624    ``portrait_1_6.rst``
 1.6, F, 1.0's SDC   sign-off      +26.3     0         +5.5     0          0      13,123    ``portrait_1_6.rst``
 1.6 layout          sign-off      +20.6     0         +8.9     0          0      13,051    ``portrait_1_6.rst``
+1.7, first layout   sign-off      +15.9     0         +7.7     0          0      13,066    ``correction_1_7.rst``
+1.7 layout          sign-off      +19.6     0         +9.3     0          0      13,206    ``correction_1_7.rst``
 =================== ============= ========= ========= ======== ========== ====== ========= =========================
 
 (1) synthesis's own estimate of the layout, by how much it missed the clock.

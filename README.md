@@ -26,10 +26,71 @@ later metal-only changes. Release 1.5 is the first metal-only change of
 is a derivative for a second SoC: the 1.5 function at 1.35 GHz with
 REVISION 0x106, synthesised and laid out anew on an outline 1.3 times as
 tall as it is wide, with depth in on the north edge, depth out on the south
-edge and AHB and scan on the west edge. The older releases are still built
-as they were released.
+edge and AHB and scan on the west edge. Release 1.7 takes the place of 1.6
+in that SoC: it corrects two faults of 1.6, the latency after a start of
+frame that cuts a frame short and the event count under `rst_n`, reads
+REVISION 0x107, and is laid out anew on 1.6's outline and pins. The older
+releases are still built as they were released.
 
-![Placement of release 1.6: units in colour, spare cells black](runs/placed_1_6.png)
+![Placement of release 1.7: units in colour, spare cells black](runs/placed_1_7.png)
+
+## Release 1.7
+
+Release 1.7 is 1.6 with one more RTL patch (`correction/rtl.patch`). A
+start of frame that cuts a frame short now starts the padding in its first
+cycle at the head of the input buffer, so the last output beat of the row
+before the cut keeps the 32-cycle bound (1.6 gave 33 at one lane). The
+register port's event word has no reset, so `rst_n` alone no longer clears
+a count that the port can still take, and the RTL asserts that no word of
+zeros reaches the counters. The bench patch `correction/tb.patch` adds a
+case for each, and each fails on the uncorrected RTL at LANES 1, 2 and 3
+(`make correction-latency-fails`, `make correction-event-fails`). 1.7 is
+synthesised anew and laid out by the 1.6 scripts with 1.6's die held
+(`correction/flow/`), and `make correction-NAME` runs each 1.6 rule
+`portrait-NAME` with the 1.7 settings. The 1.7 layout constraints
+(`correction/flow.sdc`) hold the inputs on `hclk` 14 ps inside their hold
+budget, so that a SoC that keeps its 1.6 clock balance sees every port class
+within budget (`make correction-check-interface`). Sign-off's frozen check holds the
+ports, pins, pin order and outline to the 1.6 final layout, and the abstract
+is byte for byte 1.6's. The plan is `doc/plan.rst`, section Correction
+(release 1.7), the work is recorded in `runs/correction_1_7.rst`, and the
+chip's view in `doc/integration.rst`, section Release 1.7. The 1.7 figures
+below are from sign-off's whole run of 1.7 with `--record` at commit b1fb46d
+in the working build, from the 1.7 closure report on its extraction and
+from the project's checks in the same `make correction-signoff`.
+
+No ECO or metal change was made for 1.7. The change stage of 1.6
+(`portrait/change/`) and its test list, which names nets of the 1.6 layout,
+stay in the tree for 1.6 and run at this commit in `make signoff-older`,
+outside `make` and CI.
+
+| Target | Limit | 1.7 measured | 1.6 | 1.5 | 1.4 | 1.3 | 1.2 | 1.1 | 1.0 |
+|---|---|---|---|---|---|---|---|---|---|
+| masks that change (metal only) | no base layer | (new layout) | (new layout) | M2 to M5 and V1 to V4; base layers, M1, M6 to M9 and V5 to V8 as 1.4 | (new layout) | | | | |
+| standard-cell power at the workload, typical corner | at most 0.90 x 46.82 = 42.14 mW (1.2 and 1.3) | 43.44 mW at 1.35 GHz, reported against 1.3 and not a goal (+3.9%) | 43.50 mW at 1.35 GHz, reported against 1.3 and not a goal (+4.1%: sizing +0.98 mW, clock tree +0.63 mW) | 47.71 mW, as 1.4 (-0.001 mW) | 47.71 mW at 1.45 GHz, not a goal of the grade (+14.2% on 1.3, 7.4 points of it the clock) | **41.79 mW (-10.7%)** | 42.29 mW (-9.7%), missed | 46.82 mW | 46.55 mW |
+| total power, SRAM power (each SRAM at Liberty plus 1.5 mW) | no higher than 1.1's | 80.23 mW, 36.79 mW | 80.28 mW, 36.79 mW | 85.25 mW, 37.54 mW | 85.25 mW, 37.54 mW, at 1.45 GHz | 78.57 mW, 36.78 mW | 79.07, 36.78 mW | 83.61, 36.79 mW | 83.4 mW |
+| workload run | within 0.5% of 1.1's 240,283 ns | 240,283 ns, 19.3 uJ | 240,283 ns, 19.3 uJ | 224,453 ns, 19.1 uJ | 224,446 ns, 19.1 uJ | 240,283 ns, 18.9 uJ | 240,283 ns, 19.0 uJ | 240,283 ns, 20.1 uJ | |
+| core clock, setup at SS, 22 ps uncertainty, 5% OCV | 740.7 ps (1.4 and 1.5: 689.6 ps), slack >= 0 | **740.7 ps: +19.6 ps** | **740.7 ps: +20.6 ps** | **689.6 ps: +11.9 ps** | **689.6 ps: +11.9 ps** | +9.2 ps | +14.1 ps | +19.1 ps | +22.7 ps |
+| hold at FF and SS, 8 ps uncertainty | slack >= 0 | +9.3 ps (func, FF), +9.3 ps (shift, FF) | +8.9 ps (func, FF), +8.9 ps (shift, FF) | +8.5 ps (func, FF), +8.0 ps (shift, FF) | +8.7 ps (func, FF), +8.3 ps (shift, FF) | +8.1 ps (func, FF), +9.1 ps (shift, FF) | +7.8 ps (func, FF), +9.3 ps (shift, FF) | +6.3, +9.0 ps | +6.3, +8.5 ps |
+| port budgets | from the mean clock arrival | sdc and clocks checks pass, port skew 16 ps | sdc and clocks checks pass, port skew 22 ps | sdc and clocks checks pass, port skew 20 ps | sdc and clocks checks pass, port skew 20 ps | sdc and clocks checks pass, port skew 9 ps | pass, port skew 8 ps | pass, 13 ps | pass, 11 ps |
+| mean clock arrival at the registers, SS / TT / FF | within 5 ps of 1.1's (1.2 and 1.3), 1 ps of 1.4's (1.5) | `clk` 270.7 / 205.7 / 169.3 ps, `hclk` 131.2 / 99.0 / 81.3 ps (new trees: `clk` -11.7 / -8.4 / -6.5 ps and `hclk` +1.6 / +0.9 / +0.8 ps from 1.6, printed, not bounded) | `clk` 282.4 / 214.1 / 175.8 ps, `hclk` 129.6 / 98.1 / 80.5 ps (new tree, printed, not bounded) | within 0.1 ps of 1.4's at each corner (bound 1 ps) | `clk` 236.8 / 174.6 / 140.2 ps, `hclk` 122.2 / 90.0 / 72.6 ps (new tree, printed, not bounded) | `clk` +4.0 / +2.3 / +1.2 ps, `hclk` +5.0 / +3.3 / +2.4 ps | `clk` +4.4 / +2.4 / +1.2 ps, `hclk` +4.3 / +3.0 / +2.2 ps | 236.7 / 175.3 / 141.3 ps | |
+| port slack as a chip balanced to the release it replaces sees it | each class >= 0 (1.7 against 1.6); output hold at FF >= 32.3 ps (1.3), 31.8 ps (1.5) | as a chip balanced to 1.6 sees it: every class within budget, least 18.8 ps (input hold at FF); output hold 31.4 ps (1.6 gave 43.9) | not judged: a new block with pins of its own | as a chip balanced to 1.4 sees it: all met, output hold 37.2 ps (at least 31.8) | not judged: a new tree | all met, output hold 35.1 ps | output hold 35.8 ps | 37.3 ps | |
+| depth input to register, func SS | at least 150 ps | +188.5 ps | +189.9 ps | +165.2 ps | +166.2 ps | +183.7 ps | +189.5 ps | +167.4 ps | +22.1 ps |
+| arc from an input port to an output port | none | none in the timing models | none in the timing models | none in the timing models | none in the timing models | none in the timing models | none | none | one |
+| throughput, latency | 310,000 cycles, 32 cycles | 308,364 cycles, 31; the row before a cut frame 31 (1.6: 33) | 308,364 cycles, 31 | 308,364 cycles, 31 | 308,364 cycles, 31 | 308,364 cycles, 31 | same | same | 307,868, 26 |
+| pins, pin order, outline | 1.1's (1.1 to 1.5); the portrait sides (1.6), 1.6's (1.7) | held by `frozen` to 1.6; the abstract is 1.6's byte for byte, at 62.85% | new: die 168.804 x 219.510 um, 1.3004 as tall as wide, at 62.98%; depth in north, out south, AHB and scan west, each group in 1.5's order turned | held by `frozen` to 1.4, with the base layers and clock tree | held by `frozen` | held by `frozen` | held by `frozen` | (start) | |
+| static IR drop per rail | 3% | 0.58% (VDD), 0.44% (VSS) | 0.58% (VDD), 0.49% (VSS) | 0.98% | 0.98% | 0.89% | 0.95% | 0.86% | 0.86% |
+| SLVT share | at most 1.1's 10.4% (1.4 and 1.5: 28%) | 9.1% (limit 28%), spares counted apart | 7.5% (limit 28%), spares counted apart | 11.4% (limit 28%), 11.3% with the unused spares | 11.4% (limit 28%), 11.3% with the spares | 7.6% | 7.6% | 10.4% | 10.1% |
+| cells outside the approved list | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
+| idle power against workload standard-cell power | 15% | 6.1% | 5.9% | 6.3% | 6.3% | 6.0% | 5.9% | 5.5% | 5.5% |
+| cells placed | about 80,000 | 85,944 and 812 spare cells | 84,778 and 824 spare cells | 85,183 (14 of them former spares) and 815 spare cells | 85,169 and 829 spare cells | 85,684 | 85,684 | 85,807 | 85,023 |
+| router and DRC markers | 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 |
+| coverage, mutants | 90%, 85% and 70% | 99.9% lines, 98.2% branches, 96.7% and 85% (the 1.7 bench on the 1.7 RTL) | 99.9% lines, 98.2% branches, 96.7% and 85% (the 1.6 bench on the 1.6 RTL) | 99.9% lines, 98.2% branches, 96.7% and 85% (the 1.5 bench on the 1.5 RTL) | 99.9% lines, 98.2% branches, 96.7% and 85% (1.1's bench on the 1.4 RTL) | 99.9% lines, 98.2% branches, 96.7% and 90% (1.1's bench on the 1.3 RTL) | 99.9% lines, 98.1% branches, 96.7% and 90% (1.1's bench and RTL) | same | |
+| equivalence of the final netlist with the RTL | proved | proved (layout to synthesis and synthesis to RTL) | proved (layout to synthesis and synthesis to RTL) | proved (layout to synthesis netlist to bridge to RTL), and equal to 1.4 where MIN_SUPPORT is not 15 and no read of 0x024 is under way | proved (layout to synthesis and synthesis to RTL) | proved (layout to synthesis and synthesis to RTL) | proved | proved | proved |
+| die height over width | 1.29 to 1.31 (1.6) | 1.3004 on the die | 1.3004 on the die | | | | | | |
+| clock-tree slew at every pin, each corner and mode | 74 ps (1.6) | 62.9 ps at SS, 57.7 ps at FF | 66.1 ps at SS, 53.5 ps at FF | | | | | | |
+| output FIFO level | at most 27 in every reachable state (1.6) | proved on the 1.7 RTL, with mutant 94 | proved on the 1.6 RTL, with mutant 94 | | | | | | |
+| spare flops | behind a closed gate on each clock (1.6) | 80 on `clk`, 5 on `hclk` | 83 on `clk`, 5 on `hclk`, 0.002 mW | on `clk`, 0.16 mW | on `clk`, 0.16 mW | | | | |
 
 ## Release 1.6
 
@@ -50,40 +111,15 @@ behind spare clock gates held closed, and an extended change stage
 added on `hclk`. A proof settles the output FIFO's level (`portrait/proof/`).
 The plan is `doc/plan.rst`, section Portrait derivative (release 1.6), the
 work is recorded in `runs/portrait_1_6.rst`, and the chip's view in
-`doc/integration.rst`, section Release 1.6. The 1.6 figures below are from
+`doc/integration.rst`, section Release 1.6. The 1.6 figures in the table of
+release 1.7 above are from
 sign-off's whole run of 1.6 with `--record` at commit 3d703e1 in the
 working build and from the 1.6 closure report on its extraction, and the
 idle figure from the project's idle check in the release checkout's `make
 signoff` (`runs/release_1_6.rst`). Power and drop that touch the SRAMs rest
 on their typical-only view and are estimates.
 
-| Target | Limit | 1.6 measured | 1.5 | 1.4 | 1.3 | 1.2 | 1.1 | 1.0 |
-|---|---|---|---|---|---|---|---|---|
-| masks that change (metal only) | no base layer | (new layout) | M2 to M5 and V1 to V4; base layers, M1, M6 to M9 and V5 to V8 as 1.4 | (new layout) | | | | |
-| standard-cell power at the workload, typical corner | at most 0.90 x 46.82 = 42.14 mW (1.2 and 1.3) | 43.50 mW at 1.35 GHz, reported against 1.3 and not a goal (+4.1%: sizing +0.98 mW, clock tree +0.63 mW) | 47.71 mW, as 1.4 (-0.001 mW) | 47.71 mW at 1.45 GHz, not a goal of the grade (+14.2% on 1.3, 7.4 points of it the clock) | **41.79 mW (-10.7%)** | 42.29 mW (-9.7%), missed | 46.82 mW | 46.55 mW |
-| total power, SRAM power (each SRAM at Liberty plus 1.5 mW) | no higher than 1.1's | 80.28 mW, 36.79 mW | 85.25 mW, 37.54 mW | 85.25 mW, 37.54 mW, at 1.45 GHz | 78.57 mW, 36.78 mW | 79.07, 36.78 mW | 83.61, 36.79 mW | 83.4 mW |
-| workload run | within 0.5% of 1.1's 240,283 ns | 240,283 ns, 19.3 uJ | 224,453 ns, 19.1 uJ | 224,446 ns, 19.1 uJ | 240,283 ns, 18.9 uJ | 240,283 ns, 19.0 uJ | 240,283 ns, 20.1 uJ | |
-| core clock, setup at SS, 22 ps uncertainty, 5% OCV | 740.7 ps (1.4 and 1.5: 689.6 ps), slack >= 0 | **740.7 ps: +20.6 ps** | **689.6 ps: +11.9 ps** | **689.6 ps: +11.9 ps** | +9.2 ps | +14.1 ps | +19.1 ps | +22.7 ps |
-| hold at FF and SS, 8 ps uncertainty | slack >= 0 | +8.9 ps (func, FF), +8.9 ps (shift, FF) | +8.5 ps (func, FF), +8.0 ps (shift, FF) | +8.7 ps (func, FF), +8.3 ps (shift, FF) | +8.1 ps (func, FF), +9.1 ps (shift, FF) | +7.8 ps (func, FF), +9.3 ps (shift, FF) | +6.3, +9.0 ps | +6.3, +8.5 ps |
-| port budgets | from the mean clock arrival | sdc and clocks checks pass, port skew 22 ps | sdc and clocks checks pass, port skew 20 ps | sdc and clocks checks pass, port skew 20 ps | sdc and clocks checks pass, port skew 9 ps | pass, port skew 8 ps | pass, 13 ps | pass, 11 ps |
-| mean clock arrival at the registers, SS / TT / FF | within 5 ps of 1.1's (1.2 and 1.3), 1 ps of 1.4's (1.5) | `clk` 282.4 / 214.1 / 175.8 ps, `hclk` 129.6 / 98.1 / 80.5 ps (new tree, printed, not bounded) | within 0.1 ps of 1.4's at each corner (bound 1 ps) | `clk` 236.8 / 174.6 / 140.2 ps, `hclk` 122.2 / 90.0 / 72.6 ps (new tree, printed, not bounded) | `clk` +4.0 / +2.3 / +1.2 ps, `hclk` +5.0 / +3.3 / +2.4 ps | `clk` +4.4 / +2.4 / +1.2 ps, `hclk` +4.3 / +3.0 / +2.2 ps | 236.7 / 175.3 / 141.3 ps | |
-| port slack as a chip balanced to 1.1 sees it | each class >= 0, output hold at FF >= 32.3 ps (1.5: 31.8 ps) | not judged: a new block with pins of its own | as a chip balanced to 1.4 sees it: all met, output hold 37.2 ps (at least 31.8) | not judged: a new tree | all met, output hold 35.1 ps | output hold 35.8 ps | 37.3 ps | |
-| depth input to register, func SS | at least 150 ps | +189.9 ps | +165.2 ps | +166.2 ps | +183.7 ps | +189.5 ps | +167.4 ps | +22.1 ps |
-| arc from an input port to an output port | none | none in the timing models | none in the timing models | none in the timing models | none in the timing models | none | none | one |
-| throughput, latency | 310,000 cycles, 32 cycles | 308,364 cycles, 31 | 308,364 cycles, 31 | 308,364 cycles, 31 | 308,364 cycles, 31 | same | same | 307,868, 26 |
-| pins, pin order, outline | 1.1's (1.1 to 1.5); the portrait sides (1.6) | new: die 168.804 x 219.510 um, 1.3004 as tall as wide, at 62.98%; depth in north, out south, AHB and scan west, each group in 1.5's order turned | held by `frozen` to 1.4, with the base layers and clock tree | held by `frozen` | held by `frozen` | held by `frozen` | (start) | |
-| static IR drop per rail | 3% | 0.58% (VDD), 0.49% (VSS) | 0.98% | 0.98% | 0.89% | 0.95% | 0.86% | 0.86% |
-| SLVT share | at most 1.1's 10.4% (1.4 and 1.5: 28%) | 7.5% (limit 28%), spares counted apart | 11.4% (limit 28%), 11.3% with the unused spares | 11.4% (limit 28%), 11.3% with the spares | 7.6% | 7.6% | 10.4% | 10.1% |
-| cells outside the approved list | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
-| idle power against workload standard-cell power | 15% | 5.9% | 6.3% | 6.3% | 6.0% | 5.9% | 5.5% | 5.5% |
-| cells placed | about 80,000 | 84,778 and 824 spare cells | 85,183 (14 of them former spares) and 815 spare cells | 85,169 and 829 spare cells | 85,684 | 85,684 | 85,807 | 85,023 |
-| router and DRC markers | 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 |
-| coverage, mutants | 90%, 85% and 70% | 99.9% lines, 98.2% branches, 96.7% and 85% (the 1.6 bench on the 1.6 RTL) | 99.9% lines, 98.2% branches, 96.7% and 85% (the 1.5 bench on the 1.5 RTL) | 99.9% lines, 98.2% branches, 96.7% and 85% (1.1's bench on the 1.4 RTL) | 99.9% lines, 98.2% branches, 96.7% and 90% (1.1's bench on the 1.3 RTL) | 99.9% lines, 98.1% branches, 96.7% and 90% (1.1's bench and RTL) | same | |
-| equivalence of the final netlist with the RTL | proved | proved (layout to synthesis and synthesis to RTL) | proved (layout to synthesis netlist to bridge to RTL), and equal to 1.4 where MIN_SUPPORT is not 15 and no read of 0x024 is under way | proved (layout to synthesis and synthesis to RTL) | proved (layout to synthesis and synthesis to RTL) | proved | proved | proved |
-| die height over width | 1.29 to 1.31 (1.6) | 1.3004 on the die | | | | | | |
-| clock-tree slew at every pin, each corner and mode | 74 ps (1.6) | 66.1 ps at SS, 53.5 ps at FF | | | | | | |
-| output FIFO level | at most 27 in every reachable state (1.6) | proved on the 1.6 RTL, with mutant 94 | | | | | | |
-| spare flops | behind a closed gate on each clock (1.6) | 83 on `clk`, 5 on `hclk`, 0.002 mW | on `clk`, 0.16 mW | on `clk`, 0.16 mW | | | | |
+
 
 ## Release 1.5
 
@@ -218,6 +254,15 @@ explain it.
 
 ## What is closed and what is open
 
+Release 1.7 **passes sign-off** in the working build: the sign-off command
+whole on `signoff/teesta_fpf_1_7.toml` with `--record` at commit b1fb46d
+ended SIGNOFF PASS with 30 checks passed, and gave the figures of the table, and the project's own checks of 1.7 (approved list at every stage and
+Vt share, floorplan and pins, spare cells, views and arcs, scan shift,
+equivalence, idle power, four-state reset, depth inputs, clock-tree slew,
+the FIFO level proof and the interface as the SoC balanced to 1.6 sees it)
+passed in the same `make correction-signoff`. The two failing cases of the
+new bench cases fail as they must at LANES 1, 2 and 3.
+
 Release 1.6 **passes sign-off**. Its release run, the sign-off command whole
 on `signoff/teesta_fpf_1_6.toml` with `--release` at commit 9757002 in a
 clean checkout, ended SIGNOFF PASS with 30 checks passed and none pending,
@@ -320,7 +365,13 @@ cover one lane only; the spare flops' gated branches are timed only when a
 change opens them, as the change-stage test does for one `hclk` branch; the
 test change list names nets of the final layout and must be renewed with
 any new layout; and the two spare clock gates were resized by repair to
-ICGx3 and ICGx8DC (`runs/portrait_1_6.rst`).
+ICGx3 and ICGx8DC (`runs/portrait_1_6.rst`). In 1.7 the event-word case
+rests on an RTL assertion, which gate-level runs do not carry, and a take on
+the clearing edge in silicon is not simulated; the `clk` tree clocks the
+registers 11.7 ps earlier than 1.6's at SS, so the register-to-output hold
+that a SoC balanced to 1.6 sees at FF is 31.4 ps against 43.9 ps, within the
+budget; the change-stage test is not repeated on the 1.7 layout
+(`runs/correction_1_7.rst`).
 
 ## Release 1.0
 
@@ -362,29 +413,29 @@ named them, after which it passed (`runs/release_1_1.rst`).
 
 The test command is `bash .ci/run`, which installs what it needs and runs
 `make ci`. That runs two parts side by side, on 8 threads each, both on
-release 1.6. One is the testbench with its coverage and mutants through the
-sign-off command, on the 1.6 RTL. The other is the reference model check,
+release 1.7. One is the testbench with its coverage and mutants through the
+sign-off command, on the 1.7 RTL. The other is the reference model check,
 the failing cases of the project's cell and spare checks, synthesis,
-floorplan and placement of 1.6 with sign-off's early run and the approved
+floorplan and placement of 1.7 with sign-off's early run and the approved
 list, then the clock tree, routing, final database and GDS, the abstract,
 the floorplan and pin check and the spare-cell check with their failing
 cases, sign-off's slack check of the routed layout (which judges negative
 slack against `signoff/pending`; the flow does not stop on slack alone) and
 the equivalence of the routed netlist with the RTL.
 
-CI leaves the released layouts of 1.0 to 1.5 and the function runs of the
-older RTL to `make`, which rebuilds each layout byte for byte from locked
-inputs, and to `make signoff`, which runs the lock and rebuilt checks of the
-six older releases beside the whole sign-off of 1.6 with its own checks, the
-FIFO proof and the change-stage test; `make signoff-older` runs the older
-whole sign-offs. In a fresh clone with an empty home folder, alone on the
-machine, CI passed in 12.7 minutes at commit f47d630, against the aim of 30
-(1.5's CI took 21.6). The plan, section Portrait derivative (release 1.6),
-gives every part.
+CI leaves the released layouts of 1.0 to 1.6 and the function runs of the
+older RTL to `make`, which rebuilds each layout byte for byte from locked or
+released inputs, and to `make signoff`, which runs the lock and rebuilt
+checks of the seven older releases beside the whole sign-off of 1.7 with its
+own checks and the FIFO proof; `make signoff-older` runs the older whole
+sign-offs, 1.6's with its change-stage test. CI keeps 1.6's parts, moved to
+1.7; alone on the machine in a fresh clone with an empty home folder, 1.6's
+CI passed in 12.7 minutes at commit f47d630, against the aim of 30 (the
+plan, section Portrait derivative (release 1.6), gives every part). CI of 1.7 was not timed alone.
 
 | Target | What it does |
 |---|---|
-| `make` | every result: synthesis, the 1.0 layout through its ECO stage, the 1.1 ECO on it, the 1.2 layout, the 1.3 edit on it, the 1.4 grade, the 1.5 change on it, the 1.6 derivative, the GDS and the hand-off views of all seven |
+| `make` | every result: synthesis, the 1.0 layout through its ECO stage, the 1.1 ECO on it, the 1.2 layout, the 1.3 edit on it, the 1.4 grade, the 1.5 change on it, the 1.6 derivative, its 1.7 correction, the GDS and the hand-off views of all eight |
 | `make model` | regenerates the test cases from the reference model and compares them with `tests/cases` |
 | `make sim`, `make sim-four-state`, `make regress` | the testbench in two states, in four states, and at LANES 1, 2 and 3 |
 | `make synth place` | approved cell list, synthesis, floorplan, grid, scan and placement |
@@ -427,8 +478,12 @@ gives every part.
 | `make portrait-check-fails` | every failing case of the project's 1.6 checks |
 | `make portrait-picture` | the routed picture and the placement by unit of 1.6 |
 | `make portrait-signoff` | the whole sign-off run of 1.6 with the project's own checks on its layout |
-| `make signoff` | `make portrait-signoff`, then the lock and rebuilt views of 1.0, 1.1, 1.2, 1.3, 1.4 and 1.5 |
-| `make signoff-older` | the whole sign-off runs of 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0 with their own checks, one at a time |
+| `make correction-NAME` | the 1.6 rule `portrait-NAME` with the 1.7 settings: sources, simulation, synthesis, layout with 1.6's outline and the 1.7 layout constraints, views, checks, picture, signoff |
+| `make correction-latency-fails`, `make correction-event-fails` | the 1.7 bench on the 1.7 RTL with the 1.6 input stage, and with the event word's reset put back: each fails in its one run at LANES 1, 2 and 3 |
+| `make correction-check-interface` | each port class of 1.7 corrected by its clock's mean shift from 1.6, within budget; `-fails` shows it failing |
+| `make correction-check-fails` | every failing case of the project's 1.7 checks |
+| `make signoff` | `make correction-signoff` (1.7 whole with its own checks), then the lock and rebuilt views of 1.0 to 1.6 |
+| `make signoff-older` | the whole sign-off runs of 1.6, 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0 with their own checks, one at a time |
 
 The project needs the machine's `signoff` command, which is its sign-off:
 only SIGNOFF PASS is signed off. The synthesis, layout, simulation and
