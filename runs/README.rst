@@ -62,6 +62,7 @@ release 1.5         sign-off      +11.9     0         +8.0     0          0     
 1.6 layout          sign-off      +20.6     0         +8.9     0          0      13,051    ``portrait_1_6.rst``
 1.7, first layout   sign-off      +15.9     0         +7.7     0          0      13,066    ``correction_1_7.rst``
 1.7 layout          sign-off      +19.6     0         +9.3     0          0      13,206    ``correction_1_7.rst``
+release 1.7         sign-off      +19.6     0         +9.3     0          0      13,206    ``release_1_7.rst``
 =================== ============= ========= ========= ======== ========== ====== ========= =========================
 
 (1) synthesis's own estimate of the layout, by how much it missed the clock.

@@ -254,13 +254,18 @@ explain it.
 
 ## What is closed and what is open
 
-Release 1.7 **passes sign-off** in the working build: the sign-off command
-whole on `signoff/teesta_fpf_1_7.toml` with `--record` at commit b1fb46d
-ended SIGNOFF PASS with 30 checks passed, and gave the figures of the table, and the project's own checks of 1.7 (approved list at every stage and
+Release 1.7 **passes sign-off**. Its release run, the sign-off command whole
+on `signoff/teesta_fpf_1_7.toml` with `--release` at commit 4d53ce7 in a
+clean checkout, ended SIGNOFF PASS with 31 checks passed and none pending,
+the lock, rebuilt, frozen, goals and record checks among them
+(`runs/release_1_7.rst`), and the same checkout's `make signoff` passed 1.7
+whole with every own check and the rebuilt and lock checks of 1.0 to 1.6.
+The whole sign-off in the working build with `--record` at commit b1fb46d
+gave the figures of the table, and the project's own checks of 1.7 (approved list at every stage and
 Vt share, floorplan and pins, spare cells, views and arcs, scan shift,
 equivalence, idle power, four-state reset, depth inputs, clock-tree slew,
 the FIFO level proof and the interface as the SoC balanced to 1.6 sees it)
-passed in the same `make correction-signoff`. The two failing cases of the
+passed in the same `make correction-signoff` and in the clean checkout. The two failing cases of the
 new bench cases fail as they must at LANES 1, 2 and 3.
 
 Release 1.6 **passes sign-off**. Its release run, the sign-off command whole
@@ -431,7 +436,8 @@ own checks and the FIFO proof; `make signoff-older` runs the older whole
 sign-offs, 1.6's with its change-stage test. CI keeps 1.6's parts, moved to
 1.7; alone on the machine in a fresh clone with an empty home folder, 1.6's
 CI passed in 12.7 minutes at commit f47d630, against the aim of 30 (the
-plan, section Portrait derivative (release 1.6), gives every part). CI of 1.7 was not timed alone.
+plan, section Portrait derivative (release 1.6), gives every part). CI of 1.7, alone in a fresh clone with an empty home folder at commit
+4d53ce7, passed in 17.4 minutes.
 
 | Target | What it does |
 |---|---|
