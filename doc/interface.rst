@@ -26,7 +26,8 @@ Port                Dir   Bits  Use
 ``m_axis_tuser``    out   9     bit 0 start of frame, bits 2k+2:2k+1 class of sample k
 ``m_axis_tlast``    out   1     last beat of a line
 ``hclk``            in    1     fabric clock, 2.5 ns, asynchronous to ``clk``;
-                                its period must be at most 32 ``clk`` periods
+                                its period must be more than 1.5 and at most
+                                32 ``clk`` periods
 ``hresetn``         in    1     fabric reset, active low
 ``ahb_hsel``        in    1     AHB-Lite slave select
 ``ahb_haddr``       in    12    byte address

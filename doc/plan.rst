@@ -801,10 +801,10 @@ Clock       Port    Period           Domain
                     in shift
 =========== ======= ================ ===================================
 
-The two clocks are asynchronous. ``hclk``'s period must be at most 32 ``clk``
-periods. The modes are ``func`` and ``shift``, selected by ``scan_en`` (0 and
-1). Control state has synchronous resets, and
-datapath registers are not reset. Every crossing goes through ``fpf_sync``.
+The two clocks are asynchronous. ``hclk``'s period must be more than 1.5 and
+at most 32 ``clk`` periods. The modes are ``func`` and ``shift``, selected by
+``scan_en`` (0 and 1). Control state has synchronous resets, and datapath
+registers are not reset. Every crossing goes through ``fpf_sync``.
 
 Register port crossings
 =======================
@@ -958,7 +958,7 @@ GRID_XY, the rest of the grid word, are cleared by ``fabric_reset_h`` at the
 third ``hclk`` edge after ``hresetn`` falls, 5 ns or more after the pin at
 the rated clocks. ``fabric_reset_c`` stops the core from using a captured
 word from the third ``clk`` edge, at most 2.2 ns after the pin. This holds
-whenever ``hclk``'s period is more than 1.5 ``clk`` periods.
+within the limits on ``hclk``'s period (section Clocks).
 
 Minimum reset length
 --------------------
@@ -992,7 +992,7 @@ specification, 16 Tc and 4 Th       11.85 ns            margin 4.3 ns
 
 In ``clk`` cycles alone the port needs 11 (8.15 ns), in ``hclk`` cycles 4
 (10 ns). The specification's 16 ``clk`` and 4 ``hclk`` cycles cover this at
-any ratio of the two clocks within the limit on ``hclk``'s period, because
+any ratio of the two clocks within the limits on ``hclk``'s period, because
 4 Th is always more than 3 Th and 16 Tc is always more than 3 Tc.
 
 Technology and approved cells
